@@ -1,0 +1,531 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst   BEIGEL-FLP design specification
+.. ---------------------------------------------------------------------------
+
+=====================================
+BEIGEL-FLP Focal-Law Processor
+=====================================
+
+1. Design
+=========
+
+BEIGEL-FLP is the focal-law processor of a phased-array ultrasonic flaw
+detector. It sits between the receive front end and the beamformer FPGA of
+the instrument. Every frame it captures one 128-sample window of echo data
+for each of 64 elements, finds the echo time in every window, fits the part
+surface from the 64 echo-range circles, and runs a Fermat search that gives
+each of 128 focal laws its 64 refracted delays. The laws are streamed to the
+FPGA on a 16-bit port.
+
+The chip is built in IHP SG13G2 as one flat level, ``beigel_flp``, with a
+68-pad ring, about 33,000 standard cell instances and 11 single-port SRAM
+macros. All processing runs on ``core_clk`` at 117.5 MHz (8.51 ns). The echo
+input registers run on ``echo_clk``, the serial register port on ``spi_clk``
+and the law port registers on ``law_div_clk`` (``core_clk`` divided by two).
+
+The ports and registers are specified in the BEIGEL-FLP Interface
+Specification. The pad order is given in the BEIGEL-FLP Pinout.
+
+2. Units and Pipeline
+=====================
+
+The units are listed below in data-flow order. ``LANES`` is the sizing
+parameter of the search (6 to 10, 8 built).
+
+.. table:: Units
+
+   ==================  =================  ==========================================================
+   Unit                Clock              Function
+   ==================  =================  ==========================================================
+   echo_capture        echo_clk           input registers, window gate, four samples per FIFO word
+   echo_fifo           echo_clk, core     dual-clock FIFO with Gray pointers, depth 8
+   capture_writer      core_clk           drains the FIFO, writes the capture bank
+   echo_extractor      core_clk           peak of each window, parabolic sub-sample offset, range
+   surface_fit         core_clk           tangent points, resampling to 256 points, smoothing
+   frame_front         core_clk           top of the five units above
+   search_control      core_clk           law, pass and point sequencing, broadcast registers
+   leg_unit            core_clk           shared leg from the profile point to the focus
+   fermat_lane         core_clk           wedge leg, path sum, running minimum (LANES copies)
+   law_convert         core_clk           minima buffer, reference, 16-bit relative delays
+   fermat_search       core_clk           top of the four units above
+   law_readout         core_clk, law_div  law bank reads, prefetch FIFO, law port registers
+   spi_slave           spi_clk            serial protocol, request toggle to the register file
+   register_file       core_clk           control, status, geometry table port, interrupt
+   frame_control       core_clk           trigger acceptance, profile bank states, unit starts
+   mbist               core_clk           March C- sequencer for all 11 macros
+   clock_reset         all                reset synchronizers, clock muxes, law clock divider
+   ==================  =================  ==========================================================
+
+SRAMs, clock gates, clock muxes, synchronizers and pads are used only through
+wrappers (``sram_macro``, ``sram_bank``, ``clock_gate``, ``clock_mux``,
+``sync_2ff``, ``reset_sync``, ``pad_in``, ``pad_out``, ``pad_supply``).
+
+2.1 Search pipeline
+-------------------
+
+For each law the elements are taken ``LANES`` at a time. Each pass streams
+the 256 profile points through all lanes, one point per cycle. Each lane
+holds one element, and the element position with its valid bit travels down
+the pipeline with the point that uses it, so passes follow each other with no
+drain. The lanes of a partial last pass (``LANES`` of 6, 7, 9 or 10) carry a
+cleared valid bit, write no minimum and are left out of the reference.
+
+A profile point reaches every lane in exactly three cycles. The profile SRAM
+is read at edge 0, the read register at the macro loads at edge 1, one
+distribution register for each pair of lanes loads at edge 2, and the lane
+input register loads at edge 3. The shared leg follows the point over two
+registers of its own and meets each lane's CORDIC output in the same cycle.
+Each lane's compare-and-update of its minimum closes in one cycle.
+
+3. Arithmetic
+=============
+
+The arithmetic below is exact. The reference model (``model/flp_model.py``)
+implements it bit for bit, and the testbench compares every law word with it.
+
+3.1 Number formats
+------------------
+
+The formats are listed in the table below.
+
+.. table:: Number formats
+
+   ===================  =====================  ==========================================
+   Quantity             Format                 Unit
+   ===================  =====================  ==========================================
+   position x, z        signed 16 bit          1/64 mm (15.625 um)
+   sample               signed 12 bit          ADC code
+   echo time t          unsigned, 6 fraction   1/64 sample (10 ns / 64)
+   range R              unsigned 15 bit        1/64 mm
+   path sum M           unsigned 19 bit        1/64 mm times the CORDIC gain K
+   delay D              unsigned 16 bit        one delay LSB (set by DELAY_SCALE)
+   VELOCITY_RATIO       unsigned Q2.14         c_couplant / c_part
+   RANGE_SCALE          unsigned Q1.15         position LSBs per sample of echo time
+   DELAY_SCALE          unsigned Q8.16         delay LSBs per unit of M
+   ===================  =====================  ==========================================
+
+x is lateral and z is depth, positive into the part. Element x must increase
+with the element index. ``trunc0(a / b)`` truncates the magnitude of the
+quotient and then applies its sign. ``>>>`` is an arithmetic (floor) shift.
+``sat16`` clamps to the signed 16-bit range, ``sat_u(v, n)`` to 0 ...
+2^n - 1, and ``isqrt`` is the floor of the square root.
+
+3.2 Echo extraction
+-------------------
+
+For element e with samples x[0..127] and window start S_e (geometry word
+192 + e, in samples from the transmit pulse)::
+
+   a[s] = |x[s]|
+   k    = lowest s with a[s] = max(a)
+   dq   = 0                                   if k = 0 or k = 127
+   num  = a[k+1] - a[k-1]
+   den  = 2 (2 a[k] - a[k-1] - a[k+1])
+   dq   = 0 if den = 0, else trunc0(64 num / den)
+   t    = 64 S_e + 64 k + dq
+   R_e  = sat_u((t * RANGE_SCALE) >> 21, 15)
+
+The window start is added here because the front end applies the gate and
+sends only the 128-sample windows. Without it the range would be measured
+from the window's own start.
+
+3.3 Surface fit
+---------------
+
+The tangent point of element e lies on its range circle where the circle
+touches the envelope of its neighbours' circles. With (n, m) = (e - 1, e + 1)
+inside the array, (0, 1) at e = 0 and (62, 63) at e = 63::
+
+   g    = 0 if x_m <= x_n, else clamp(trunc0(16384 (R_m - R_n) / (x_m - x_n)), -16383, 16383)
+   h    = isqrt(2^28 - g^2)
+   xt_e = sat16(x_e - ((R_e g) >>> 14))
+   zt_e = sat16(z_e + ((R_e h) >> 14))
+
+The tangent points are resampled to 256 points of uniform x. For
+i = 0 ... 255::
+
+   step = trunc0(256 (xt_63 - xt_0) / 255)
+   x_i  = sat16(xt_0 + ((i step) >>> 8))
+   j    = the segment index, starting at 0 and raised while j < 62 and xt_(j+1) <= x_i
+   d    = xt_(j+1) - xt_j
+   z_i  = zt_j if d <= 0, else sat16(zt_j + trunc0((x_i - xt_j)(zt_(j+1) - zt_j) / d))
+
+The profile is then smoothed by a [1 2 1] / 4 filter on z, with the two end
+points kept. Profile word i holds {x_i, zs_i}.
+
+3.4 CORDIC magnitude
+--------------------
+
+Both legs use the same vectoring CORDIC on a 17-bit signed difference vector
+(dx, dz)::
+
+   x = |dx| << 2,  y = |dz| << 2                    (21-bit signed)
+   for i = 0 ... 15:
+       y >= 0:  x, y = x + (y >>> i), y - (x >>> i)
+       y <  0:  x, y = x - (y >>> i), y + (x >>> i)
+   magnitude = x >> 2                               (18 bit, K |v|)
+
+The CORDIC gain K = 1.6468 is carried by both legs, so the search minimizes K
+times the true weighted path and ``law_convert`` removes K together with the
+velocity and the delay LSB. The pipeline runs two iterations per stage.
+
+3.5 Fermat search
+-----------------
+
+For law l with focal point F (geometry word l), element e at E (geometry word
+128 + e) and profile points P_i of the searched bank::
+
+   leg_i   = sat_u((cordic(P_i - F) * VELOCITY_RATIO) >> 14, 18)
+   wedge_i = cordic(P_i - E)
+   M(l, e) = min over i of (wedge_i + leg_i)                (19 bit)
+
+VELOCITY_RATIO is c_couplant / c_part, so M is K c_couplant times the
+shortest travel time from the element through the surface to the focus.
+
+3.6 Law conversion
+------------------
+
+The element with the longest path is the reference and gets delay 0. Every
+other element is delayed by the time by which its path is shorter, so that
+its signal lines up with the reference. For every element::
+
+   ref     = max over e of M(l, e)
+   D(l, e) = sat_u(((ref - M(l, e)) * DELAY_SCALE + 2^15) >> 16, 16)
+
+DELAY_SCALE is 2^16 (1/64 mm) / (K c_couplant t_LSB), where t_LSB is the
+delay LSB that the beamformer uses. For water (1.48 mm/us) and a 2.5 ns LSB
+it is 2.5642 (0x029072). Word n of a frame on the law port is D(n / 64, n mod
+64), rounded down in the division.
+
+4. Frame Schedule and Throughput
+================================
+
+A frame passes through capture, extraction and fit (the front), then the
+search with law conversion, then the readout. The front of frame N + 1 runs
+while the search works on frame N and the law port streams frame N - 1.
+
+4.1 Search time
+---------------
+
+At ``LANES`` lanes a frame costs 128 ceil(64 / LANES) 256 core cycles. The
+limit of 2.5 ms is 293,750 cycles at 8.51 ns. The search time for each lane
+count is listed in the table below.
+
+.. table:: Search time by lane count
+
+   =====  ======  =============  ===========  =========
+   LANES  Passes  Cycles         Time (ms)    Limit met
+   =====  ======  =============  ===========  =========
+   6      11      360,448        3.067        no
+   7      10      327,680        2.789        no
+   8      8       262,144        2.231        yes
+   9      8       262,144        2.231        yes
+   10     7       229,376        1.952        yes
+   =====  ======  =============  ===========  =========
+
+Nine lanes gain nothing over eight, because 64 / 9 rounds up to the same eight
+passes. Eight lanes are built. The cell count of each lane count at the first
+synthesis is recorded in the run records.
+
+4.2 Front and readout
+---------------------
+
+The capture of 64 windows at 100 MS/s takes 82 us (9,640 core cycles),
+extraction about 64 x 60 cycles and the fit about 12,000 cycles, far inside
+one search. The readout sends one 16-bit word per ``law_div_clk`` cycle, so a
+frame of 8,192 words takes 16,384 core cycles. It reads law k by 128 (k + 1)
+core cycles after it starts, while the next search writes law k about
+2,048 (k + 1) cycles after its start, so the readout always stays ahead.
+
+4.3 Flow control
+----------------
+
+Each profile bank is in one of four states: free, fill, ready and search.
+A trigger is accepted only when CONTROL.RUN is set, no BIST runs, the front
+is idle and a profile bank is free. The bank then goes to fill and the
+capture starts. A refused trigger sets STATUS.TRIG_REFUSED, and ``busy`` is
+high whenever a trigger would be refused. The fit's end makes the bank
+ready. The search starts on a ready bank when the search is idle and the
+readout of the previous frame has started. The end of the search frees the
+bank, and the frame waits for the law port. A frame is complete when its
+last word has left the law port.
+
+In steady state the frame period is therefore the search time plus a few
+tens of cycles. The sustained workload of the testbench prints it as
+``FIGURE frame_cycles N``.
+
+5. Memories
+===========
+
+The eleven macros are the kit's single-port SRAMs with a BIST port. Their use
+is listed in the table below, with the index that the BIST result uses.
+
+.. table:: Memory map
+
+   =====  ================  ================================  ==============================================================
+   Index  Instance          Macro                             Contents
+   =====  ================  ================================  ==============================================================
+   0-3    capture bank      RM_IHPSG13_1P_512x64_c2_bm_bist   element e in macro e/16, word 32 (e mod 16) + s/4, sample s at
+                                                              bits 12 (s mod 4) + 11 ... 12 (s mod 4), bits 63:48 zero
+   4-5    profile banks     RM_IHPSG13_1P_256x32_c2_bm_bist   point i at word i, {x[31:16], z[15:0]}
+   6      geometry table    RM_IHPSG13_1P_256x32_c2_bm_bist   words 0-127 focal points {x, z}, 128-191 element positions
+                                                              {x, z}, 192-255 window start in bits 15:0
+   7-10   law bank          RM_IHPSG13_1P_512x64_c2_bm_bist   law l in macro l/32, word 16 (l mod 32) + e/4, element e at
+                                                              bits 16 (e mod 4) + 15 ... 16 (e mod 4)
+   =====  ================  ================================  ==============================================================
+
+At the slow corner the 512x64 read access is 6.42 to 6.56 ns and the 256x32
+access 5.13 to 5.26 ns. Every read data pin therefore goes straight into a
+register in the macro's pin channel (``sram_macro``), which leaves about
+1.1 ns of the 8.51 ns period for the 512x64 read after derate, setup and
+uncertainty. A_DLY is tied high. ``sram_macro`` drives A_CLK and A_BIST_CLK
+from one net, because the kit's internal BIST clock mux is not timed by the
+Liberty view, and ``mbist`` changes A_BIST_EN only while the macro is idle.
+
+The capture bank is written by ``capture_writer`` and then read by
+``echo_extractor``. The two never overlap, because the extraction of a frame
+starts only after its capture ends and the next capture starts only after
+the fit. The geometry table is shared by the search, the fit and the serial
+port with fixed priority in that order. The law bank is shared by
+``law_readout`` and ``law_convert``, and the readout wins. The outcome of
+each case is given in the BEIGEL-FLP Interface Specification, section 6.
+
+6. Clocks and Resets
+====================
+
+The clock names below are used in the constraints and the sign-off limits.
+
+.. table:: Clocks
+
+   ===========  =============================================  ========  ==================================================
+   Clock        Source                                         Period    Domain
+   ===========  =============================================  ========  ==================================================
+   core_clk     pad at pin 1                                   8.51 ns   processing, SRAMs, registers, BIST, scan shift
+   echo_clk     pad, forwarded by the front end                10.0 ns   echo input registers, FIFO write side
+   spi_clk      pad                                            50 ns     SPI shift register
+   law_div_clk  core_clk / 2, after the divider register       17.02 ns  law port registers
+   law_clk      law_div_clk forwarded to its output pad        17.02 ns  defined on the output port
+   ===========  =============================================  ========  ==================================================
+
+``core_clk``, ``echo_clk`` and ``spi_clk`` are asynchronous to each other.
+Samples cross from ``echo_clk`` through the FIFO, whose pointers are Gray
+coded and pass two-stage synchronizers. Register accesses cross from
+``spi_clk`` by a synchronized request toggle with held address and data. Read
+data returns as held data, loaded into the shift register only when a
+synchronized acknowledge toggle shows that the register file answered. The
+law port registers are clocked by ``law_div_clk``, which is derived from
+``core_clk``, so the hand-off between the two is an ordinary timed path.
+
+6.1 Resets
+----------
+
+What each reset does on its own is listed in the table below.
+
+.. table:: Resets
+
+   ====================  ========================================================================================
+   Reset                 Effect
+   ====================  ========================================================================================
+   rst_n                 asserted asynchronously everywhere. Released through a two-stage synchronizer in the
+                         core, echo and law domains. Every register returns to its reset value, every profile
+                         bank is free, law_valid is low. Memory contents are kept.
+   CONTROL.ABORT         a one-cycle abort of the frame pipeline. Capture, extraction, fit, search, conversion
+                         and readout are idle in the next cycle, both profile banks are free, the capture gate
+                         closes, law_valid falls at the next law_clk edge. Registers, the geometry table and
+                         FRAME_COUNT are kept.
+   spi_cs_n high         holds the SPI shift register and bit counter in reset. They are released by the
+                         falling edge of spi_cs_n, because spi_clk does not run between transfers.
+   ====================  ========================================================================================
+
+The serial logic is also held in reset while the latch ``spi_armed`` is
+clear. The latch is cleared while ``rst_n`` is low and set again only while
+``spi_cs_n`` is high. A transfer that started during ``rst_n``, or during
+which ``rst_n`` was asserted, is therefore ignored to its end, and the next
+transfer works. Without the latch, the remaining bits of a transfer cut by a
+reset would be decoded as a new command.
+
+The echo FIFO's two pointers are reset only together by ``rst_n``. An abort
+does not reset them. ``capture_writer`` drains the FIFO at all times and
+discards words until the first word tagged with ``echo_first`` after a
+trigger is accepted, and the abort reaches the echo side as the synchronized
+level that closes the window gate.
+
+The trigger passes a two-stage synchronizer and is taken on its rising edge.
+No port accepts a transfer while the logic behind it is in reset: ``busy`` is
+high during reset and for the cycle of an abort, and a trigger is refused
+then.
+
+7. Modes
+========
+
+Three timing modes are signed off, as listed below.
+
+.. table:: Timing modes
+
+   =====  ==========  =======  ===============================================================
+   Mode   test_mode   scan_en  Timing
+   =====  ==========  =======  ===============================================================
+   func   0           0        core_clk 8.51 ns, echo_clk, spi_clk, law_div_clk, law_clk
+   shift  1           free     every domain on core_clk through the clock muxes, 50 ns (20 MHz)
+   bist   0           0        func with the BIST sequencer running at 8.51 ns
+   =====  ==========  =======  ===============================================================
+
+In shift mode only ``test_mode`` is fixed, so both the shift paths and the
+capture cycle between domains (``scan_en`` low, one ``core_clk`` pulse
+clocking all four domains) are timed at 50 ns. A mode that held ``scan_en``
+high would block every functional path and leave the hold of the capture
+cycle between the unbalanced local trees unchecked.
+
+8. Test
+=======
+
+The design has full scan with clock gating. Flops are swapped for scan flops
+after the floorplan and stitched by placement into four chains balanced
+within one flop. ``scan_in[3:0]`` enter on ``echo_data[3:0]`` and
+``scan_out[3:0]`` leave on ``law_data[3:0]`` while ``test_mode`` is high.
+The chains are shifted by ``core_clk`` at 20 MHz. Clock gates are
+``sg13g2_slgcp_1`` with ``scan_en`` on the test enable. No chain ends on the
+first stage of a synchronizer, and lockup latches join branches of different
+domains.
+
+The BIST sequencer runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down
+r1 w0, r0) through each macro's BIST port at speed, one macro at a time in
+index order, so that BIST power stays below the functional peak. It is
+started over SPI, takes about 48,600 cycles for all 11 macros, and reports a
+fail flag for each macro. Every macro holds zeros afterwards, so the geometry
+table must be loaded again.
+
+9. Floorplan
+============
+
+The outline follows from the 53% starting utilization, taken as standard
+cells plus macros over the core and measured on the placed design after the
+scan swap and before the clock tree. The macros cover 1.349 mm2 (8 x
+150,101 um2 and 3 x 49,489 um2). With about 0.65 mm2 of cells the core is
+about 3.77 mm2, 1,940 um square. The bond pad (70 um), the seal-ring offset
+(70 um), the pad depth (180 um) and a 35 um ring margin add about 355 um per
+side, so the die is about 2,650 um square. The outline is fixed at RTL freeze
+from the measured cell area.
+
+The two 512x64 banks sit along the north core edge, the capture bank in the
+northwest corner and the law bank in the northeast, where no signal has to
+cross them. Each bank is two facing pairs of horizontal strips with a 60 um
+pin channel for each pair, about 784 um by 905 um, set 60 um in from the
+west or east core edge for the routing channel of the pads in front of it.
+The read registers and bank-side BIST registers are placed in the channels.
+Below the banks, from west to east, lie ``echo_capture`` along the west edge,
+then ``capture_writer``, ``echo_extractor`` and ``surface_fit``. The two
+profile SRAMs sit side by side at the centre with pins facing south over
+``leg_unit``, the broadcast registers and ``search_control``, with the lanes
+in two rows of four below them. ``law_convert`` and ``law_readout`` follow
+toward the east edge. The geometry table, the register file, the SPI slave,
+the BIST sequencer and the reset block sit in the south centre.
+
+Halos of 20 um apply to the macro edges without pins. The 60 um between
+facing pin edges is kept free of halos, so each channel keeps 15 rows for its
+registers and the hold buffers that the SRAM inputs need.
+
+10. Clock Tree
+==============
+
+``core_clk`` enters at the southwest corner. The farthest sinks are the outer
+ends of the law bank channels, about 3.7 mm from pin 1 by Manhattan distance,
+and the capture bank channels are nearly as far. A designed trunk of
+``sg13g2_buf_16`` repeaters on double-width Metal4 and Metal5 carries the
+clock to the centre of the lane array, and the two bank branches are taken
+off it. The insertion budget to the farthest sink is derived in the table
+below.
+
+.. table:: Insertion budget to the farthest sink
+
+   ===========================================  ==========
+   Part                                         Delay (ns)
+   ===========================================  ==========
+   input pad                                    0.30
+   3.7 mm of repeated wire at 0.4 ns/mm         1.50
+   clock gate                                   0.45
+   two local levels                             0.50
+   total                                        2.75
+   total with the 5% late derate                2.90
+   limit                                        3.50
+   ===========================================  ==========
+
+Skew is held to 0.6 ns over every ``core_clk`` sink, macro clock pins
+included. Macro clock pins may be up to 0.3 ns early to help the read paths.
+``echo_clk``, ``spi_clk`` and ``law_div_clk`` have small local trees beside
+their pads. The ``echo_clk`` insertion must stay under about 1.0 ns for the
+echo input hold.
+
+11. Power Grid
+==============
+
+The core grid is fed by five VDD and five VSS pads. A ring on TopMetal1 and
+TopMetal2 joins the pads. TopMetal1 vertical and TopMetal2 horizontal stripes
+cover the core, and Metal1 rails reach TopMetal1 through via stacks. Metal5
+horizontal straps cross the Metal4 supply pins of each SRAM (VDD!, VDDARRAY!
+and VSS!) and join TopMetal1. Metal5 straps are used only over the SRAMs,
+because Metal5 is the only signal layer over them. The IO supply runs in the
+pad ring by abutment.
+
+Static drop scales with current, so the limit of 2% at 1.25 times the peak
+workload is 1.6% of the supply at the peak workload, 17.3 mV at 1.08 V. The
+current density limits are scaled the same way. The limit of 70% of the
+technology LEF's DC current density at 1.25 times the peak is 56% at the
+peak, as listed below.
+
+.. table:: Current density limits at the peak workload
+
+   ===================  ===============  ==================
+   Layer                LEF limit        56% of the limit
+   ===================  ===============  ==================
+   Via1 to Via4         0.4 mA per cut   0.224 mA per cut
+   TopVia1              1.4 mA per cut   0.784 mA per cut
+   TopVia2              10 mA per cut    5.6 mA per cut
+   Metal1               1.0 mA/um        0.56 mA/um
+   Metal2 to Metal5     2.0 mA/um        1.12 mA/um
+   TopMetal1            15 mA/um         8.4 mA/um
+   TopMetal2            16 mA/um         8.96 mA/um
+   ===================  ===============  ==================
+
+The peak power is expected near 120 mW (each SRAM access costs about 80 pJ),
+that is 111 mA or 22 mA for each VDD pad at 1.08 V, and 27.8 mA for each pad
+at 1.25 times the peak. These figures are estimates until the sign-off power
+run on the routed database replaces them.
+
+12. Timing Budgets
+==================
+
+Setup uncertainty is 3% of each clock's period and hold uncertainty 50 ps,
+with 5% early and late derates on cells and nets. The CORDIC stages, the
+velocity-ratio multiply and the law scaling are pipelined until placed timing
+at the slow corner is within 5% of the period.
+
+The port budgets are listed in the table below.
+
+.. table:: Port budgets
+
+   ===================================  ===========  =================================================
+   Ports                                Clock        Budget
+   ===================================  ===========  =================================================
+   echo_data, echo_valid, echo_first    echo_clk     input delay 1.0 ns to 4.5 ns at the pin
+   law_data, law_valid                  law_clk      output delay up to 7.7 ns, edge aligned
+   spi_mosi, spi_cs_n                   spi_clk      input delay up to 40% of the period
+   spi_miso                             spi_clk      output delay up to 40% of the period
+   every port in shift mode             core_clk     10 ns each way
+   rst_n, trigger, irq, busy            none         asynchronous, maximum delay bound
+   ===================================  ===========  =================================================
+
+``spi_miso`` is launched from the rising edge of ``spi_clk``. A falling-edge
+launch would leave 5 ns, which the pads and the local tree alone use up.
+Output loads are 10 pF.
+
+13. Sign-off
+============
+
+The level is ``beigel_flp``, configured in ``signoff/beigel_flp.toml`` with
+the locked limits in ``signoff/beigel_flp.limits.toml``. The project's own
+scripts measure what the sign-off command does not: utilization,
+``core_clk`` insertion and skew from the pad over every sink, current density
+against 56% of the LEF limits, the profile latency (a testbench assertion),
+scan shift through every chain, BIST on the final netlist, and a four-state
+run in which no control output is unknown after reset.
