@@ -285,7 +285,12 @@ Liberty view, and ``mbist`` changes A_BIST_EN only while the macro is idle.
 The capture bank is written by ``capture_writer`` and then read by
 ``echo_extractor``. The two never overlap, because the extraction of a frame
 starts only after its capture ends and the next capture starts only after
-the fit. The geometry table is shared by the search, the fit and the serial
+the fit. The fit keeps its 64 tangent points in the capture bank, tangent
+point e in word 32 (e mod 16) of macro e/16 (bits 31:0, the word that holds
+samples 0 to 3 of element e), which the extractor has already read by then.
+This saves a 64-word register store of about 10,900 cells. The fit writes
+only in cycles that the extractor leaves free, and the bank's read data
+changes only on reads. The geometry table is shared by the search, the fit and the serial
 port with fixed priority in that order. The law bank is shared by
 ``law_readout`` and ``law_convert``, and the readout wins. The outcome of
 each case is given in the BEIGEL-FLP Interface Specification, section 6.
