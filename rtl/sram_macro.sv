@@ -2,7 +2,8 @@
 // sram_macro.sv   Single-port SRAM macro with read register and BIST port
 // ---------------------------------------------------------------------------
 module sram_macro #(
-    parameter int WORDS = 512
+    parameter  int WORDS = 512,
+    localparam int WIDTH = (WORDS == 512) ? 64 : 32
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
@@ -22,8 +23,6 @@ module sram_macro #(
     input  logic [WIDTH-1:0]         bist_din
 );
 
-    localparam int WIDTH = (WORDS == 512) ? 64 : 32;
-    localparam int ABITS = $clog2(WORDS);
 
     logic [WIDTH-1:0] macro_dout;
     logic             read_issued;
