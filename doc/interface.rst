@@ -112,7 +112,10 @@ clocks counted from 1 at the first rising edge after ``spi_cs_n`` falls.
    read   56      8 dummy, data   data[31] sampled by the host at clock 25, data[0] at clock 56
    =====  ======  ==============  ===================================================================
 
-``spi_miso`` is 0 outside the read data bits. Clocks beyond the listed count
+``spi_miso`` is 0 outside the read data bits. A read that the register file
+has not answered by clock 23 returns 0. This can only happen when the search
+and the fit hold the geometry table port for about 40 ``core_clk`` cycles,
+which they never do in operation. Clocks beyond the listed count
 are ignored until ``spi_cs_n`` rises. A write cut short is not performed. A
 read's side effects happen after its 16th clock. ``spi_cs_n`` must be high
 for at least 100 ns between transfers.
@@ -182,11 +185,14 @@ outcome, are listed in the table below.
                                                 readout of frame N is ahead of the writes of frame N + 1 by design
    capture bank, capture_writer and extractor   never at once: extraction starts after the capture of the same frame
    trigger while busy                           refused, STATUS.TRIG_REFUSED set, the frame in progress is unaffected
-   SPI access during a frame                    served. Register writes take effect at once. A change of a scale
-                                                register during a frame can give that frame a mix of old and new
-                                                values, so the host changes them only between frames
+   SPI access during a frame                    served. Register writes take effect at once. VELOCITY_RATIO and
+                                                DELAY_SCALE are sampled when the search of a frame starts, so a
+                                                change applies from the next search. The host should change
+                                                RANGE_SCALE only while no frame is in the pipeline
    BIST_START during a frame                    refused, STATUS.BIST_REFUSED set, the frame is unaffected
    trigger during BIST                          refused (busy is high)
+   SPI geometry access during BIST              answered at once. A write is dropped and a read returns 0, because
+                                                the BIST owns the table
    ABORT during BIST                            no effect on the BIST
    ABORT during an SPI read                     the read is answered normally
    ===========================================  =====================================================================

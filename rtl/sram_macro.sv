@@ -23,7 +23,6 @@ module sram_macro #(
     input  logic [WIDTH-1:0]         bist_din
 );
 
-
     logic [WIDTH-1:0] macro_dout;
     logic             read_issued;
 
