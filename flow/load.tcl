@@ -1,0 +1,60 @@
+# ---------------------------------------------------------------------------
+# load.tcl   Views and checkpoints common to the stages
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+# Trial runs can point the flow at another netlist or SDC.
+if {[info exists ::env(FLOW_NETLIST)]} { set netlist $::env(FLOW_NETLIST) }
+if {[info exists ::env(FLOW_SDC)]} { set sdc $::env(FLOW_SDC) }
+if {[info exists ::env(FLOW_RESULTS)]} { set result_dir $::env(FLOW_RESULTS) }
+
+set platform_dir $::env(FLOW_HOME)/$platform_views
+set sram_dir     $::env(PDK_ROOT)/$sram_views
+file mkdir $result_dir
+set_thread_count $threads
+
+proc macro_view {master kind suffix} {
+    global platform_dir sram_dir
+    foreach folder [list $platform_dir $sram_dir] {
+        set path $folder/$kind/$master$suffix
+        if {[file exists $path]} { return $path }
+    }
+    error "no $kind view for $master"
+}
+
+# Database names keep the netlist's escapes; patterns match them without.
+proc plain_name {object} {
+    string map {\\ {}} [$object getName]
+}
+
+proc read_timing_views {} {
+    global platform_dir slow_libs macro_masters slow_macro_suffix
+    foreach lib $slow_libs { read_liberty $platform_dir/lib/$lib }
+    foreach master $macro_masters { read_liberty [macro_view $master lib $slow_macro_suffix] }
+}
+
+proc read_constraints {} {
+    global sdc platform_dir
+    read_sdc $sdc
+    source $platform_dir/setRC.tcl
+}
+
+proc set_layers {} {
+    global signal_layers clock_layers
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc load_checkpoint {name} {
+    global result_dir
+    read_timing_views
+    read_db $result_dir/$name.odb
+    read_constraints
+    set_layers
+}
+
+proc save_checkpoint {name} {
+    global result_dir
+    write_db $result_dir/$name.odb
+    write_def $result_dir/$name.def
+}
