@@ -322,9 +322,9 @@ module flp_core #(
     assign scan_out = 4'b0000;
 
     for (genvar i = 0; i < 4; i++) begin : g_scan_out
-        scan_mux u_mux (
+        test_mux u_mux (
             .functional (law_word[i]),
-            .scan       (scan_out[i]),
+            .test       (scan_out[i]),
             .test_mode  (test_mode),
             .out        (law_data[i])
         );

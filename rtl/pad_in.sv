@@ -13,15 +13,11 @@ module pad_in (
     assign pad_net = pad;
 
     // Supply pins are joined by the pad ring abutment.
-    // verilator lint_off PINCONNECTEMPTY
+    // verilator lint_off PINMISSING
     sg13g2_IOPadIn u_cell (
-        .iovdd(),
-        .iovss(),
-        .vdd  (),
-        .vss  (),
         .pad  (pad_net),
         .p2c  (p2c)
     );
-    // verilator lint_on PINCONNECTEMPTY
+    // verilator lint_on PINMISSING
 
 endmodule

@@ -7,15 +7,11 @@ module pad_out (
 );
 
     // Supply pins are joined by the pad ring abutment.
-    // verilator lint_off PINCONNECTEMPTY
+    // verilator lint_off PINMISSING
     sg13g2_IOPadOut16mA u_cell (
-        .iovdd(),
-        .iovss(),
-        .vdd  (),
-        .vss  (),
         .pad  (pad),
         .c2p  (c2p)
     );
-    // verilator lint_on PINCONNECTEMPTY
+    // verilator lint_on PINMISSING
 
 endmodule

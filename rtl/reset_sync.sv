@@ -18,6 +18,11 @@ module reset_sync (
     );
 
     // Scan needs the reset straight from its pin.
-    assign rst_n_out = test_mode ? rst_n_in : synced;
+    test_mux u_bypass (
+        .functional (synced),
+        .test       (rst_n_in),
+        .test_mode  (test_mode),
+        .out        (rst_n_out)
+    );
 
 endmodule

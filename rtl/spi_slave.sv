@@ -30,18 +30,27 @@ module spi_slave (
     // is cleared by rst_n and opens again only while spi_cs_n is high, so the
     // rest of a transfer that saw rst_n is ignored.
     logic spi_armed;
+    logic serial_enable;
     logic serial_rst_n;
 
-    always_latch begin
-        if (!rst_n) begin
-            spi_armed = 1'b0;
-        end else if (spi_cs_n) begin
-            spi_armed = 1'b1;
-        end
-    end
+    // The kit latch is used by name, so simulation and the netlist agree on
+    // a flop that samples it on the same edge.
+    sg13g2_dlhrq_1 u_armed (
+        .D       (1'b1),
+        .GATE    (spi_cs_n),
+        .RESET_B (rst_n),
+        .Q       (spi_armed)
+    );
+
+    assign serial_enable = spi_armed && !spi_cs_n;
 
     // Scan takes the reset straight from rst_n.
-    assign serial_rst_n = test_mode ? rst_n : (spi_armed && !spi_cs_n);
+    test_mux u_reset_bypass (
+        .functional (serial_enable),
+        .test       (rst_n),
+        .test_mode  (test_mode),
+        .out        (serial_rst_n)
+    );
 
     // -----------------------------------------------------------------------
     // Serial logic

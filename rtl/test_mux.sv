@@ -1,18 +1,19 @@
 // ---------------------------------------------------------------------------
-// scan_mux.sv   Test-mode select of a scan output onto a port
+// test_mux.sv   Test-mode select kept as one kit cell
 // ---------------------------------------------------------------------------
-module scan_mux (
+module test_mux (
     input  logic functional,
-    input  logic scan,
+    input  logic test,
     input  logic test_mode,
     output logic out
 );
 
-    // A kit cell keeps the select in the netlist while the chain end is still
-    // tied off, so scan stitching can connect the chain to its A1 pin.
+    // A kit cell keeps the select in the netlist, so case analysis on
+    // test_mode cuts the test path in every functional timing and crossing
+    // check, and scan stitching can reach a tied-off A1 pin.
     sg13g2_mux2_1 u_cell (
         .A0(functional),
-        .A1(scan),
+        .A1(test),
         .S (test_mode),
         .X (out)
     );
