@@ -1,0 +1,112 @@
+# ---------------------------------------------------------------------------
+# tools.mk   Tool command lines, synthesis and equivalence rules
+# ---------------------------------------------------------------------------
+# Included by the top Makefile, which sets BUILD, TOP, RTL_FILES and
+# FLOW_SDC before it.
+
+KIT          ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# ---------------------------------------------------------------------------
+# Command lines
+# ---------------------------------------------------------------------------
+
+SYNTH        := gatesyn
+PNR          := laypnr
+SIM          := poppy sim
+EQUIV        := eqcheck
+
+# Simulator entry points for the testbench rules
+SIM_RUN      := poppy sim
+SIM_FLAGS    := --top beigel_flp_tb
+SIM_SEED     ?= 1
+SIM_VERILATE := poppy verilate
+
+# ---------------------------------------------------------------------------
+# Slow-corner views
+# ---------------------------------------------------------------------------
+
+CELL_LIB     := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+PAD_LIB      := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SRAM_LIBS    := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SLOW_LIBS    := $(CELL_LIB) $(PAD_LIB) $(SRAM_LIBS)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_DIR    := $(BUILD)/synth
+SYNTH_NET    := $(SYNTH_DIR)/$(TOP).v
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+SYNTH_INPUTS := design.json $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+
+# The stamp holds the hashes of every input and is rewritten only when one
+# of them changes, so a file that is touched or checked out again with the
+# same content does not start synthesis.
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/files.f: $(SYNTH_DIR)/inputs.sha256
+	printf '%s\n' $(abspath $(RTL_FILES)) > $@
+
+$(SYNTH_NET): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/files.f
+	rm -rf $(SYNTH_STAGES)
+	$(SYNTH) tools/synth.tcl $(TOP) $(SYNTH_DIR)/files.f $(FLOW_SDC) $@ $(SYNTH_STAGES) \
+	    $(SYNTH_DIR)/reports > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# The last netlist of the flow, else the synthesized one
+EQ_NETLIST   ?= $(firstword $(shell ls -t $(BUILD)/pnr/*.v 2>/dev/null) $(SYNTH_NET))
+EQ_DIR       := $(BUILD)/eq
+EQ_TIME      ?= 3600
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the resolved folder with its inputs one level below.
+EQ_REAL       = $(realpath $(EQ_DIR))
+
+$(EQ_DIR)/in/ref.v: $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/files.f
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	    --findings $(EQ_DIR)/in/ref.findings -o $@ $(abspath $(RTL_FILES)) > $(EQ_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+
+# test_mode puts scan_out on law_data[3:0] and core_clk on every domain, and
+# scan_en shifts the chains, so both are held at their functional values.
+$(EQ_DIR)/job.yaml: $(EQ_DIR)/in/ref.v tools/tools.mk
+	@mkdir -p $(@D)
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'echo_clk', 'spi_clk']"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eq.log'"; \
+	  echo "budget_wall_s: $(EQ_TIME)"; } > $@
+
+eq: $(EQ_DIR)/job.yaml $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)/in/stages $(EQ_DIR)/in/net.v
+	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_STAGES) $(EQ_DIR)/in/stages
+	cd $(EQ_REAL) && $(EQUIV) --config job.yaml
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+FORCE:
+
+.PHONY: eq FORCE
