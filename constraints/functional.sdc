@@ -30,7 +30,7 @@ create_generated_clock -name law_clk -source [get_pins $law_mux_out] -divide_by 
 # The latch spi_armed is opened by spi_cs_n between transfers and no timed
 # clock reaches its enable. A clock on the enable pin times the latch and its
 # path into the asynchronous reset of the serial logic.
-create_clock -name spi_cs_clk -period $spi_period [get_pins u_core/u_spi/spi_armed*/GATE]
+create_clock -name spi_cs_clk -period $spi_period [get_pins u_core/u_spi/u_armed/GATE]
 
 foreach {clock setup} {
     core_clk     0.256

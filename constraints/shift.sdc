@@ -25,7 +25,7 @@ create_generated_clock -name law_clk -source [get_ports core_clk] -divide_by 1 \
 
 # spi_armed keeps its own enable clock, as in mission mode. Its output is
 # idle here because test_mode hands the serial reset to rst_n.
-create_clock -name spi_cs_clk -period $shift_period [get_pins u_core/u_spi/spi_armed*/GATE]
+create_clock -name spi_cs_clk -period $shift_period [get_pins u_core/u_spi/u_armed/GATE]
 
 foreach clock {core_clk law_clk spi_cs_clk} {
     set_clock_uncertainty -setup 1.500 [get_clocks $clock]

@@ -22,14 +22,21 @@ set dbu   [$block getDbUnitsPerMicron]
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-set core_width  [expr {$core_sites * $site_width}]
-set core_height [expr {$core_rows * $row_height}]
-set core_right  [expr {$core_x + $core_width}]
-set core_top    [expr {$core_y + $core_height}]
-
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_size $die_size] \
-    -core_area [list $core_x $core_y $core_right $core_top]
+    -core_area [list $core_x $core_y \
+                    [expr {$core_x + $core_sites * $site_width}] \
+                    [expr {$core_y + $core_rows * $row_height}]]
+
+# Everything below counts from the outline as built
+set core        [$block getCoreArea]
+set core_left   [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right  [expr {[$core xMax] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
+set die_top     [expr {[[$block getDieArea] yMax] / double($dbu)}]
+puts [format "floorplan: core %.2f x %.2f um, %d rows" \
+    [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] [llength [$block getRows]]]
 
 foreach layer $track_layers {
     make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
@@ -95,10 +102,11 @@ proc place_group {row entries from to descending} {
     }
 }
 
-set row_start  [expr {$io_offset + $pad_depth}]
-set row_end    [expr {$die_size - $io_offset - $pad_depth}]
-set bank_height [expr {4 * 191.34 + 2 * $pin_channel + $macro_halo}]
-set bank_bottom [expr {$core_top - $bank_height}]
+set row_start    [expr {$io_offset + $pad_depth}]
+set row_end      [expr {$die_top - $io_offset - $pad_depth}]
+set strip_height [expr {[[[ord::get_db] findMaster [lindex $macro_masters 0]] getHeight] / double($dbu)}]
+set bank_height  [expr {4 * $strip_height + 2 * $pin_channel + $macro_halo}]
+set bank_bottom  [expr {$core_top - $bank_height}]
 
 place_group IO_SOUTH $pads_south      $row_start   $row_end     0
 place_group IO_EAST  $pads_east_lower $row_start   $bank_bottom 0
@@ -186,11 +194,11 @@ proc place_bank {macros x} {
 }
 
 set bank_width [macro_width $capture(0)]
-place_bank [list $capture(0) $capture(1) $capture(2) $capture(3)] [expr {$core_x + $bank_edge_gap}]
+place_bank [list $capture(0) $capture(1) $capture(2) $capture(3)] [expr {$core_left + $bank_edge_gap}]
 place_bank [list $law(0) $law(1) $law(2) $law(3)] [expr {$core_right - $bank_edge_gap - $bank_width}]
 
 # Profile banks side by side at the centre with pins facing south
-set centre_x   [expr {($core_x + $core_right) / 2.0}]
+set centre_x   [expr {($core_left + $core_right) / 2.0}]
 set profile_w  [macro_width $profile(0)]
 set profile_h  [macro_height $profile(0)]
 set profile_y  [expr {$bank_bottom - $profile_drop - $profile_h}]
@@ -198,7 +206,7 @@ place_at $profile(0) [expr {$centre_x - $profile_gap / 2.0 - $profile_w}] $profi
 place_at $profile(1) [expr {$centre_x + $profile_gap / 2.0}] $profile_y R0
 
 # Geometry table at the south centre, pins facing the logic above it
-place_at $geometry [expr {$centre_x - [macro_width $geometry] / 2.0}] [expr {$core_y + $geometry_lift}] MX
+place_at $geometry [expr {$centre_x - [macro_width $geometry] / 2.0}] [expr {$core_bottom + $geometry_lift}] MX
 
 # ---------------------------------------------------------------------------
 # Rows and keep-outs
@@ -211,8 +219,8 @@ proc hard_blockage {x1 y1 x2 y2} {
         [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
 
-# Halos only on the edges without pins, so that the 60 um between facing
-# pin edges stays open for the read and BIST registers.
+# Halos only on the edges without pins, so that the pin channel between
+# facing pin edges stays open for the read and BIST registers.
 set all_macros [list $geometry]
 foreach group {capture law profile} {
     foreach {index inst} [array get $group] { lappend all_macros $inst }
@@ -234,7 +242,7 @@ foreach inst $all_macros {
 
 # The pad channel between each bank and the core edge carries the nets of
 # the pads in front of the bank. Only repair buffers may go there.
-foreach x [list $core_x [expr {$core_right - $bank_edge_gap}]] {
+foreach x [list $core_left [expr {$core_right - $bank_edge_gap}]] {
     set channel [hard_blockage $x $bank_bottom [expr {$x + $bank_edge_gap}] $core_top]
     $channel setSoft
 }

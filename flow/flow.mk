@@ -1,18 +1,41 @@
 # ---------------------------------------------------------------------------
 # flow.mk   Layout stages from netlist to trial clock tree
 # ---------------------------------------------------------------------------
-# Needs PNR (the router, running a Tcl script and exiting), OPENROAD (the
-# open tool, same calling convention, for pictures) and PYTHON.
+# Needs PNR (the router, running a Tcl script and exiting) and PYTHON.
 
 PNR_RESULTS  ?= build/pnr
 FLOW_NETLIST ?= build/synth/beigel_flp.v
 FLOW_SDC     ?= constraints/flow.sdc
 PYTHON       ?= python3
+OPENROAD     ?= openroad
 
 export FLOW_NETLIST FLOW_SDC
 export FLOW_RESULTS := $(PNR_RESULTS)
 
-PNR_COMMON := flow/settings.tcl flow/load.tcl
+PNR_COMMON   := flow/settings.tcl flow/load.tcl
+FLOW_SDCS    := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# Each stage has a stamp with the hashes of its own inputs and of the stamp
+# before it. A stamp is rewritten only when that content changes, so a file
+# that is touched or checked out again does not start the stage, and a
+# checkpoint before it is needed only to exist.
+define pnr_stamp
+$(PNR_RESULTS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "netlist $$(FLOW_NETLIST) sdc $$(FLOW_SDC)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call pnr_stamp,1_floorplan,flow/floorplan.tcl $(PNR_COMMON) $(FLOW_NETLIST) $(FLOW_SDCS)))
+$(eval $(call pnr_stamp,2_scan,flow/scan.tcl $(PNR_RESULTS)/1_floorplan.sha256))
+$(eval $(call pnr_stamp,3_pdn,flow/pdn.tcl $(PNR_RESULTS)/2_scan.sha256))
+$(eval $(call pnr_stamp,4_place,flow/place.tcl $(PNR_RESULTS)/3_pdn.sha256))
+$(eval $(call pnr_stamp,5_cts,flow/cts_trial.tcl scripts/clock_report.tcl $(PNR_RESULTS)/4_place.sha256))
+$(eval $(call pnr_stamp,slack,scripts/mode_slack.tcl $(PNR_RESULTS)/5_cts.sha256))
+$(eval $(call pnr_stamp,pictures,flow/picture.tcl scripts/shrink_png.py $(PNR_RESULTS)/4_place.sha256))
 
 # Each stage reads the previous checkpoint and writes its own, with a log.
 define pnr_stage
@@ -25,19 +48,19 @@ endef
 # ---------------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------------
-$(PNR_RESULTS)/1_floorplan.odb: flow/floorplan.tcl $(PNR_COMMON) $(FLOW_NETLIST) $(FLOW_SDC)
+$(PNR_RESULTS)/1_floorplan.odb: $(PNR_RESULTS)/1_floorplan.sha256
 	$(call pnr_stage,flow/floorplan.tcl,1_floorplan)
 
-$(PNR_RESULTS)/2_scan.odb: flow/scan.tcl $(PNR_RESULTS)/1_floorplan.odb
+$(PNR_RESULTS)/2_scan.odb: $(PNR_RESULTS)/2_scan.sha256 | $(PNR_RESULTS)/1_floorplan.odb
 	$(call pnr_stage,flow/scan.tcl,2_scan)
 
-$(PNR_RESULTS)/3_pdn.odb: flow/pdn.tcl $(PNR_RESULTS)/2_scan.odb
+$(PNR_RESULTS)/3_pdn.odb: $(PNR_RESULTS)/3_pdn.sha256 | $(PNR_RESULTS)/2_scan.odb
 	$(call pnr_stage,flow/pdn.tcl,3_pdn)
 
-$(PNR_RESULTS)/4_place.odb: flow/place.tcl $(PNR_RESULTS)/3_pdn.odb
+$(PNR_RESULTS)/4_place.odb: $(PNR_RESULTS)/4_place.sha256 | $(PNR_RESULTS)/3_pdn.odb
 	$(call pnr_stage,flow/place.tcl,4_place)
 
-$(PNR_RESULTS)/5_cts.odb: flow/cts_trial.tcl scripts/clock_report.tcl $(PNR_RESULTS)/4_place.odb
+$(PNR_RESULTS)/5_cts.odb: $(PNR_RESULTS)/5_cts.sha256 | $(PNR_RESULTS)/4_place.odb
 	$(call pnr_stage,flow/cts_trial.tcl,5_cts)
 
 .PHONY: pnr-floorplan pnr-scan pnr-pdn pnr-place pnr-cts-trial pnr
@@ -46,7 +69,31 @@ pnr-scan:      $(PNR_RESULTS)/2_scan.odb
 pnr-pdn:       $(PNR_RESULTS)/3_pdn.odb
 pnr-place:     $(PNR_RESULTS)/4_place.odb
 pnr-cts-trial: $(PNR_RESULTS)/5_cts.odb
-pnr:           pnr-cts-trial pnr-check pnr-pictures
+pnr:           pnr-cts-trial pnr-slack pnr-check pnr-pictures
+
+# ---------------------------------------------------------------------------
+# Slack by mode
+# ---------------------------------------------------------------------------
+# Setup slack in the func and bist modes, with ideal clocks at placement and
+# propagated ones on the trial tree, one session each.
+SLACK_MODES  := func bist
+SLACK_SUMMARY := $(PNR_RESULTS)/slack_summary.txt
+
+.PHONY: pnr-slack
+pnr-slack: $(SLACK_SUMMARY)
+
+$(SLACK_SUMMARY): $(PNR_RESULTS)/slack.sha256 | $(PNR_RESULTS)/5_cts.odb
+	@rm -f $@.new
+	@for mode in $(SLACK_MODES); do \
+	    FLOW_SDC=constraints/$$mode.sdc SLACK_STAGE=4_place \
+	        $(PNR) scripts/mode_slack.tcl > $(PNR_RESULTS)/slack_4_place_$$mode.log 2>&1 || exit 1; \
+	    FLOW_SDC=constraints/$$mode.sdc SLACK_STAGE=5_cts SLACK_PROPAGATED=1 \
+	        $(PNR) scripts/mode_slack.tcl > $(PNR_RESULTS)/slack_5_cts_$$mode.log 2>&1 || exit 1; \
+	    head -1 $(PNR_RESULTS)/slack_4_place_$$mode.rpt >> $@.new; \
+	    head -1 $(PNR_RESULTS)/slack_5_cts_$$mode.rpt >> $@.new; \
+	done
+	@mv $@.new $@
+	@cat $@
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -63,8 +110,15 @@ pnr-check-selftest: $(PNR_RESULTS)/4_place.odb
 # Pictures
 # ---------------------------------------------------------------------------
 .PHONY: pnr-pictures
-pnr-pictures: $(PNR_RESULTS)/layout.png
+pnr-pictures: $(PNR_RESULTS)/layout.png $(PNR_RESULTS)/density.png
 
-$(PNR_RESULTS)/layout.png: flow/picture.tcl $(PNR_RESULTS)/4_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=4_place PICTURE_FILE=$@ \
-	    $(OPENROAD) flow/picture.tcl > $(PNR_RESULTS)/layout_picture.log 2>&1
+# The open tool draws both pictures from the DEF: the placed chip without
+# its power grid, and the placement density heat map over it.
+$(PNR_RESULTS)/layout.png $(PNR_RESULTS)/density.png &: $(PNR_RESULTS)/pictures.sha256 | $(PNR_RESULTS)/4_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=4_place PICTURE_FILE=$(PNR_RESULTS)/layout_large.png \
+	    DENSITY_FILE=$(PNR_RESULTS)/density.png \
+	    $(OPENROAD) -exit flow/picture.tcl > $(PNR_RESULTS)/layout_picture.log 2>&1 \
+	    || { tail -20 $(PNR_RESULTS)/layout_picture.log; exit 1; }
+	$(PYTHON) scripts/shrink_png.py $(PNR_RESULTS)/layout_large.png $(PNR_RESULTS)/layout.png \
+	    $$(sed -n 's/^set picture_oversample *//p' flow/settings.tcl)
+	rm $(PNR_RESULTS)/layout_large.png

@@ -6,6 +6,11 @@ source flow/load.tcl
 load_checkpoint 3_pdn
 set_dont_use $dont_use
 
+set block [ord::get_db_block]
+
+# Cells and macros over the core, after the scan swap and before any repair
+report_design_area
+
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
@@ -17,12 +22,22 @@ if {$timing_driven} {
 save_checkpoint 4_1_global
 
 # ---------------------------------------------------------------------------
-# Repair
+# Electrical repair
 # ---------------------------------------------------------------------------
+# The Liberty fanout limit is set on the design as well, so that the reset
+# and scan enable nets (about 3,000 and 10,500 loads) get buffer trees and
+# are not left to slew repair alone.
+set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+report_design_area
+
+# ---------------------------------------------------------------------------
+# Setup repair
+# ---------------------------------------------------------------------------
+repair_timing -setup -setup_margin $setup_margin
 save_checkpoint 4_2_repair
 
 # ---------------------------------------------------------------------------
@@ -45,31 +60,49 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 
-# Scan enable tree: widest net and enable pins reached through buffers
-set block [ord::get_db_block]
+# Widest reset and scan enable nets after buffering
+array set widest {RESET_B 0 SCE 0}
+foreach net [$block getNets] {
+    array set loads {RESET_B 0 SCE 0}
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[info exists loads($pin)]} { incr loads($pin) }
+    }
+    foreach pin {RESET_B SCE} { set widest($pin) [expr {max($widest($pin), $loads($pin))}] }
+}
+puts "place: widest net into reset pins $widest(RESET_B) loads, into scan enable pins $widest(SCE)"
+
+# Scan enable pins reached from the pad through buffers and inverters
 set frontier {}
 foreach iterm [[[$block findBTerm $scan_enable_port] getNet] getITerms] {
     set pad [$iterm getInst]
     if {[string match PAD* [[$pad getMaster] getType]]} { lappend frontier [[$pad findITerm p2c] getNet] }
 }
-set widest 0
 set enables 0
 while {[llength $frontier] > 0} {
     set next {}
     foreach net $frontier {
-        set loads 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { continue }
-            incr loads
             set inst [$iterm getInst]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend next [[$inst findITerm X] getNet] }
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend next [$output getNet] }
+                }
+            }
             if {[[$iterm getMTerm] getName] eq "SCE"} { incr enables }
         }
-        set widest [expr {max($widest, $loads)}]
     }
     set frontier $next
 }
-puts "place: scan enable reaches $enables SCE pins, widest net $widest loads"
+puts "place: scan enable reaches $enables scan enable pins"
 
-# Congestion probe; the routed result is not kept.
-global_route -congestion_report_file $result_dir/4_place_congestion.rpt
+# ---------------------------------------------------------------------------
+# Congestion probe
+# ---------------------------------------------------------------------------
+# The reductions are set only here, because the placer reads them too and
+# would spread the cells for them. The routed result is not kept.
+foreach {layers reduction} $route_reductions {
+    set_global_routing_layer_adjustment $layers $reduction
+}
+global_route -allow_congestion -congestion_report_file $result_dir/4_place_congestion.rpt

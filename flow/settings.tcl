@@ -28,18 +28,20 @@ set slow_macro_suffix _slow_1p08V_125C.lib
 # ---------------------------------------------------------------------------
 # Floorplan: outline
 # ---------------------------------------------------------------------------
-# Macros cover 8 x 150,101 + 3 x 49,489 = 1,349,276 um2 and the cells about
-# 650,000 um2 after the scan swap, so 53% needs a core of 3.77 mm2, 1,941 um
-# square. Width is 4,042 sites of 0.48 um (1,940.16 um) and height 513 rows
-# of 3.78 um (1,939.14 um). Each side adds a bond pad (70), the seal ring
-# offset (70), the pad depth (180) and a 35 um ring margin, 355 um in all,
-# so the die is 2,650 um square and leaves 2,010 um of pad row per edge.
+# Macros cover 8 x 150,101 + 3 x 49,489 = 1,349,276 um2. The scan stage
+# measures 2,634,397 um2 of cells and macros, so the cells cover 1,285,121
+# um2 after the swap, and 53% needs a core of 4.971 mm2, 2,229.6 um square.
+# Width is 4,645 sites of 0.48 um (2,229.60 um) and height 590 rows of
+# 3.78 um (2,230.20 um), which gives 52.98%. Each side adds a bond pad (70),
+# the seal ring offset (70), the pad depth (180) and a 35 um ring margin,
+# 355 um in all, so the die is 2,940 um square. The pad row is 2,300 um on
+# each edge, 28 pad widths, so both east IO pairs stay among the law outputs.
 set site              CoreSite
 set site_width        0.48
 set row_height        3.78
-set core_sites        4042
-set core_rows         513
-set die_size          2650.0
+set core_sites        4645
+set core_rows         590
+set die_size          2940.0
 set core_x            355.2
 set core_y            355.32
 set utilization_target    53.0
@@ -102,10 +104,12 @@ set pads_west_lower {
 # ---------------------------------------------------------------------------
 # Floorplan: macros
 # ---------------------------------------------------------------------------
-# Each bank is two facing pairs of 784.48 x 191.34 strips: 4 x 191.34 + 2 x 60
-# (pin channels) + 20 (back-to-back halo) = 905.36 um tall.
+# Each bank is two facing pairs of 784.48 x 191.34 strips: 4 x 191.34 + 2 x 80
+# (pin channels) + 20 (back-to-back halo) = 945.36 um tall. The pin channels
+# are 80 um, not 60, because global routing overflowed at the inner mouth of
+# each lower channel, where the read data of two macros leaves the bank.
 set macro_halo        20.0
-set pin_channel       60.0
+set pin_channel       80.0
 set bank_edge_gap     60.0
 set profile_gap       20.0
 set profile_drop      100.0
@@ -166,9 +170,22 @@ set scan_chain_file   scan_chains.txt
 # Placement
 # ---------------------------------------------------------------------------
 set place_density     0.62
-set timing_driven     0
+set timing_driven     1
 set dont_use          {sg13g2_IOPad* sg13g2_sighold}
 set max_fanout        8
+set slew_margin       10
+set cap_margin        10
+set setup_margin      0.0
+
+# Global route capacity taken off each layer for the congestion probe
+set route_reductions  {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+# The layout is drawn at three times the width and averaged down.
+set picture_width      600
+set picture_oversample 3
 
 # ---------------------------------------------------------------------------
 # Clock tree trial

@@ -105,15 +105,25 @@ def strip(box, edge, depth):
             "W": (x1 - depth, y1, x1, y2), "E": (x2, y1, x2 + depth, y2)}[edge]
 
 
-def reaches(source, target, layout, components, pins_of, depth=4):
-    """Whether a net reaches another, directly or through repair buffers."""
-    frontier = {source}
+def reaches(source, target, layout, components, pins_of, depth=8):
+    """Whether a net reaches another, directly or through repair buffers and
+    pairs of inverters, so that the polarity is kept."""
+    frontier = {(source, False)}
     for _ in range(depth):
-        if target in frontier:
+        if (target, False) in frontier:
             return True
-        frontier = {pins_of[inst].get("X") for net in frontier for inst, pin in layout["nets"].get(net, [])
-                    if pin == "A" and components.get(inst, ("",))[0].startswith("sg13g2_buf")} - {None}
-    return target in frontier
+        following = set()
+        for net, inverted in frontier:
+            for inst, pin in layout["nets"].get(net, []):
+                master = components.get(inst, ("",))[0]
+                if pin != "A":
+                    continue
+                if master.startswith("sg13g2_buf") and pins_of[inst].get("X"):
+                    following.add((pins_of[inst]["X"], inverted))
+                elif master.startswith("sg13g2_inv") and pins_of[inst].get("Y"):
+                    following.add((pins_of[inst]["Y"], not inverted))
+        frontier = following
+    return (target, False) in frontier
 
 
 # ---------------------------------------------------------------------------
@@ -207,7 +217,8 @@ def main():
     die = number("die_size")
     row_start = number("io_offset") + number("pad_depth")
     row_end = die - row_start
-    bank_bottom = core[3] - (4 * 191.34 + 2 * channel + halo)
+    strip_height = sizes[settings["macro_masters"][0]][1]
+    bank_bottom = core[3] - (4 * strip_height + 2 * channel + halo)
     placed = defaultdict(list)
     for name, component in components.items():
         if not component[0].startswith("sg13g2_IOPad"):

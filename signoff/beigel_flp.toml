@@ -91,7 +91,7 @@ reason = "scan flops, lockup latches and four chains are added in layout; the ch
 
 [[allow]]
 what   = "latch"
-names  = ["u_core/u_spi/spi_armed*"]
+names  = ["u_core/u_spi/u_armed"]
 reason = "spi_armed is cleared by rst_n and set only while spi_cs_n is high, so a transfer cut by a reset is ignored to its end"
 
 [[allow]]
@@ -158,7 +158,7 @@ reason = "held request and response words, taken only after the synchronized tog
 
 [[crossing]]
 scheme = "other"
-from   = ["spi_cs_n", "u_core/u_spi/spi_armed*"]
+from   = ["spi_cs_n", "u_core/u_spi/u_armed"]
 reason = "spi_cs_n and the spi_armed latch only hold the serial logic in reset, and spi_clk does not run while it is released"
 
 [[crossing]]

@@ -7,6 +7,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+import check_floorplan  # noqa: E402
+
 RESULTS = Path(os.environ.get("PNR_RESULTS", "build/pnr"))
 PLACED = RESULTS / "4_place.def"
 CHAINS = RESULTS / "scan_chains.txt"
@@ -41,3 +44,16 @@ def test_pad_moved_to_another_edge_fails(tmp_path):
     assert result.returncode == 1, result.stdout
     assert "VIOLATION south edge" in result.stdout
     assert "VIOLATION east edge" in result.stdout
+
+
+def test_chain_reach_keeps_polarity():
+    # Q -> inverter -> inverter -> SCD passes, one inverter alone does not.
+    components = {"inv_a": ("sg13g2_inv_1",), "inv_b": ("sg13g2_inv_2",), "buf": ("sg13g2_buf_1",)}
+    nets = {"q": [("inv_a", "A"), ("buf", "A")], "middle": [("inv_a", "Y"), ("inv_b", "A")],
+            "scd": [("inv_b", "Y")], "single": [("buf", "X")]}
+    pins_of = {"inv_a": {"A": "q", "Y": "middle"}, "inv_b": {"A": "middle", "Y": "scd"},
+               "buf": {"A": "q", "X": "single"}}
+    layout = {"nets": nets}
+    assert check_floorplan.reaches("q", "scd", layout, components, pins_of)
+    assert check_floorplan.reaches("q", "single", layout, components, pins_of)
+    assert not check_floorplan.reaches("q", "middle", layout, components, pins_of)

@@ -1,0 +1,87 @@
+# ---------------------------------------------------------------------------
+# eco.tcl   Timing ECO on the routed database
+# ---------------------------------------------------------------------------
+
+source flow/corners.tcl
+load_corner_checkpoint 6_route
+read_constraints_after_tree
+apply_sram_hold_margin
+
+set block [ord::get_db_block]
+set spef_dir  build/signoff/beigel_flp/parasitics
+set spef_slow $spef_dir/slow_1p08V_125C.spef
+set spef_fast $spef_dir/fast_1p32V_m40C.spef
+set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Cells and their masters, fill left out, to tell whether a repair changed
+# anything
+proc netlist_signature {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_fill_* $master]} { lappend cells "[$inst getName] $master" }
+    }
+    return [lsort $cells]
+}
+
+proc load_parasitics {} {
+    global spef_slow spef_fast extraction_rules
+    if {[file exists $spef_slow] && [file exists $spef_fast]} {
+        puts "eco: sign-off parasitics from $spef_slow and $spef_fast"
+        read_spef -corner slow $spef_slow
+        read_spef -corner fast $spef_fast
+    } else {
+        puts "eco: no sign-off parasitics, extracting"
+        extract_parasitics -ext_model_file $extraction_rules -for_timing
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Violations
+# ---------------------------------------------------------------------------
+load_parasitics
+report_corner_slack before
+set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_corner slow] max]}]
+set hold_wns 0.0
+foreach corner {slow fast} {
+    set hold_wns [expr {min($hold_wns, 1e9 * [sta::worst_slack_scene [sta::find_corner $corner] min])}]
+}
+report_checks -path_delay max -slack_max 0 -group_path_count 5 -format end
+report_checks -path_delay min -slack_max 0 -group_path_count 5 -format end
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Fillers come out so that new cells can be placed, and only the nets that
+# the repair touched are routed again.
+if {$setup_wns < 0 || $hold_wns < 0} {
+    set before [netlist_signature]
+    remove_fillers
+    global_route -start_incremental
+    if {$setup_wns < 0} { repair_timing -setup -setup_margin 0.0 }
+    if {$hold_wns < 0}  { repair_timing -hold -hold_margin $hold_margin }
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $filler_masters
+    global_connect
+
+    if {[netlist_signature] eq $before} {
+        puts "eco: the repair changed no cell"
+    } else {
+        detailed_route -output_drc $result_dir/7_eco_drc.rpt \
+            -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+        check_antennas -report_file $result_dir/7_eco_antennas.rpt
+        global_connect
+    }
+} else {
+    puts "eco: no violations, the database is unchanged"
+}
+save_checkpoint 7_eco
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+report_corner_slack after
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+exit

@@ -1,0 +1,101 @@
+# ---------------------------------------------------------------------------
+# route.mk   Clock tree, routing, ECO and GDS stages
+# ---------------------------------------------------------------------------
+# Needs PNR_RESULTS and FLOW_SDC from flow.mk, and PNR from the tool rules.
+
+OPENROAD     ?= openroad -exit -no_init
+KLAYOUT      ?= klayout
+PYTHON_EXE   ?= python3
+KIT_TECH     ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+LATE_COMMON  := flow/settings.tcl flow/load.tcl flow/corners.tcl $(wildcard constraints/*.sdc)
+
+# A stage reruns when the content of one of its inputs changes, not its
+# date: each stamp holds the inputs' hashes and is rewritten only when they
+# differ.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define late_stage
+	@mkdir -p $(PNR_RESULTS)
+	@start=$$(date +%s); \
+	$(PNR) $(1) > $(PNR_RESULTS)/$(2).log 2>&1 || { tail -30 $(PNR_RESULTS)/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(PNR_RESULTS)/run_times.txt
+endef
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+CTS_INPUTS   := flow/cts.tcl scripts/clock_tree_report.tcl $(LATE_COMMON) $(PNR_RESULTS)/4_place.odb
+
+$(PNR_RESULTS)/5_clock_tree.sha256: $(CTS_INPUTS) FORCE
+	$(call content_stamp,$(CTS_INPUTS))
+
+$(PNR_RESULTS)/5_clock_tree.odb: $(PNR_RESULTS)/5_clock_tree.sha256
+	$(call late_stage,flow/cts.tcl,5_clock_tree)
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+ROUTE_INPUTS := flow/route.tcl scripts/clock_tree_report.tcl $(LATE_COMMON) $(PNR_RESULTS)/5_clock_tree.odb
+
+$(PNR_RESULTS)/6_route.sha256: $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(PNR_RESULTS)/6_route.odb: $(PNR_RESULTS)/6_route.sha256
+	$(call late_stage,flow/route.tcl,6_route)
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+# The sign-off parasitics join the inputs once a sign-off run has left them.
+ECO_SPEF     := $(wildcard $(BUILD)/signoff/beigel_flp/parasitics/*.spef)
+ECO_INPUTS   := flow/eco.tcl $(LATE_COMMON) $(PNR_RESULTS)/6_route.odb $(ECO_SPEF)
+
+$(PNR_RESULTS)/7_eco.sha256: $(ECO_INPUTS) FORCE
+	$(call content_stamp,$(ECO_INPUTS))
+
+$(PNR_RESULTS)/7_eco.odb: $(PNR_RESULTS)/7_eco.sha256
+	$(call late_stage,flow/eco.tcl,7_eco)
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+# The final database is the ECO's, renamed to what sign-off reads.
+FINISH_INPUTS := scripts/finish_gds.py $(PNR_RESULTS)/7_eco.odb
+
+$(PNR_RESULTS)/final.sha256: $(FINISH_INPUTS) FORCE
+	$(call content_stamp,$(FINISH_INPUTS) $(PNR_RESULTS)/7_eco.def)
+
+$(PNR_RESULTS)/final.gds: $(PNR_RESULTS)/final.sha256
+	cp $(PNR_RESULTS)/7_eco.odb $(PNR_RESULTS)/final.odb
+	cp $(PNR_RESULTS)/7_eco.def $(PNR_RESULTS)/final.def
+	@start=$$(date +%s); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_TECH) $(PYTHON_EXE) scripts/finish_gds.py \
+	    --def $(PNR_RESULTS)/final.def --work $(PNR_RESULTS)/gds --klayout "$(KLAYOUT)" \
+	    --output $@ > $(PNR_RESULTS)/final_gds.log 2>&1 || { tail -30 $(PNR_RESULTS)/final_gds.log; exit 1; }; \
+	echo "final_gds: $$(( $$(date +%s) - start )) s" | tee -a $(PNR_RESULTS)/run_times.txt
+
+# ---------------------------------------------------------------------------
+# Pictures and clock check
+# ---------------------------------------------------------------------------
+$(PNR_RESULTS)/routed.png: flow/picture.tcl $(PNR_RESULTS)/6_route.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_route PICTURE_FILE=$@ \
+	    $(OPENROAD) flow/picture.tcl > $(PNR_RESULTS)/routed_picture.log 2>&1
+
+# Insertion and skew of the routed tree, extracted, at the slow corner
+clock-check: $(PNR_RESULTS)/6_route.odb
+	CLOCK_REPORT_STAGE=6_route $(PNR) scripts/clock_tree_report.tcl
+
+# ---------------------------------------------------------------------------
+# Stage targets
+# ---------------------------------------------------------------------------
+.PHONY: cts route eco finish gds clock-check
+cts:    $(PNR_RESULTS)/5_clock_tree.odb
+route:  $(PNR_RESULTS)/6_route.odb $(PNR_RESULTS)/routed.png
+eco:    $(PNR_RESULTS)/7_eco.odb
+finish: $(PNR_RESULTS)/final.gds
+gds:    finish
