@@ -1,0 +1,925 @@
+// ---------------------------------------------------------------------------
+// beigel_flp_tb.sv   Self-checking chip testbench
+// ---------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module beigel_flp_tb;
+
+    import beigel_flp_tb_pkg::*;
+
+    // -----------------------------------------------------------------------
+    // Board nets
+    // -----------------------------------------------------------------------
+    logic        core_clk  = 1'b0;
+    logic        echo_clk  = 1'b0;
+    logic        rst_n     = 1'b1;
+    logic        trigger   = 1'b0;
+    logic        test_mode = 1'b0;
+    logic        scan_en   = 1'b0;
+    logic        spi_clk;
+    logic        spi_cs_n;
+    logic        spi_mosi;
+    logic        spi_miso;
+    logic [11:0] echo_data;
+    logic        echo_valid;
+    logic        echo_first;
+    logic        law_clk;
+    logic [15:0] law_data;
+    logic        law_valid;
+    logic        irq;
+    logic        busy;
+
+    localparam real POLL_NS = 100.0;
+
+    logic        monitor_enable = 1'b0;
+    logic        outputs_checked = 1'b0;
+
+    beigel_flp dut (
+        .echo_clk   (echo_clk),
+        .echo_data  (echo_data),
+        .echo_valid (echo_valid),
+        .echo_first (echo_first),
+        .law_clk    (law_clk),
+        .law_data   (law_data),
+        .law_valid  (law_valid),
+        .core_clk   (core_clk),
+        .rst_n      (rst_n),
+        .trigger    (trigger),
+        .spi_clk    (spi_clk),
+        .spi_cs_n   (spi_cs_n),
+        .spi_mosi   (spi_mosi),
+        .spi_miso   (spi_miso),
+        .test_mode  (test_mode),
+        .scan_en    (scan_en),
+        .irq        (irq),
+        .busy       (busy)
+    );
+
+    spi_host u_spi (
+        .spi_clk  (spi_clk),
+        .spi_cs_n (spi_cs_n),
+        .spi_mosi (spi_mosi),
+        .spi_miso (spi_miso)
+    );
+
+    echo_source u_echo (
+        .echo_clk   (echo_clk),
+        .echo_data  (echo_data),
+        .echo_valid (echo_valid),
+        .echo_first (echo_first)
+    );
+
+    law_monitor u_law (
+        .law_clk   (law_clk),
+        .law_valid (law_valid),
+        .law_data  (law_data),
+        .enable    (monitor_enable)
+    );
+
+    // -----------------------------------------------------------------------
+    // Clocks
+    // -----------------------------------------------------------------------
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+            period_ns = 8.51;
+        end
+        forever begin
+            #(period_ns / 2.0);
+            core_clk = ~core_clk;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        core_cycle++;
+    end
+
+    // The echo clock starts at an odd offset so that its edges drift across
+    // the core clock edges instead of repeating a fixed phase.
+    initial begin
+        #3.37;
+        forever begin
+            #5.0;
+            echo_clk = ~echo_clk;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Output checks
+    // -----------------------------------------------------------------------
+    realtime busy_changed = 0.0;
+
+    always @(busy) begin
+        busy_changed = $realtime;
+    end
+
+    always @(negedge core_clk) begin
+        if (outputs_checked && $isunknown({busy, irq, law_clk, law_valid, law_data, spi_miso})) begin
+            fail($sformatf("unknown output: busy %b irq %b law_clk %b law_valid %b law_data %h spi_miso %b",
+                           busy, irq, law_clk, law_valid, law_data, spi_miso));
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Common steps
+    // -----------------------------------------------------------------------
+    task automatic wait_cycles(input int cycles);
+        repeat (cycles) @(posedge core_clk);
+    endtask
+
+    // Long waits use plain delays, because a pending wait on an expression
+    // is evaluated at every time step and slows the simulation down.
+    task automatic pause_cycles(input int cycles);
+        #(cycles * period_ns);
+    endtask
+
+    task automatic wait_busy_low(input real poll_ns);
+        while (busy !== 1'b0) #(poll_ns);
+    endtask
+
+    task automatic wait_element(input int element);
+        while (u_echo.element_now < element) #(POLL_NS);
+    endtask
+
+    task automatic wait_echo_idle();
+        while (u_echo.sending) #(POLL_NS);
+    endtask
+
+    // rst_n is asserted and released away from the core clock edges, as an
+    // asynchronous board reset would be.
+    task automatic assert_reset();
+        if (u_law.in_frame || law_valid === 1'b1) u_law.allow_cut();
+        u_law.drop_expected();
+        #(0.3 * period_ns);
+        rst_n = 1'b0;
+    endtask
+
+    task automatic release_reset();
+        #(0.41 * period_ns);
+        rst_n = 1'b1;
+        u_law.restart_clock_check();
+    endtask
+
+    // At power-up rst_n is high for 100 ns first. Every synchronized domain
+    // reset is then high once before it falls, because edge-triggered models
+    // from a random start never act on a reset level that is low from time
+    // zero, and the gated blocks have no clock edge to fall back on.
+    task automatic apply_reset();
+        if (!monitor_enable) #100.0;
+        assert_reset();
+        wait_cycles(20);
+        @(negedge core_clk);
+        release_reset();
+        if (!monitor_enable) u_spi.pulse_select();
+        monitor_enable  = 1'b1;
+        outputs_checked = 1'b1;
+        wait_cycles(8);
+    endtask
+
+    task automatic check_pin(input logic value, input logic expected, input string what);
+        if (value !== expected) begin
+            fail($sformatf("%s is %b, expected %b", what, value, expected));
+        end
+    endtask
+
+    task automatic check_reset_values(input string when);
+        u_spi.expect_word(REG_ID,             ID_VALUE,             {when, ": ID"});
+        u_spi.expect_word(REG_CONTROL,        32'h0,                {when, ": CONTROL"});
+        u_spi.expect_word(REG_STATUS,         32'h1,                {when, ": STATUS (BUSY with RUN low)"});
+        u_spi.expect_word(REG_IRQ_ENABLE,     32'h0,                {when, ": IRQ_ENABLE"});
+        u_spi.expect_word(REG_VELOCITY_RATIO, VELOCITY_RATIO_RESET, {when, ": VELOCITY_RATIO"});
+        u_spi.expect_word(REG_RANGE_SCALE,    RANGE_SCALE_RESET,    {when, ": RANGE_SCALE"});
+        u_spi.expect_word(REG_DELAY_SCALE,    DELAY_SCALE_RESET,    {when, ": DELAY_SCALE"});
+        u_spi.expect_word(REG_FRAME_COUNT,    32'h0,                {when, ": FRAME_COUNT"});
+        u_spi.expect_word(REG_BIST_RESULT,    32'h0,                {when, ": BIST_RESULT"});
+        u_spi.expect_word(REG_SCRATCH,        32'h0,                {when, ": SCRATCH"});
+        check_pin(busy, 1'b1, {when, ": busy"});
+        check_pin(irq, 1'b0, {when, ": irq"});
+        check_pin(law_valid, 1'b0, {when, ": law_valid"});
+    endtask
+
+    task automatic configure(input int case_index, input logic [31:0] irq_enable);
+        u_spi.write_word(REG_VELOCITY_RATIO, velocity_ratio[case_index]);
+        u_spi.write_word(REG_RANGE_SCALE,    range_scale[case_index]);
+        u_spi.write_word(REG_DELAY_SCALE,    delay_scale[case_index]);
+        u_spi.write_word(REG_IRQ_ENABLE,     irq_enable);
+        u_spi.expect_word(REG_VELOCITY_RATIO, velocity_ratio[case_index] & 32'hFFFF,   "VELOCITY_RATIO");
+        u_spi.expect_word(REG_RANGE_SCALE,    range_scale[case_index] & 32'hFFFF,      "RANGE_SCALE");
+        u_spi.expect_word(REG_DELAY_SCALE,    delay_scale[case_index] & 32'hFF_FFFF,   "DELAY_SCALE");
+        u_spi.write_word(REG_CONTROL, CONTROL_RUN);
+    endtask
+
+    task automatic load_geometry(input int case_index);
+        for (int word = 0; word < GEOMETRY_WORDS; word++) begin
+            u_spi.write_word(GEOMETRY_BASE + 9'(word), geometry[case_index][word]);
+        end
+        check_geometry(case_index, "geometry after load");
+    endtask
+
+    task automatic check_geometry(input int case_index, input string what);
+        int addresses[8] = '{0, 1, 127, 128, 191, 192, 200, 255};
+        foreach (addresses[i]) begin
+            u_spi.expect_word(GEOMETRY_BASE + 9'(addresses[i]), geometry[case_index][addresses[i]], what);
+        end
+    endtask
+
+    task automatic pulse_trigger();
+        trigger = 1'b1;
+        #60.0;
+        trigger = 1'b0;
+        #60.0;
+    endtask
+
+    // Echo windows begin at least 1.2 us after the trigger edge and never
+    // before the previous frame's windows are out.
+    task automatic send_echo_after(input realtime trigger_time, input int case_index);
+        wait_echo_idle();
+        if ($realtime < trigger_time + 1200.0) begin
+            #(trigger_time + 1200.0 - $realtime);
+        end
+        u_echo.send_frame(case_index, 1);
+    endtask
+
+    realtime accept_time [$];
+
+    // Triggers once busy is low and checks that busy rises, which is how the
+    // board sees that the frame was taken.
+    task automatic start_frame(input int case_index);
+        realtime trigger_time;
+        bit      accepted;
+
+        wait_busy_low(20.0);
+        #(0.17 * period_ns);
+        trigger_time = $realtime;
+        fork
+            pulse_trigger();
+        join_none
+        accepted = 0;
+        repeat (12) begin
+            @(posedge core_clk);
+            if (busy === 1'b1) accepted = 1;
+        end
+        if (!accepted) begin
+            fail("trigger with busy low was not taken (busy stayed low)");
+            return;
+        end
+        accept_time.push_back(trigger_time);
+        u_law.expect_frame(case_index);
+        fork
+            send_echo_after(trigger_time, case_index);
+        join_none
+    endtask
+
+    task automatic wait_frames(input int count);
+        while (u_law.frames_done < count) #(1000.0);
+    endtask
+
+    task automatic clear_status(input logic [31:0] bits);
+        u_spi.write_word(REG_STATUS, bits);
+    endtask
+
+    // law_valid falls at the first law_clk edge after the abort reaches the
+    // core, which leaves the request synchronizer and one law_clk period.
+    task automatic check_law_valid_falls(input realtime edge_time);
+        realtime limit;
+        limit = edge_time + 12.0 * period_ns;
+        while ($realtime < limit && law_valid !== 1'b0) begin
+            @(negedge core_clk);
+        end
+        if (law_valid !== 1'b0) begin
+            fail($sformatf("law_valid still high %0.1f ns after the abort write", $realtime - edge_time));
+        end
+    endtask
+
+    task automatic check_busy_falls(input realtime edge_time, input string what);
+        realtime limit;
+        limit = edge_time + 12.0 * period_ns;
+        while ($realtime < limit && busy !== 1'b0) begin
+            @(negedge core_clk);
+        end
+        if (busy !== 1'b0) begin
+            fail($sformatf("%s: busy still high %0.1f ns after the abort write", what,
+                           $realtime - edge_time));
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Run: workload
+    // -----------------------------------------------------------------------
+    task automatic run_workload();
+        longint frame_cycles;
+        longint first_period;
+        longint count;
+
+        apply_reset();
+        configure(0, 32'h2);
+        load_geometry(0);
+        check_pin(busy, 1'b0, "busy with RUN set and no frame");
+
+        for (int frame = 0; frame < 3; frame++) begin
+            start_frame(0);
+        end
+
+        for (int frame = 1; frame <= 3; frame++) begin
+            logic [31:0] data;
+            wait_frames(frame);
+            u_spi.read_word(REG_FRAME_COUNT, data);
+            count = data;
+            if (count != frame) fail($sformatf("FRAME_COUNT %0d after frame %0d", count, frame));
+            u_spi.expect_masked(REG_STATUS, 32'h1E, 32'h2, "STATUS after a frame");
+            check_pin(irq, 1'b1, "irq with FRAME_DONE enabled");
+            clear_status(32'h2);
+            u_spi.expect_masked(REG_STATUS, 32'h1E, 32'h0, "STATUS after FRAME_DONE clear");
+            if (u_law.frames_done == frame) check_pin(irq, 1'b0, "irq after FRAME_DONE clear");
+        end
+
+        if (u_law.words_checked != 3 * FRAME_WORDS) begin
+            fail($sformatf("%0d law words compared, expected %0d", u_law.words_checked, 3 * FRAME_WORDS));
+        end
+
+        // Frame 3 is taken when the search of frame 2 starts, which is also
+        // when frame 1 begins its readout, so the three stages overlap.
+        if (accept_time.size() == 3 && accept_time[2] > u_law.frame_end_time[0]) begin
+            fail("frame 3 was taken only after frame 1 had been read out");
+        end
+
+        first_period = u_law.completion_cycle[1] - u_law.completion_cycle[0];
+        frame_cycles = u_law.completion_cycle[2] - u_law.completion_cycle[1];
+        note($sformatf("frame periods %0d and %0d core cycles", first_period, frame_cycles));
+        $display("FIGURE frame_cycles %0d", frame_cycles);
+        if (frame_cycles * period_ns > 2.5e6) begin
+            fail($sformatf("frame period %0.1f us exceeds 2.5 ms", frame_cycles * period_ns / 1000.0));
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Run: registers
+    // -----------------------------------------------------------------------
+    task automatic run_registers();
+        logic [31:0] data;
+        int          lanes;
+        logic [8:0]  unused[7] = '{9'h00B, 9'h00C, 9'h010, 9'h03F, 9'h081, 9'h08A, 9'h0FF};
+        int          table_addresses[11] = '{0, 1, 2, 10, 127, 128, 129, 191, 192, 254, 255};
+
+        apply_reset();
+        check_reset_values("after reset");
+
+        // Configuration word
+        u_spi.read_word(REG_CONFIG, data);
+        lanes = data[3:0];
+        if (data[15:8] != 8'd128 || lanes < 6 || lanes > 10 || data[31:16] != 0 || data[7:4] != 0) begin
+            fail($sformatf("CONFIG reads %h", data));
+        end
+        note($sformatf("CONFIG %h: %0d lanes", data, lanes));
+
+        // Read and write fields
+        u_spi.write_word(REG_SCRATCH, 32'hFFFF_FFFF);
+        u_spi.expect_word(REG_SCRATCH, 32'hFFFF_FFFF, "SCRATCH ones");
+        u_spi.write_word(REG_SCRATCH, 32'hA5C3_0F96);
+        u_spi.expect_word(REG_SCRATCH, 32'hA5C3_0F96, "SCRATCH pattern");
+        u_spi.write_word(REG_SCRATCH, 32'h5A3C_F069);
+        u_spi.expect_word(REG_SCRATCH, 32'h5A3C_F069, "SCRATCH inverse pattern");
+        u_spi.write_word(REG_VELOCITY_RATIO, 32'hFFFF_FFFF);
+        u_spi.expect_word(REG_VELOCITY_RATIO, 32'h0000_FFFF, "VELOCITY_RATIO ones");
+        u_spi.write_word(REG_VELOCITY_RATIO, 32'h1234_5678);
+        u_spi.expect_word(REG_VELOCITY_RATIO, 32'h0000_5678, "VELOCITY_RATIO pattern");
+        u_spi.write_word(REG_RANGE_SCALE, 32'hFFFF_FFFF);
+        u_spi.expect_word(REG_RANGE_SCALE, 32'h0000_FFFF, "RANGE_SCALE ones");
+        u_spi.write_word(REG_RANGE_SCALE, 32'h8765_A987);
+        u_spi.expect_word(REG_RANGE_SCALE, 32'h0000_A987, "RANGE_SCALE pattern");
+        u_spi.write_word(REG_DELAY_SCALE, 32'hFFFF_FFFF);
+        u_spi.expect_word(REG_DELAY_SCALE, 32'h00FF_FFFF, "DELAY_SCALE ones");
+        u_spi.write_word(REG_DELAY_SCALE, 32'hC35A_6996);
+        u_spi.expect_word(REG_DELAY_SCALE, 32'h005A_6996, "DELAY_SCALE pattern");
+        u_spi.write_word(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+        u_spi.expect_word(REG_IRQ_ENABLE, 32'h0000_001E, "IRQ_ENABLE ones");
+        u_spi.write_word(REG_IRQ_ENABLE, 32'h0000_0000);
+        u_spi.expect_word(REG_IRQ_ENABLE, 32'h0000_0000, "IRQ_ENABLE zero");
+
+        // CONTROL, ABORT and BIST_START read 0
+        u_spi.write_word(REG_CONTROL, 32'hFFFF_FFF9);
+        u_spi.expect_word(REG_CONTROL, 32'h1, "CONTROL with every bit but ABORT and BIST_START");
+        check_pin(busy, 1'b0, "busy with RUN set");
+        u_spi.expect_word(REG_STATUS, 32'h0, "STATUS with RUN set");
+        u_spi.write_word(REG_CONTROL, CONTROL_RUN | CONTROL_ABORT);
+        u_spi.expect_word(REG_CONTROL, 32'h1, "CONTROL after ABORT");
+        u_spi.write_word(REG_CONTROL, 32'h0);
+        u_spi.expect_word(REG_CONTROL, 32'h0, "CONTROL cleared");
+        wait_cycles(4);
+        check_pin(busy, 1'b1, "busy with RUN clear");
+
+        // Read-only registers
+        u_spi.write_word(REG_ID, 32'hFFFF_FFFF);
+        u_spi.write_word(REG_FRAME_COUNT, 32'hFFFF_FFFF);
+        u_spi.write_word(REG_BIST_RESULT, 32'hFFFF_FFFF);
+        u_spi.write_word(REG_CONFIG, 32'hFFFF_FFFF);
+        u_spi.expect_word(REG_ID, ID_VALUE, "ID after write");
+        u_spi.expect_word(REG_FRAME_COUNT, 32'h0, "FRAME_COUNT after write");
+        u_spi.expect_word(REG_BIST_RESULT, 32'h0, "BIST_RESULT after write");
+        u_spi.expect_word(REG_CONFIG, data, "CONFIG after write");
+
+        // Unused addresses
+        u_spi.write_word(REG_SCRATCH, 32'h0BAD_CAFE);
+        foreach (unused[i]) begin
+            u_spi.write_word(unused[i], 32'hFFFF_FFF9);
+            u_spi.expect_word(unused[i], 32'h0, $sformatf("unused address %h", unused[i]));
+        end
+        u_spi.expect_word(REG_SCRATCH, 32'h0BAD_CAFE, "SCRATCH after unused writes");
+        u_spi.expect_word(REG_CONTROL, 32'h0, "CONTROL after unused writes");
+        u_spi.expect_word(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after unused writes");
+        u_spi.expect_word(REG_DELAY_SCALE, 32'h005A_6996, "DELAY_SCALE after unused writes");
+
+        // Sticky bit and interrupt
+        u_spi.write_word(REG_IRQ_ENABLE, 32'h4);
+        pulse_trigger();
+        wait_cycles(10);
+        u_spi.expect_word(REG_STATUS, 32'h5, "STATUS after a trigger with RUN clear");
+        check_pin(irq, 1'b1, "irq with TRIG_REFUSED enabled");
+        u_spi.write_word(REG_IRQ_ENABLE, 32'h1A);
+        wait_cycles(4);
+        check_pin(irq, 1'b0, "irq with TRIG_REFUSED masked");
+        u_spi.write_word(REG_IRQ_ENABLE, 32'h4);
+        wait_cycles(4);
+        check_pin(irq, 1'b1, "irq with TRIG_REFUSED enabled again");
+        clear_status(32'hFFFF_FFFB);
+        u_spi.expect_word(REG_STATUS, 32'h5, "STATUS after writing 1 to every bit but TRIG_REFUSED");
+        clear_status(32'h0);
+        u_spi.expect_word(REG_STATUS, 32'h5, "STATUS after writing 0");
+        clear_status(32'h4);
+        u_spi.expect_word(REG_STATUS, 32'h1, "STATUS after TRIG_REFUSED clear");
+        check_pin(irq, 1'b0, "irq after TRIG_REFUSED clear");
+        u_spi.expect_word(REG_FRAME_COUNT, 32'h0, "FRAME_COUNT after a refused trigger");
+
+        // Geometry table
+        foreach (table_addresses[i]) begin
+            u_spi.write_word(GEOMETRY_BASE + 9'(table_addresses[i]),
+                             {~8'(table_addresses[i]), 8'(table_addresses[i]), 16'h3C00 ^ 16'(i * 16'h0911)});
+        end
+        foreach (table_addresses[i]) begin
+            u_spi.expect_word(GEOMETRY_BASE + 9'(table_addresses[i]),
+                              {~8'(table_addresses[i]), 8'(table_addresses[i]), 16'h3C00 ^ 16'(i * 16'h0911)},
+                              $sformatf("geometry word %0d", table_addresses[i]));
+        end
+        u_spi.expect_word(REG_SCRATCH, 32'h0BAD_CAFE, "SCRATCH after the table writes");
+        u_spi.write_word(REG_SCRATCH, 32'h1357_9BDF);
+        u_spi.expect_word(GEOMETRY_BASE + 9'd10, {~8'd10, 8'd10, 16'h3C00 ^ 16'(3 * 16'h0911)},
+                          "geometry word 10 after a SCRATCH write");
+
+        // Cut and padded transfers
+        u_spi.transfer(1, REG_SCRATCH, 32'h2222_2222, 47, data);
+        u_spi.expect_word(REG_SCRATCH, 32'h1357_9BDF, "SCRATCH after a write cut at 47 clocks");
+        u_spi.transfer(1, REG_SCRATCH, 32'h3333_3333, 16, data);
+        u_spi.transfer(1, REG_SCRATCH, 32'h4444_4444, 30, data);
+        u_spi.expect_word(REG_SCRATCH, 32'h1357_9BDF, "SCRATCH after writes cut at 16 and 30 clocks");
+        u_spi.transfer(1, GEOMETRY_BASE + 9'd128, 32'h5555_5555, 47, data);
+        u_spi.expect_word(GEOMETRY_BASE + 9'd128, {~8'd128, 8'd128, 16'h3C00 ^ 16'(5 * 16'h0911)},
+                          "geometry word 128 after a write cut at 47 clocks");
+        u_spi.transfer(1, REG_SCRATCH, 32'h6666_6666, 52, data);
+        u_spi.expect_word(REG_SCRATCH, 32'h6666_6666, "SCRATCH after a write with 52 clocks");
+        u_spi.transfer(0, REG_ID, 32'h0, 20, data);
+        u_spi.transfer(0, REG_ID, 32'h0, 40, data);
+        u_spi.transfer(0, REG_SCRATCH, 32'h0, 60, data);
+        if (data !== 32'h6666_6666) fail($sformatf("read with 60 clocks returned %h", data));
+        u_spi.expect_word(REG_ID, ID_VALUE, "ID after cut reads");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Run: SPI across rst_n
+    // -----------------------------------------------------------------------
+    // Runs a write of data to address with rst_n pulsed low after the given
+    // number of clocks. The transfer must do nothing.
+    task automatic write_across_reset(input logic [8:0] address, input logic [31:0] data,
+                                      input int clocks_before, input bit clock_during_reset);
+        logic [55:0] frame;
+        logic [55:0] sampled;
+        logic        miso_bit;
+
+        frame   = {1'b1, 6'b0, address, data, 8'h00};
+        sampled = '0;
+        u_spi.select();
+        u_spi.shift(frame, 55, 56 - clocks_before, sampled);
+        assert_reset();
+        if (clock_during_reset) begin
+            u_spi.shift(frame, 55 - clocks_before, 52 - clocks_before, sampled);
+            clocks_before += 4;
+        end else begin
+            #200.0;
+        end
+        release_reset();
+        u_spi.shift(frame, 55 - clocks_before, 8, sampled);
+        u_spi.deselect();
+    endtask
+
+    task automatic run_spi_reset();
+        logic [55:0] frame;
+        logic [55:0] sampled;
+        logic [31:0] data;
+
+        apply_reset();
+
+        // Access right after rst_n rises
+        assert_reset();
+        wait_cycles(10);
+        release_reset();
+        #10.0;
+        u_spi.expect_word(REG_ID, ID_VALUE, "read in the first spi_clk period after reset");
+        assert_reset();
+        wait_cycles(10);
+        release_reset();
+        #5.0;
+        u_spi.write_word(REG_SCRATCH, 32'hCAFE_F00D);
+        u_spi.expect_word(REG_SCRATCH, 32'hCAFE_F00D, "write in the first spi_clk period after reset");
+
+        // Write with rst_n pulsed inside it
+        u_spi.write_word(GEOMETRY_BASE + 9'd5, 32'h1111_2222);
+        u_spi.write_word(REG_SCRATCH, 32'h7777_8888);
+        write_across_reset(REG_SCRATCH, 32'hDEAD_BEEF, 20, 0);
+        u_spi.expect_word(REG_SCRATCH, 32'h0, "SCRATCH after a write with rst_n pulsed at clock 20");
+        write_across_reset(GEOMETRY_BASE + 9'd5, 32'h3333_4444, 5, 0);
+        u_spi.expect_word(GEOMETRY_BASE + 9'd5, 32'h1111_2222, "table after rst_n at clock 5");
+        write_across_reset(GEOMETRY_BASE + 9'd5, 32'h5555_6666, 30, 1);
+        u_spi.expect_word(GEOMETRY_BASE + 9'd5, 32'h1111_2222, "table after rst_n at clock 30");
+        write_across_reset(GEOMETRY_BASE + 9'd5, 32'h7777_9999, 47, 0);
+        u_spi.expect_word(GEOMETRY_BASE + 9'd5, 32'h1111_2222, "table after rst_n at clock 47");
+        u_spi.write_word(REG_SCRATCH, 32'h2468_ACE0);
+        u_spi.expect_word(REG_SCRATCH, 32'h2468_ACE0, "write after the interrupted transfers");
+
+        // Transfer that starts during rst_n
+        assert_reset();
+        frame   = {1'b1, 6'b0, GEOMETRY_BASE + 9'd5, 32'hABCD_EF01, 8'h00};
+        sampled = '0;
+        u_spi.select();
+        u_spi.shift(frame, 55, 46, sampled);
+        release_reset();
+        u_spi.shift(frame, 45, 8, sampled);
+        u_spi.deselect();
+        u_spi.expect_word(GEOMETRY_BASE + 9'd5, 32'h1111_2222, "table after a write begun in reset");
+
+        // Read with rst_n pulsed in its data phase
+        u_spi.write_word(REG_SCRATCH, 32'hFFFF_FFFF);
+        frame   = {1'b0, 6'b0, REG_SCRATCH, 8'h00, 32'h0};
+        sampled = '0;
+        u_spi.select();
+        u_spi.shift(frame, 55, 26, sampled);
+        assert_reset();
+        #150.0;
+        release_reset();
+        u_spi.shift(frame, 25, 0, sampled);
+        u_spi.deselect();
+        if (sampled[25:0] !== '0) begin
+            fail($sformatf("spi_miso not 0 after rst_n in a read: %b", sampled[25:0]));
+        end
+        u_spi.expect_word(REG_ID, ID_VALUE, "read after a read with rst_n pulsed");
+        u_spi.expect_word(REG_SCRATCH, 32'h0, "SCRATCH after rst_n");
+        u_spi.expect_word(GEOMETRY_BASE + 9'd5, 32'h1111_2222, "geometry word at the end");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Run: resets in mid-traffic
+    // -----------------------------------------------------------------------
+    task automatic run_resets();
+        realtime     edge_time;
+        logic [31:0] data;
+
+        apply_reset();
+        configure(0, 32'h0);
+        load_geometry(0);
+
+        // rst_n during a search with the next capture running
+        start_frame(0);
+        wait_busy_low(POLL_NS);
+        start_frame(0);
+        wait_element(30);
+        assert_reset();
+        #20.0;
+        check_pin(law_valid, 1'b0, "law_valid in reset");
+        if (law_data !== 16'h0) fail($sformatf("law_data %h in reset", law_data));
+        pulse_trigger();
+        u_spi.transfer(0, REG_ID, 32'h0, 56, data);
+        if (data !== 32'h0) fail($sformatf("read during reset returned %h", data));
+        wait_cycles(5);
+        release_reset();
+        #10.0;
+        u_spi.expect_word(REG_ID, ID_VALUE, "read right after rst_n");
+        check_reset_values("after rst_n in a frame");
+        wait_echo_idle();
+        pause_cycles(500);
+        u_spi.expect_word(REG_STATUS, 32'h1, "STATUS after the rest of the windows");
+        check_pin(law_valid, 1'b0, "law_valid after rst_n");
+
+        // New configuration and table
+        check_geometry(0, "geometry kept over rst_n");
+        configure(1, 32'h0);
+        load_geometry(1);
+
+        // Abort during a readout
+        start_frame(1);
+        while (!(u_law.in_frame && u_law.word_count >= 1900)) #(POLL_NS);
+        u_spi.begin_write(REG_CONTROL, CONTROL_RUN | CONTROL_ABORT);
+        while (u_law.word_count < 2048) @(negedge law_clk);
+        u_law.allow_cut();
+        u_spi.finish_write();
+        edge_time = u_spi.last_rising_edge;
+        check_law_valid_falls(edge_time);
+        check_busy_falls(edge_time, "abort during readout");
+
+        // Trigger in the first cycles after the abort
+        start_frame(1);
+        if (accept_time[accept_time.size() - 1] - edge_time > 300.0) begin
+            fail($sformatf("first trigger after the abort only %0.1f ns after it",
+                           accept_time[accept_time.size() - 1] - edge_time));
+        end
+
+        // Abort during a search, with a trigger at the abort edge
+        wait_busy_low(POLL_NS);
+        pause_cycles(20000);
+        u_law.drop_expected();
+        u_spi.begin_write(REG_CONTROL, CONTROL_RUN | CONTROL_ABORT);
+        fork
+            begin
+                #(25.0 + 0.5 * period_ns);
+                pulse_trigger();
+            end
+        join_none
+        u_spi.finish_write();
+        edge_time = u_spi.last_rising_edge;
+        pause_cycles(200);
+        check_pin(law_valid, 1'b0, "law_valid after an abort in the search");
+        u_spi.read_word(REG_STATUS, data);
+        if (data[0] === 1'b1) begin
+            note("trigger at the abort edge was taken");
+            u_law.expect_frame(1);
+            fork
+                send_echo_after(edge_time, 1);
+            join_none
+        end else begin
+            note("trigger at the abort edge was refused or cleared by the abort");
+            if (data[STATUS_TRIG_REFUSED]) clear_status(32'h4);
+            start_frame(1);
+        end
+        u_spi.expect_word(REG_FRAME_COUNT, 32'h0, "FRAME_COUNT after two aborts");
+
+        // Clean frame
+        wait_frames(1);
+        u_spi.expect_word(REG_FRAME_COUNT, 32'h1, "FRAME_COUNT after the clean frame");
+        u_spi.expect_masked(REG_STATUS, 32'h1E, 32'h2, "STATUS after the clean frame");
+        if (u_law.frames_cut != 1) fail($sformatf("%0d readouts cut, expected 1", u_law.frames_cut));
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Run: triggers faster than the search
+    // -----------------------------------------------------------------------
+    task automatic run_fast_triggers();
+        int          accepted   = 0;
+        int          refused    = 0;
+        int          undecided  = 0;
+        int          taken_busy = 0;
+        bit          stop       = 0;
+        logic [31:0] data;
+
+        apply_reset();
+        configure(0, 32'h0);
+        load_geometry(0);
+
+        fork
+            while (!stop) begin
+                realtime trigger_time;
+                logic    busy_at_trigger;
+                bit      quiet_before;
+                bit      low_through;
+                bit      high_through;
+
+                trigger_time    = $realtime;
+                busy_at_trigger = busy;
+                quiet_before    = busy_changed < trigger_time - 3.0 * period_ns;
+                fork
+                    pulse_trigger();
+                join_none
+
+                // The trigger is decided about three core cycles after its
+                // edge. A low busy rises only through an acceptance in this
+                // run, so a refusal fails when busy stayed low until two
+                // cycles after the edge. A trigger may be taken while busy
+                // still shows high, in the cycle the pipeline becomes free,
+                // so such acceptances are only counted.
+                pause_cycles(2);
+                low_through = busy_at_trigger === 1'b0 && quiet_before
+                              && busy_changed < trigger_time - 3.0 * period_ns;
+                #(2.5 * period_ns);
+                high_through = busy_at_trigger === 1'b1 && quiet_before
+                               && busy_changed < trigger_time - 3.0 * period_ns;
+                #300.0;
+                u_spi.read_word(REG_STATUS, data);
+                if (data[STATUS_TRIG_REFUSED]) begin
+                    refused++;
+                    if (low_through) fail("trigger refused while busy was low");
+                    else if (!high_through) undecided++;
+                    clear_status(32'h4);
+                    u_spi.expect_masked(REG_STATUS, 32'h4, 32'h0, "TRIG_REFUSED after clear");
+                end else begin
+                    if (!low_through) taken_busy++;
+                    if (accepted < 3) begin
+                        u_law.expect_frame(0);
+                        accept_time.push_back(trigger_time);
+                        fork
+                            send_echo_after(trigger_time, 0);
+                        join_none
+                    end
+                    accepted++;
+                    if (accepted == 3) stop = 1;
+                end
+                #(20000.0 - ($realtime - trigger_time));
+            end
+        join_none
+
+        wait_frames(2);
+        while (!stop) #(1000.0);
+        #20000.0;
+        note($sformatf("%0d triggers taken (%0d with busy high), %0d refused (%0d near a busy edge)",
+                       accepted, taken_busy, refused, undecided));
+        if (refused < 10) fail($sformatf("only %0d triggers refused", refused));
+        if (accepted != 3) fail($sformatf("%0d triggers taken, expected 3", accepted));
+        u_spi.expect_word(REG_FRAME_COUNT, 32'h2, "FRAME_COUNT");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Run: abort in a capture
+    // -----------------------------------------------------------------------
+    task automatic run_abort_capture();
+        realtime edge_time;
+
+        apply_reset();
+        configure(0, 32'h0);
+        load_geometry(0);
+
+        start_frame(0);
+        u_law.drop_expected();
+        wait_element(18);
+        u_spi.begin_write(REG_CONTROL, CONTROL_RUN | CONTROL_ABORT);
+        while (u_echo.element_now < 20 || (u_echo.element_now == 20 && u_echo.sample_now < 64)) begin
+            @(negedge echo_clk);
+        end
+        if (u_echo.element_now != 20) fail($sformatf("abort landed in element %0d", u_echo.element_now));
+        u_spi.finish_write();
+        edge_time = u_spi.last_rising_edge;
+        check_busy_falls(edge_time, "abort in a capture");
+
+        // New frame while the old windows still arrive
+        start_frame(0);
+        if (!u_echo.sending) fail("old windows ended before the new trigger");
+        wait_frames(1);
+        u_spi.expect_word(REG_FRAME_COUNT, 32'h1, "FRAME_COUNT");
+        u_spi.expect_masked(REG_STATUS, 32'h1E, 32'h2, "STATUS");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Run: memory BIST
+    // -----------------------------------------------------------------------
+    task automatic run_bist();
+        longint      start_cycle;
+        longint      bist_cycles;
+
+        apply_reset();
+        configure(0, 32'h8);
+
+        u_spi.write_word(REG_CONTROL, CONTROL_RUN | CONTROL_BIST_START);
+        start_cycle = core_cycle;
+        u_spi.expect_masked(REG_STATUS, 32'h11F, 32'h101, "STATUS with BIST running");
+        u_spi.expect_word(REG_CONTROL, 32'h1, "CONTROL with BIST running");
+        check_pin(busy, 1'b1, "busy with BIST running");
+        pulse_trigger();
+        wait_cycles(10);
+        u_spi.expect_masked(REG_STATUS, 32'h4, 32'h4, "TRIG_REFUSED for a trigger during BIST");
+        clear_status(32'h4);
+
+        while (irq !== 1'b1 && core_cycle - start_cycle < 80000) #(POLL_NS);
+        if (irq !== 1'b1) fail("BIST_DONE not seen within 80,000 core cycles");
+        bist_cycles = core_cycle - start_cycle;
+        note($sformatf("BIST finished %0d core cycles after BIST_START", bist_cycles));
+
+        u_spi.expect_word(REG_STATUS, 32'h8, "STATUS after BIST");
+        u_spi.expect_word(REG_BIST_RESULT, 32'h0, "BIST_RESULT");
+        for (int word = 0; word < GEOMETRY_WORDS; word += 51) begin
+            u_spi.expect_word(GEOMETRY_BASE + 9'(word), 32'h0, "geometry word after BIST");
+        end
+        clear_status(32'h8);
+        u_spi.expect_word(REG_STATUS, 32'h0, "STATUS after BIST_DONE clear");
+        check_pin(irq, 1'b0, "irq after BIST_DONE clear");
+
+        // Second case after the table reload
+        u_spi.write_word(REG_IRQ_ENABLE, 32'h10);
+        load_geometry(1);
+        start_frame(1);
+
+        // BIST refused with a frame in the pipeline
+        wait_element(5);
+        u_spi.write_word(REG_CONTROL, CONTROL_RUN | CONTROL_BIST_START);
+        u_spi.expect_masked(REG_STATUS, 32'h118, 32'h10, "STATUS after BIST_START during a capture");
+        check_pin(irq, 1'b1, "irq with BIST_REFUSED enabled");
+        clear_status(32'h10);
+        wait_busy_low(POLL_NS);
+        pause_cycles(1000);
+        u_spi.write_word(REG_CONTROL, CONTROL_RUN | CONTROL_BIST_START);
+        u_spi.expect_masked(REG_STATUS, 32'h118, 32'h10, "STATUS after BIST_START during a search");
+        clear_status(32'h10);
+
+        wait_frames(1);
+        u_spi.expect_word(REG_BIST_RESULT, 32'h0, "BIST_RESULT after the frame");
+        u_spi.expect_masked(REG_STATUS, 32'h11E, 32'h2, "STATUS after the frame");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Run: second case
+    // -----------------------------------------------------------------------
+    // Two untagged windows come first, as from a firing that the chip did not
+    // ask for, and must be dropped.
+    task automatic run_curved();
+        realtime trigger_time;
+
+        apply_reset();
+        configure(1, 32'h0);
+        load_geometry(1);
+        wait_busy_low(20.0);
+        trigger_time = $realtime;
+        pulse_trigger();
+        check_pin(busy, 1'b1, "busy after the trigger");
+        u_law.expect_frame(1);
+        u_echo.send_frame(0, 0, ELEMENTS - 2);
+        send_echo_after(trigger_time, 1);
+        wait_frames(1);
+        u_spi.expect_word(REG_FRAME_COUNT, 32'h1, "FRAME_COUNT");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Run selection
+    // -----------------------------------------------------------------------
+    string   test_name;
+    string   first_case;
+    string   other_case;
+    realtime time_limit;
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        // Each run takes a second case of its own, to vary the data
+        case (test_name)
+            "resets": other_case = "tilted";
+            "bist":   other_case = "concave";
+            default:  other_case = "curved";
+        endcase
+        if (!$value$plusargs("case=%s", first_case)) first_case = "flat";
+        void'($value$plusargs("case2=%s", other_case));
+
+        case (test_name)
+            "workload":      time_limit = 10.0e6;
+            "registers":     time_limit = 1.5e6;
+            "spi_reset":     time_limit = 0.5e6;
+            "resets":        time_limit = 10.0e6;
+            "fast_triggers": time_limit = 7.0e6;
+            "abort_capture": time_limit = 5.0e6;
+            "bist":          time_limit = 5.0e6;
+            "curved":        time_limit = 5.0e6;
+            default:         time_limit = 1.0e3;
+        endcase
+
+        fork
+            begin
+                #(time_limit);
+                fail($sformatf("watchdog: run %s not finished after %0.0f us", test_name,
+                               time_limit / 1000.0));
+                finish_bench();
+            end
+        join_none
+
+        if (test_name != "registers" && test_name != "spi_reset") begin
+            void'(load_case(0, first_case));
+            void'(load_case(1, other_case));
+            if (case_name[0] == "" || case_name[1] == "") finish_bench();
+        end
+
+        note($sformatf("run %s, core_clk period %0.3f ns", test_name, period_ns));
+        case (test_name)
+            "workload":      run_workload();
+            "registers":     run_registers();
+            "spi_reset":     run_spi_reset();
+            "resets":        run_resets();
+            "fast_triggers": run_fast_triggers();
+            "abort_capture": run_abort_capture();
+            "bist":          run_bist();
+            "curved":        run_curved();
+            default:         fail($sformatf("unknown run %s", test_name));
+        endcase
+        finish_bench();
+    end
+
+    task automatic finish_bench();
+        note($sformatf("%0d law words compared, %0d frames read out, %0d core cycles",
+                       u_law.words_checked, u_law.frames_done, core_cycle));
+        if (error_count == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d errors", error_count);
+            $error("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+endmodule

@@ -1,0 +1,61 @@
+// ---------------------------------------------------------------------------
+// echo_source.sv   Receive front end sending gated element windows
+// ---------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module echo_source
+    import beigel_flp_tb_pkg::*;
+(
+    input  logic        echo_clk,
+    output logic [11:0] echo_data,
+    output logic        echo_valid,
+    output logic        echo_first
+);
+
+    int element_now = -1;
+    int sample_now  = -1;
+    bit sending     = 0;
+
+    initial begin
+        echo_data  = '0;
+        echo_valid = 1'b0;
+        echo_first = 1'b0;
+    end
+
+    // Data between windows is random, so a design that packs while
+    // echo_valid is low fails the law compare.
+    task automatic idle(input int cycles);
+        for (int i = 0; i < cycles; i++) begin
+            @(negedge echo_clk);
+            echo_valid = 1'b0;
+            echo_first = 1'b0;
+            echo_data  = 12'($urandom);
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // One frame of element windows
+    // -----------------------------------------------------------------------
+    // Inputs change on the falling edge of echo_clk, half a period from the
+    // sampling edge. Without with_first the windows carry no echo_first, as
+    // the front end sends them for a firing that the chip did not ask for.
+    task automatic send_frame(input int case_index, input bit with_first, input int first_element = 0);
+        sending = 1;
+        for (int element = first_element; element < ELEMENTS; element++) begin
+            idle((element == first_element) ? 2 : 3 + ($urandom % 14));
+            element_now = element;
+            for (int sample = 0; sample < SAMPLES; sample++) begin
+                @(negedge echo_clk);
+                sample_now = sample;
+                echo_valid = 1'b1;
+                echo_first = with_first && element == 0 && sample == 0;
+                echo_data  = echo[case_index][element * SAMPLES + sample];
+            end
+        end
+        idle(1);
+        element_now = -1;
+        sample_now  = -1;
+        sending     = 0;
+    endtask
+
+endmodule
