@@ -20,6 +20,7 @@ SIM_RUN      := poppy sim
 SIM_FLAGS    := --top beigel_flp_tb
 SIM_SEED     ?= 1
 SIM_VERILATE := poppy verilate
+SIM_BENCH    := poppy sim --top beigel_flp_tb --seed $(SIM_SEED) +notimingchecks -f
 
 # ---------------------------------------------------------------------------
 # Slow-corner views
