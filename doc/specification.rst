@@ -405,18 +405,36 @@ table must be loaded again.
 
 The outline follows from the 53% starting utilization, taken as standard
 cells plus macros over the core and measured on the placed design after the
-scan swap and before the clock tree. The macros cover 1.349 mm2 (8 x
-150,101 um2 and 3 x 49,489 um2). With about 0.65 mm2 of cells the core is
-about 3.77 mm2, 1,940 um square. The bond pad (70 um), the seal-ring offset
-(70 um), the pad depth (180 um) and a 35 um ring margin add about 355 um per
-side, so the die is about 2,650 um square. The outline is fixed at RTL freeze
-from the measured cell area.
+scan swap and before the clock tree. The plan's first estimate of 0.65 mm2
+of cells gave a 1,940 um core. The first full netlist measured 1.285 mm2 of
+cells after the scan swap, about twice that, because of its nine CORDIC
+pipelines. The derivation from the measured area is given in the table below.
+
+.. table:: Outline derivation
+
+   =====================================================  ================
+   Item                                                   Value
+   =====================================================  ================
+   macros, 8 x 150,101 um2 + 3 x 49,489 um2               1,349,276 um2
+   standard cells after the scan swap                     1,285,121 um2
+   core area at 53%                                       4.97 mm2
+   core, 4,645 sites x 590 rows                           2,229.6 x 2,230.2 um
+   bond pad, seal-ring offset, pad depth, ring margin     355 um per side
+   die                                                    2,940 um square
+   pad row per edge                                       2,300 um (28 pad widths)
+   utilization after the swap / on the placed design      52.98% / 53.7%
+   =====================================================  ================
+
+The outline is fixed at RTL freeze from the area measured then.
 
 The two 512x64 banks sit along the north core edge, the capture bank in the
 northwest corner and the law bank in the northeast, where no signal has to
-cross them. Each bank is two facing pairs of horizontal strips with a 60 um
-pin channel for each pair, about 784 um by 905 um, set 60 um in from the
+cross them. Each bank is two facing pairs of horizontal strips with an 80 um
+pin channel for each pair, about 784 um by 945 um, set 60 um in from the
 west or east core edge for the routing channel of the pads in front of it.
+The plan's 60 um channels overflowed global routing at their mouths (891
+edges over capacity against 566 at 80 um), mostly with the law bank's read
+data.
 The read registers and bank-side BIST registers are placed in the channels.
 Below the banks, from west to east, lie ``echo_capture`` along the west edge,
 then ``capture_writer``, ``echo_extractor`` and ``surface_fit``. The two
@@ -426,8 +444,8 @@ in two rows of four below them. ``law_convert`` and ``law_readout`` follow
 toward the east edge. The geometry table, the register file, the SPI slave,
 the BIST sequencer and the reset block sit in the south centre.
 
-Halos of 20 um apply to the macro edges without pins. The 60 um between
-facing pin edges is kept free of halos, so each channel keeps 15 rows for its
+Halos of 20 um apply to the macro edges without pins. The 80 um between
+facing pin edges is kept free of halos, so each channel keeps 21 rows for its
 registers and the hold buffers that the SRAM inputs need.
 
 10. Clock Tree
