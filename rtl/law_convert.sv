@@ -186,7 +186,15 @@ module law_convert #(
         if (!rst_n) begin
             law_din <= '0;
         end else if (advance && delay_valid) begin
-            law_din[16*delay_element[1:0] +: 16] <= delay;
+            // Constant slices are used because the netlist written back for a
+            // variable part-select holds an out-of-range select that Verilator
+            // reads as zero.
+            case (delay_element[1:0])
+                2'd0: law_din[15:0]  <= delay;
+                2'd1: law_din[31:16] <= delay;
+                2'd2: law_din[47:32] <= delay;
+                2'd3: law_din[63:48] <= delay;
+            endcase
         end
     end
 
