@@ -21,6 +21,11 @@ SIM_FLAGS    := --top beigel_flp_tb
 SIM_SEED     ?= 1
 SIM_VERILATE := poppy verilate
 SIM_BENCH    := poppy sim --top beigel_flp_tb --seed $(SIM_SEED) +notimingchecks -f
+SIM_CHECK    := poppy sim --seed $(SIM_SEED) +notimingchecks --top
+SIM_GATES    := poppy sim --seed $(SIM_SEED) -nospecify +notimingchecks --top
+
+# Messages of the router for a constraint that matches no object
+PNR_UNMATCHED := \[WARNING STA-0(36[0-9]|47[0-9])\]
 
 # ---------------------------------------------------------------------------
 # Slow-corner views
