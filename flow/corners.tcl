@@ -46,9 +46,9 @@ proc read_constraints_after_tree {} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold into the SRAMs gets 0.1 ns more than the rest, as extra hold
-# uncertainty at their clock pins, because the kit's hold arcs of the
-# macros are the least certain of its views.
+# Hold into the SRAMs keeps 0.1 ns more than other endpoints, as the kit's
+# macros need. It is set as extra hold uncertainty at their clock pins, so
+# that only the macro inputs pay for it.
 proc apply_sram_hold_margin {} {
     global sram_hold_margin
     set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \

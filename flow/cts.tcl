@@ -15,6 +15,8 @@ if {[info exists ::env(CLOCK_TRUNK)]} { set clock_trunk $::env(CLOCK_TRUNK) }
 set tree_skew_limit 4%
 set balance_buffer  sg13g2_buf_4
 set balance_step    0.12
+set forward_port    law_clk
+set forward_master  sg13g2_buf_8
 set setup_margin    0.0
 
 proc box_centre {box} {
@@ -283,6 +285,57 @@ if {$clock_trunk} {
     }
 }
 puts "cts: $balance_cells balance buffers"
+
+# ---------------------------------------------------------------------------
+# Forwarded law clock
+# ---------------------------------------------------------------------------
+# The tree builder hangs the law_clk pad on a leaf, level with the law port
+# registers, so the clock leaves with the data and hold repair then delays
+# every data bit. One buffer from the root of the law clock tree sends the
+# clock out a tree depth earlier, and the data follows it by the registers'
+# clock-to-output time.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+set forward_pad NULL
+foreach iterm [[[$block findBTerm $forward_port] getNet] getITerms] {
+    if {[string match PAD* [[[$iterm getInst] getMaster] getType]]} { set forward_pad [$iterm getInst] }
+}
+if {$forward_pad eq "NULL"} { error "no pad on $forward_port" }
+set forward_pin  [$forward_pad findITerm c2p]
+set forward_leaf [[driver_of [$forward_pin getNet]] getInst]
+set tree_root [$forward_pin getNet]
+while 1 {
+    set driver [[driver_of $tree_root] getInst]
+    if {![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} { break }
+    set tree_root [[$driver findITerm A] getNet]
+}
+set forward_buffer [odb::dbInst_create $block [$db findMaster $forward_master] clock_law_forward]
+set forward_net    [odb::dbNet_create $block clock_law_forward_out]
+$forward_net setSigType CLOCK
+[$forward_buffer findITerm A] connect $tree_root
+$forward_pin disconnect
+$forward_pin connect $forward_net
+[$forward_buffer findITerm X] connect $forward_net
+lassign [$forward_pad getLocation] x y
+$forward_buffer setLocation $x $y
+$forward_buffer setPlacementStatus PLACED
+$forward_buffer setDoNotTouch 1
+$forward_net setDoNotTouch 1
+
+# The leaf that fed the pad alone is left without a load.
+set leaf_output [[$forward_leaf findITerm X] getNet]
+if {[llength [$leaf_output getITerms]] == 1} {
+    odb::dbInst_destroy $forward_leaf
+    odb::dbNet_destroy $leaf_output
+}
+puts "cts: $forward_port pad fed from [$tree_root getName]"
+detailed_placement
+estimate_parasitics -placement
 check_placement
 
 set clock_report_file $result_dir/5_clock_tree_built.txt

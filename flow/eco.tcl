@@ -7,7 +7,6 @@ load_corner_checkpoint 6_route
 read_constraints_after_tree
 apply_sram_hold_margin
 
-set block [ord::get_db_block]
 set spef_dir  build/signoff/beigel_flp/parasitics
 set spef_slow $spef_dir/slow_1p08V_125C.spef
 set spef_fast $spef_dir/fast_1p32V_m40C.spef
@@ -53,7 +52,9 @@ report_checks -path_delay min -slack_max 0 -group_path_count 5 -format end
 # Repair
 # ---------------------------------------------------------------------------
 # Fillers come out so that new cells can be placed, and only the nets that
-# the repair touched are routed again.
+# the repair touched are routed again. The database is written before the
+# extraction for the report, which drops the router's patches.
+set changed 0
 if {$setup_wns < 0 || $hold_wns < 0} {
     set before [netlist_signature]
     remove_fillers
@@ -64,14 +65,14 @@ if {$setup_wns < 0 || $hold_wns < 0} {
     global_route -end_incremental
     filler_placement $filler_masters
     global_connect
-
-    if {[netlist_signature] eq $before} {
-        puts "eco: the repair changed no cell"
-    } else {
+    set changed [expr {[netlist_signature] ne $before}]
+    if {$changed} {
         detailed_route -output_drc $result_dir/7_eco_drc.rpt \
             -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
         check_antennas -report_file $result_dir/7_eco_antennas.rpt
         global_connect
+    } else {
+        puts "eco: the repair changed no cell"
     }
 } else {
     puts "eco: no violations, the database is unchanged"
@@ -84,4 +85,9 @@ save_checkpoint 7_eco
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_corner_slack after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -slack_max 0 -group_path_count 10 -format end
+report_checks -path_delay min -slack_max 0 -group_path_count 10 -format end
+
+set clock_report_file $result_dir/7_clock_tree.txt
+source scripts/clock_tree_report.tcl
 exit

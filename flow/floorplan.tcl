@@ -211,7 +211,9 @@ place_at $geometry [expr {$centre_x - [macro_width $geometry] / 2.0}] [expr {$co
 # ---------------------------------------------------------------------------
 # Rows and keep-outs
 # ---------------------------------------------------------------------------
-cut_rows -halo_width_x 0 -halo_width_y 0
+# Rows stop a micron short of every macro, because rails that end at or
+# under a macro edge short to its Metal1 supply shapes.
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0
 
 proc hard_blockage {x1 y1 x2 y2} {
     global block dbu

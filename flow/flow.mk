@@ -107,6 +107,43 @@ pnr-check-selftest: $(PNR_RESULTS)/4_place.odb
 	PNR_RESULTS=$(PNR_RESULTS) $(PYTHON) -m pytest -q tests/test_check_floorplan.py
 
 # ---------------------------------------------------------------------------
+# Constraints on the placed design
+# ---------------------------------------------------------------------------
+# Every mode's constraints and the flow's must match objects, and no endpoint
+# may stay unconstrained but the forwarded clock's own port and the first
+# stage of the trigger synchronizer, whose input is asynchronous.
+CONSTRAINT_SDCS  := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
+CONSTRAINT_ALLOW := law_clk u_core/u_frame/u_trigger_sync/stage1*/D
+CONSTRAINT_DIR   := $(PNR_RESULTS)/constraints
+
+# $(1) is the list of constraint files, $(2) the log prefix
+define constraint_check
+	@mkdir -p $(CONSTRAINT_DIR)
+	@for sdc in $(1); do \
+	    CONSTRAINT_DB=$(PNR_RESULTS)/4_place.odb CONSTRAINT_SDC=$$sdc \
+	        $(PNR) scripts/constraint_report.tcl > $(CONSTRAINT_DIR)/$(2)_$$(basename $$sdc .sdc).log 2>&1 \
+	        || { tail -5 $(CONSTRAINT_DIR)/$(2)_$$(basename $$sdc .sdc).log; echo "constraints: FAIL, $$sdc"; exit 1; }; \
+	done
+	cat $(foreach sdc,$(1),$(CONSTRAINT_DIR)/$(2)_$(basename $(notdir $(sdc))).log) > $(CONSTRAINT_DIR)/$(2).log
+	$(PYTHON) scripts/check_constraints.py $(CONSTRAINT_DIR)/$(2).log --unmatched '$(PNR_UNMATCHED)' \
+	    $(addprefix --sdc ,$(1)) $(addprefix --allow ,$(CONSTRAINT_ALLOW))
+endef
+
+.PHONY: pnr-constraints pnr-constraints-selftest
+pnr-constraints: $(PNR_RESULTS)/4_place.odb
+	$(call constraint_check,$(CONSTRAINT_SDCS),modes)
+
+# A copy of the flow constraints with one port misspelt and one register
+# left without a clock must fail.
+pnr-constraints-selftest: $(PNR_RESULTS)/4_place.odb
+	@mkdir -p $(CONSTRAINT_DIR)
+	sed -e 's/get_ports scan_en\]/get_ports scan_enable]/' constraints/flow.sdc > $(CONSTRAINT_DIR)/broken.sdc
+	echo 'set_false_path -to [get_pins {u_core/u_frame/busy$$_DFF_PN1_/D}]' >> $(CONSTRAINT_DIR)/broken.sdc
+	@if $(MAKE) --no-print-directory pnr-constraints CONSTRAINT_SDCS=$(CONSTRAINT_DIR)/broken.sdc; then \
+	    echo "pnr-constraints-selftest: FAIL, broken constraints passed"; exit 1; fi
+	@echo "pnr-constraints-selftest: pass, the broken constraints were found"
+
+# ---------------------------------------------------------------------------
 # Pictures
 # ---------------------------------------------------------------------------
 .PHONY: pnr-pictures
@@ -122,3 +159,8 @@ $(PNR_RESULTS)/layout.png $(PNR_RESULTS)/density.png &: $(PNR_RESULTS)/pictures.
 	$(PYTHON) scripts/shrink_png.py $(PNR_RESULTS)/layout_large.png $(PNR_RESULTS)/layout.png \
 	    $$(sed -n 's/^set picture_oversample *//p' flow/settings.tcl)
 	rm $(PNR_RESULTS)/layout_large.png
+
+# ---------------------------------------------------------------------------
+# Late stages
+# ---------------------------------------------------------------------------
+include flow/route.mk

@@ -7,12 +7,13 @@ OPENROAD     ?= openroad -exit -no_init
 KLAYOUT      ?= klayout
 PYTHON_EXE   ?= python3
 KIT_TECH     ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_PROCESSES ?= 8
 
 LATE_COMMON  := flow/settings.tcl flow/load.tcl flow/corners.tcl $(wildcard constraints/*.sdc)
 
 # A stage reruns when the content of one of its inputs changes, not its
 # date: each stamp holds the inputs' hashes and is rewritten only when they
-# differ.
+# differ. A stage that fails removes its checkpoint, so that it runs again.
 define content_stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
@@ -22,7 +23,7 @@ endef
 define late_stage
 	@mkdir -p $(PNR_RESULTS)
 	@start=$$(date +%s); \
-	$(PNR) $(1) > $(PNR_RESULTS)/$(2).log 2>&1 || { tail -30 $(PNR_RESULTS)/$(2).log; exit 1; }; \
+	$(PNR) $(1) > $(PNR_RESULTS)/$(2).log 2>&1 || { tail -30 $(PNR_RESULTS)/$(2).log; rm -f $(PNR_RESULTS)/$(2).odb; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(PNR_RESULTS)/run_times.txt
 endef
 
@@ -64,7 +65,8 @@ $(PNR_RESULTS)/7_eco.odb: $(PNR_RESULTS)/7_eco.sha256
 # ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
-# The final database is the ECO's, renamed to what sign-off reads.
+# The final database is the ECO's, renamed to what sign-off reads. The
+# picture of the routed layout is drawn from the stream before fill.
 FINISH_INPUTS := scripts/finish_gds.py $(PNR_RESULTS)/7_eco.odb
 
 $(PNR_RESULTS)/final.sha256: $(FINISH_INPUTS) FORCE
@@ -76,16 +78,33 @@ $(PNR_RESULTS)/final.gds: $(PNR_RESULTS)/final.sha256
 	@start=$$(date +%s); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_TECH) $(PYTHON_EXE) scripts/finish_gds.py \
 	    --def $(PNR_RESULTS)/final.def --work $(PNR_RESULTS)/gds --klayout "$(KLAYOUT)" \
-	    --output $@ > $(PNR_RESULTS)/final_gds.log 2>&1 || { tail -30 $(PNR_RESULTS)/final_gds.log; exit 1; }; \
+	    --processes $(GDS_PROCESSES) --picture $(PNR_RESULTS)/routed.png \
+	    --output $@ > $(PNR_RESULTS)/final_gds.log 2>&1 || { tail -30 $(PNR_RESULTS)/final_gds.log; rm -f $@; exit 1; }; \
 	echo "final_gds: $$(( $$(date +%s) - start )) s" | tee -a $(PNR_RESULTS)/run_times.txt
 
 # ---------------------------------------------------------------------------
-# Pictures and clock check
+# Hand-off views
 # ---------------------------------------------------------------------------
-$(PNR_RESULTS)/routed.png: flow/picture.tcl $(PNR_RESULTS)/6_route.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_route PICTURE_FILE=$@ \
-	    $(OPENROAD) flow/picture.tcl > $(PNR_RESULTS)/routed_picture.log 2>&1
+# LEF, netlist, and Liberty and SPEF at three corners from the final
+# database, each corner in a run of its own, with the GDS and the SDC of
+# every mode beside them.
+VIEW_DIR     ?= $(BUILD)/views
+VIEW_CORNERS := slow typ fast
 
+$(VIEW_DIR)/%.done: flow/views.tcl $(PNR_RESULTS)/final.gds
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl > $(VIEW_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
+	touch $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(corner).done)
+	cp $(PNR_RESULTS)/final.gds $(VIEW_DIR)/beigel_flp.gds
+	cp constraints/functional.sdc constraints/func.sdc constraints/shift.sdc constraints/bist.sdc $(VIEW_DIR)/
+	ls -l $(VIEW_DIR)
+
+# ---------------------------------------------------------------------------
+# Clock check
+# ---------------------------------------------------------------------------
 # Insertion and skew of the routed tree, extracted, at the slow corner
 clock-check: $(PNR_RESULTS)/6_route.odb
 	CLOCK_REPORT_STAGE=6_route $(PNR) scripts/clock_tree_report.tcl
@@ -93,9 +112,9 @@ clock-check: $(PNR_RESULTS)/6_route.odb
 # ---------------------------------------------------------------------------
 # Stage targets
 # ---------------------------------------------------------------------------
-.PHONY: cts route eco finish gds clock-check
+.PHONY: cts route eco finish gds clock-check views
 cts:    $(PNR_RESULTS)/5_clock_tree.odb
-route:  $(PNR_RESULTS)/6_route.odb $(PNR_RESULTS)/routed.png
+route:  $(PNR_RESULTS)/6_route.odb
 eco:    $(PNR_RESULTS)/7_eco.odb
 finish: $(PNR_RESULTS)/final.gds
 gds:    finish

@@ -7,12 +7,10 @@ load_corner_checkpoint 5_clock_tree
 read_constraints_after_tree
 apply_sram_hold_margin
 
-set block [ord::get_db_block]
-
-# A global route that misses the clock by more than a tenth of its period
-# stops the stage before detailed routing. Setup reads about 0.6 ns worse
-# here than after the tree and recovers once the wires are extracted.
-set route_setup_limit -0.85
+# Setup reads about 0.6 ns worse at global route than after the tree and
+# recovers once the wires are extracted. A design still short by more than
+# this after the repair at global route is stopped before detailed routing.
+set route_setup_limit -0.3
 set antenna_margin    30
 set filler_masters    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -34,13 +32,7 @@ if {[catch {global_route -congestion_report_file $result_dir/6_congestion.rpt} m
 
 estimate_parasitics -global_routing
 report_corner_slack global_route
-set global_setup [expr {1e9 * [sta::worst_slack_scene [sta::find_corner slow] max]}]
-if {$global_setup < $route_setup_limit} {
-    puts "route: setup slack $global_setup ns at global route, stopped before detailed routing"
-    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
-    save_checkpoint 6_1_global_route
-    exit 1
-}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 
 # ---------------------------------------------------------------------------
 # Repair at global route
@@ -53,6 +45,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $result_dir/6_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_slack repaired
+
+set repaired_setup [expr {1e9 * [sta::worst_slack_scene [sta::find_corner slow] max]}]
+if {$repaired_setup < $route_setup_limit} {
+    puts "route: setup slack $repaired_setup ns after repair at global route, stopped before detailed routing"
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+    save_checkpoint 6_1_global_route
+    exit 1
+}
 
 # ---------------------------------------------------------------------------
 # Antennas

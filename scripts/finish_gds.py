@@ -13,6 +13,7 @@ import time
 from pathlib import Path
 
 import klayout.db as db
+import klayout.lay as lay
 
 SETTINGS = Path("flow/settings.tcl")
 
@@ -21,17 +22,22 @@ SETTINGS = Path("flow/settings.tcl")
 # ---------------------------------------------------------------------------
 # Large squares first, then small ones in what they leave, kept clear of
 # drawn shapes. Sizes and spacings follow the kit's fill rules (MFil,
-# TM1Fil, TM2Fil, AFil, GFil) and its own fill scripts.
+# TM1Fil, TM2Fil, AFil, GFil) and its own fill scripts. Metal fill goes into
+# the pad cells too, as the kit's own fill does. SRAMs take fill only on
+# Metal2 and Metal3, where the banks would otherwise stay under the local
+# density limit, and on the top metals.
 METAL_FILL = {
     # name: (drawn layer, fill datatype, square, pitch, small square, small pitch, clearance)
-    "Metal1":    (8,   22, 3.5, 5.0, 1.0, 2.5, 0.6),
-    "Metal2":    (10,  22, 3.5, 5.0, 1.0, 2.5, 0.6),
-    "Metal3":    (30,  22, 4.0, 6.0, 1.0, 3.0, 0.6),
-    "Metal4":    (50,  22, 4.0, 6.0, 1.0, 3.0, 0.6),
-    "Metal5":    (67,  22, 4.0, 6.0, 1.0, 3.0, 0.6),
+    "Metal1":    (8,   22, 3.5, 5.0, 1.0, 2.5, 0.5),
+    "Metal2":    (10,  22, 3.5, 5.0, 1.0, 2.5, 0.5),
+    "Metal3":    (30,  22, 4.0, 6.0, 1.0, 3.0, 0.5),
+    "Metal4":    (50,  22, 4.0, 6.0, 1.0, 3.0, 0.5),
+    "Metal5":    (67,  22, 4.0, 6.0, 1.0, 3.0, 0.5),
     "TopMetal1": (126, 22, 5.0, 8.1, 0.0, 0.0, 3.1),
     "TopMetal2": (134, 22, 5.0, 8.1, 0.0, 0.0, 3.1),
 }
+MACRO_KEEP_OUT = ("Metal1", "Metal4", "Metal5")
+DENSE_LAYERS, DENSE_BELOW, DENSE_PITCH = ("Metal1", "Metal2", "Metal3"), 0.36, 1.5
 ACTIV = (1, 0)
 ACTIV_FILL = (1, 22)
 GATPOLY = (5, 0)
@@ -48,10 +54,10 @@ NO_METAL_FILL = (160, 0)
 NOFILL = 23
 SLIT = 24
 
-# Activ fill squares of 3.4 um at a 5 um pitch, and GatPoly fill bars of
-# 5 um by 1.4 um where the squares leave room
+# Activ fill squares of 3.4 um at a 5 um pitch, each crossed by a GatPoly
+# fill bar 0.3 um longer at both ends and 0.5 um inside its other edges
 ACTIV_SQUARE, ACTIV_PITCH = 3.4, 5.0
-POLY_WIDTH, POLY_HEIGHT, POLY_PITCH_X, POLY_PITCH_Y = 5.0, 1.4, 10.0, 3.8
+POLY_END_CAP, POLY_INSET = 0.3, 0.5
 
 DENSITY_RULES = {
     # layer: (min, max) global density
@@ -152,17 +158,19 @@ def layer_region(layout, top, layer, box=None):
 
 
 def outline_regions(layout, top):
-    """Outlines of pads, macros and standard cells"""
-    pads, macros, cells = db.Region(), db.Region(), db.Region()
+    """Outlines of bond pads, pad cells, macros and standard cells"""
+    bond_pads, pads, macros, cells = db.Region(), db.Region(), db.Region(), db.Region()
     for instance in top.each_inst():
         name = instance.cell.name
-        if name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        if name.startswith("bondpad"):
+            bond_pads.insert(instance.bbox())
+        elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")):
             pads.insert(instance.bbox())
         elif name.startswith("RM_IHPSG13_"):
             macros.insert(instance.bbox())
         elif name.startswith("sg13g2_"):
             cells.insert(instance.bbox())
-    return pads.merged(), macros.merged(), cells.merged()
+    return bond_pads.merged(), pads.merged(), macros.merged(), cells.merged()
 
 
 def grid_squares(tile, width, height, pitch_x, pitch_y):
@@ -186,10 +194,10 @@ def start_worker(gds_path):
     dbu = layout.dbu
     seal = layer_region(layout, top, EDGE_SEAL).merged()
     inside = db.Region(top.bbox()) if seal.is_empty() else seal.holes()
-    pads, macros, cells = outline_regions(layout, top)
+    bond_pads, pads, macros, cells = outline_regions(layout, top)
     # Fill stays 5 um inside the seal ring.
     WORKER.update(layout=layout, top=top, dbu=dbu, inside=inside.sized(-int(5.0 / dbu)),
-                  pads=pads, macros=macros, cells=cells)
+                  bond_pads=bond_pads, pads=pads, macros=macros, cells=cells)
 
 
 def micron(value):
@@ -212,8 +220,8 @@ def fill_tile(tile_box):
         squares = db.Region()
         small_squares = db.Region()
         if not window.is_empty():
-            keep_out = WORKER["pads"] & grown_region
-            if name in ("Metal1", "Metal2", "Metal3", "Metal4"):
+            keep_out = WORKER["bond_pads"] & grown_region
+            if name in MACRO_KEEP_OUT:
                 keep_out += WORKER["macros"] & grown_region
             keep_out += layer_region(layout, top, (layer, NOFILL), grown) + layer_region(layout, top, (layer, SLIT), grown)
             keep_out += layer_region(layout, top, NO_METAL_FILL, grown)
@@ -225,6 +233,17 @@ def fill_tile(tile_box):
             if small > 0:
                 candidates = grid_squares(tile, micron(small), micron(small), micron(small_pitch), micron(small_pitch))
                 small_squares = candidates.inside(free - squares.sized(micron(pitch - square)))
+                # Tiles of the lower metals still under the density target,
+                # as in busy logic, get a denser pass on two offset grids.
+                for shift in (0.0, DENSE_PITCH / 2) if name in DENSE_LAYERS else ():
+                    covered = (drawn + squares + small_squares) & db.Region(tile)
+                    if covered.merged().area() >= DENSE_BELOW * tile.area():
+                        break
+                    candidates = grid_squares(tile.moved(-micron(shift), -micron(shift)), micron(small), micron(small),
+                                              micron(DENSE_PITCH), micron(DENSE_PITCH))
+                    candidates.move(micron(shift), micron(shift))
+                    placed = (squares + small_squares).sized(micron(DENSE_PITCH - small))
+                    small_squares += candidates.inside(free - placed)
         covered = (drawn & db.Region(tile)) + (squares & db.Region(tile)) + (small_squares & db.Region(tile))
         result["squares"][name] = [(box.left, box.bottom) for box in (polygon.bbox() for polygon in squares.each())]
         if small > 0:
@@ -237,7 +256,7 @@ def fill_tile(tile_box):
     poly = layer_region(layout, top, GATPOLY, grown)
     activ_squares, poly_bars = db.Region(), db.Region()
     if not window.is_empty():
-        keep_out = (WORKER["pads"] + WORKER["macros"] + WORKER["cells"]) & grown_region
+        keep_out = (WORKER["bond_pads"] + WORKER["pads"] + WORKER["macros"] + WORKER["cells"]) & grown_region
         nwell = layer_region(layout, top, NWELL, grown)
         nwell_edges = nwell.sized(micron(1.1)) - nwell.sized(-micron(1.1))
         blocked = layer_region(layout, top, PWELL_BLOCK, grown).sized(micron(1.5))
@@ -246,13 +265,19 @@ def fill_tile(tile_box):
                    + layer_region(layout, top, TRANS, grown) + layer_region(layout, top, PSD, grown)
                    + layer_region(layout, top, NSD_BLOCK, grown)
                    + layer_region(layout, top, SAL_BLOCK, grown)).sized(micron(1.1))
-        free = (window.sized(micron(POLY_WIDTH)) & grown_region) - keep_out - nwell_edges - blocked
+        free = (window.sized(micron(ACTIV_SQUARE)) & grown_region) - keep_out - nwell_edges - blocked
         free &= WORKER["inside"]
         candidates = grid_squares(tile, micron(ACTIV_SQUARE), micron(ACTIV_SQUARE),
                                   micron(ACTIV_PITCH), micron(ACTIV_PITCH))
         activ_squares = candidates.inside(free)
-        bars = grid_squares(tile, micron(POLY_WIDTH), micron(POLY_HEIGHT), micron(POLY_PITCH_X), micron(POLY_PITCH_Y))
-        poly_bars = bars.inside(free - activ_squares.sized(micron(1.1)))
+        # Each square gets a poly bar across it, with the end caps that
+        # rule GFil.j asks for.
+        bars = db.Region()
+        for square in activ_squares.each():
+            box = square.bbox()
+            bars.insert(db.Box(box.left - micron(POLY_END_CAP), box.bottom + micron(POLY_INSET),
+                               box.right + micron(POLY_END_CAP), box.top - micron(POLY_INSET)))
+        poly_bars = bars.inside(free)
     result["squares"]["Activ"] = [(box.left, box.bottom) for box in (p.bbox() for p in activ_squares.each())]
     result["squares"]["GatPoly"] = [(box.left, box.bottom) for box in (p.bbox() for p in poly_bars.each())]
     result["area"]["Activ"] = ((activ & db.Region(tile)) + (activ_squares & db.Region(tile))).merged().area()
@@ -274,7 +299,8 @@ def add_fill(layout, top, gds_path, tile_um, processes):
         if small > 0:
             shapes[f"{name}_small"] = (layer, datatype, small, small)
     shapes["Activ"] = (ACTIV_FILL[0], ACTIV_FILL[1], ACTIV_SQUARE, ACTIV_SQUARE)
-    shapes["GatPoly"] = (GATPOLY_FILL[0], GATPOLY_FILL[1], POLY_WIDTH, POLY_HEIGHT)
+    shapes["GatPoly"] = (GATPOLY_FILL[0], GATPOLY_FILL[1], ACTIV_SQUARE + 2 * POLY_END_CAP,
+                         ACTIV_SQUARE - 2 * POLY_INSET)
     cells = {}
     for name, (layer, datatype, width, height) in shapes.items():
         cell = layout.create_cell(f"fill_{name}")
@@ -325,19 +351,19 @@ def density_report(layout, top, areas, tile_areas, window_um=800.0, step_um=400.
     local_limits = {name: (0.25, 0.75) for name in METAL_FILL if name.startswith("Metal")}
     local_limits["Activ"] = (0.25, 0.65)
     for name, (low, high) in local_limits.items():
-        worst_low, worst_high = 1.0, 0.0
+        densities = []
         for x in range(die.left, max(die.left + 1, die.right - window + 1), step):
             for y in range(die.bottom, max(die.bottom + 1, die.top - window + 1), step):
                 box = db.Box(x, y, min(x + window, die.right), min(y + window, die.top))
                 area = sum(tile_area[name] for (tile, tile_area) in tile_areas
                            if box.contains(db.Point(tile[0], tile[1])))
-                density = area / box.area()
-                worst_low = min(worst_low, density)
-                worst_high = max(worst_high, density)
-        verdict = "ok" if worst_low >= low and worst_high <= high else "FAIL"
+                densities.append((area / box.area(), x * dbu, y * dbu))
+        lowest, highest = min(densities), max(densities)
+        verdict = "ok" if lowest[0] >= low and highest[0] <= high else "FAIL"
         if verdict != "ok":
             failed.append(f"{name} local")
-        log(f"local density {name:10s} {100 * worst_low:6.2f} to {100 * worst_high:6.2f} %  "
+        log(f"local density {name:10s} {100 * lowest[0]:6.2f} at ({lowest[1]:.0f}, {lowest[2]:.0f}) to "
+            f"{100 * highest[0]:6.2f} at ({highest[1]:.0f}, {highest[2]:.0f}) %  "
             f"limits {100 * low:.0f} to {100 * high:.0f}  {verdict}")
     return failed
 
@@ -355,6 +381,21 @@ def seal_ring(klayout, source, target, width, height):
     subprocess.run(command, check=True)
 
 
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+def picture(gds_path, png_path, size=1400):
+    view = lay.LayoutView()
+    view.load_layout(str(gds_path), True)
+    colours = Path(os.environ["KLAYOUT_PATH"]) / "tech" / "sg13g2.lyp"
+    if colours.exists():
+        view.load_layer_props(str(colours))
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(str(png_path), size, size)
+    log(f"wrote {png_path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -363,6 +404,7 @@ def main():
     parser.add_argument("--klayout", default="klayout")
     parser.add_argument("--tile", type=float, default=100.0)
     parser.add_argument("--processes", type=int, default=8)
+    parser.add_argument("--picture", help="PNG of the routed layout, before fill")
     arguments = parser.parse_args()
 
     settings = read_settings(SETTINGS)
@@ -373,6 +415,8 @@ def main():
     layout = stream(arguments.def_path, platform, lefs, gds_files)
     streamed = work / "streamed.gds"
     layout.write(str(streamed))
+    if arguments.picture:
+        picture(streamed, arguments.picture)
 
     die = layout.top_cell().bbox()
     sealed = work / "sealed.gds"
