@@ -167,6 +167,17 @@ from   = ["test_mode"]
 reason = "test_mode is held by case analysis in every mode and changes only with the clocks stopped"
 
 # ---------------------------------------------------------------------------
+# Layout decks
+# ---------------------------------------------------------------------------
+
+# The fill is the project's own, so the kit's density rules are run on it.
+# The extra rules take over an hour on this die and a release over 10,000
+# cells leaves them out too, so working runs leave them out as well.
+[decks]
+density     = true
+extra_rules = false
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 
@@ -174,3 +185,42 @@ reason = "test_mode is held by case analysis in every mode and changes only with
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+
+# State registers are loaded only with their named codes, so the default
+# arms are reached by no input.
+[[coverage.exclude]]
+module = "echo_extractor"
+text   = ["default: begin"]
+reason = "state holds one of the seven named codes of its 3-bit enum, so no input reaches code 7"
+
+[[coverage.exclude]]
+module = "law_readout"
+text   = ["default: begin"]
+reason = "state holds one of the three named codes of its 2-bit enum, so no input reaches code 3"
+
+[[coverage.exclude]]
+module = "surface_fit"
+text   = ["default: begin"]
+reason = "state holds one of the 23 named codes of its 5-bit enum, so no input reaches codes 23 to 31"
+
+[[coverage.exclude]]
+module = "mbist"
+text   = ["default: begin"]
+reason = "state holds one of the five named codes of its 3-bit enum, so no input reaches codes 5 to 7"
+
+[[coverage.exclude]]
+module = "mbist"
+text   = ["default: selected_word = 64'd0;"]
+reason = "the macro index counts 0 to 10 and restarts at 0, so no input reaches indexes 11 to 15"
+
+# A fail flag needs a macro that reads back wrong data, which the kit's
+# memory model never does. The netlist BIST self-test ties a BIST data bit
+# low and shows the flag set.
+[[coverage.exclude]]
+module = "mbist"
+text   = ["read_word != {64{capture_expected}}"]
+reason = "a BIST fail needs a faulty macro, and the kit's memory model never fails; check-bist-selftest covers the fail flag on the netlist with a tied data bit"
