@@ -137,10 +137,15 @@ pnr-constraints: $(PNR_RESULTS)/4_place.odb
 # left without a clock must fail.
 pnr-constraints-selftest: $(PNR_RESULTS)/4_place.odb
 	@mkdir -p $(CONSTRAINT_DIR)
-	sed -e 's/get_ports scan_en\]/get_ports scan_enable]/' constraints/flow.sdc > $(CONSTRAINT_DIR)/broken.sdc
+	sed -e 's/get_ports scan_en\]/get_ports scan_enable]/' \
+	    -e 's#\[file join \[file dirname \[info script\]\] functional.sdc\]#constraints/functional.sdc#' \
+	    constraints/flow.sdc > $(CONSTRAINT_DIR)/broken.sdc
 	echo 'set_false_path -to [get_pins {u_core/u_frame/busy$$_DFF_PN1_/D}]' >> $(CONSTRAINT_DIR)/broken.sdc
-	@if $(MAKE) --no-print-directory pnr-constraints CONSTRAINT_SDCS=$(CONSTRAINT_DIR)/broken.sdc; then \
+	@if $(MAKE) --no-print-directory pnr-constraints CONSTRAINT_SDCS=$(CONSTRAINT_DIR)/broken.sdc \
+	        > $(CONSTRAINT_DIR)/selftest.log 2>&1; then \
 	    echo "pnr-constraints-selftest: FAIL, broken constraints passed"; exit 1; fi
+	grep "port 'scan_enable' not found" $(CONSTRAINT_DIR)/selftest.log
+	grep 'unconstrained endpoint u_core/u_frame/busy' $(CONSTRAINT_DIR)/selftest.log
 	@echo "pnr-constraints-selftest: pass, the broken constraints were found"
 
 # ---------------------------------------------------------------------------
