@@ -79,7 +79,8 @@
       "+test=fast_triggers",
       "+test=abort_capture",
       "+test=bist",
-      "+test=curved"
+      "+test=curved",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

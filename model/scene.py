@@ -102,6 +102,9 @@ SCENES = {
     "concave": Scene("concave", Surface("concave", radius_mm=80.0), focus="sector",
                      focus_first=-35.0, focus_last=35.0, focus_distance_mm=20.0,
                      seed=14),
+    "flat_shear": Scene("flat_shear", Surface("flat"), focus="sector",
+                        focus_first=-40.0, focus_last=40.0, focus_distance_mm=25.0,
+                        part_mm_us=3.23, seed=11),
 }
 
 

@@ -222,6 +222,23 @@ module beigel_flp_tb;
         end
     endtask
 
+    // Two cases can follow each other in the pipeline only when they share
+    // the table, the echo windows and every register but VELOCITY_RATIO.
+    task automatic check_same_table(input int first, input int second);
+        bit same;
+        same = range_scale[first] == range_scale[second] && delay_scale[first] == delay_scale[second];
+        foreach (geometry[first][i]) if (geometry[first][i] !== geometry[second][i]) same = 0;
+        foreach (echo[first][i])     if (echo[first][i] !== echo[second][i])         same = 0;
+        if (!same) begin
+            fail($sformatf("cases %s and %s differ in more than the velocity ratio",
+                           case_name[first], case_name[second]));
+        end
+        if (velocity_ratio[first] == velocity_ratio[second]) begin
+            fail($sformatf("cases %s and %s have the same velocity ratio", case_name[first],
+                           case_name[second]));
+        end
+    endtask
+
     task automatic pulse_trigger();
         trigger = 1'b1;
         #60.0;
@@ -241,13 +258,15 @@ module beigel_flp_tb;
 
     realtime accept_time [$];
 
-    // Triggers once busy is low and checks that busy rises, which is how the
-    // board sees that the frame was taken.
-    task automatic start_frame(input int case_index);
+    // Triggers once busy is low, after the given number of further cycles,
+    // and checks that busy rises, which is how the board sees that the frame
+    // was taken.
+    task automatic start_frame(input int case_index, input int delay_cycles = 0);
         realtime trigger_time;
         bit      accepted;
 
         wait_busy_low(20.0);
+        pause_cycles(delay_cycles);
         #(0.17 * period_ns);
         trigger_time = $realtime;
         fork
@@ -314,10 +333,22 @@ module beigel_flp_tb;
         configure(0, 32'h2);
         load_geometry(0);
         check_pin(busy, 1'b0, "busy with RUN set and no frame");
+        check_same_table(0, 1);
 
-        for (int frame = 0; frame < 3; frame++) begin
-            start_frame(0);
-        end
+        // The second trigger comes 14 cycles after busy falls. The delay was
+        // chosen so that the extraction asks for a window start, after the
+        // fit's own table read, while a table fetch of the first search
+        // holds the port. The bench can't see that meeting, but a front that
+        // ignored the search's priority would lose the window start and hang.
+        start_frame(0);
+        start_frame(0, 14);
+
+        // The third frame takes the velocity ratio of the second case. Its
+        // trigger is taken only after the first search has freed its bank,
+        // when the second search has already started and sampled the old
+        // ratio, so the new value must reach the third frame alone.
+        start_frame(1);
+        u_spi.write_word(REG_VELOCITY_RATIO, velocity_ratio[1]);
 
         for (int frame = 1; frame <= 3; frame++) begin
             logic [31:0] data;
@@ -480,6 +511,13 @@ module beigel_flp_tb;
         u_spi.transfer(0, REG_SCRATCH, 32'h0, 60, data);
         if (data !== 32'h6666_6666) fail($sformatf("read with 60 clocks returned %h", data));
         u_spi.expect_word(REG_ID, ID_VALUE, "ID after cut reads");
+
+        // Transfers far past the bit counter's range, where a counter that
+        // wrapped would decode the padding as a read of ID
+        u_spi.transfer(1, REG_SCRATCH, 32'h7777_1111, 130, data);
+        u_spi.transfer(0, REG_SCRATCH, 32'h0, 130, data);
+        if (data !== 32'h7777_1111) fail($sformatf("read with 130 clocks returned %h", data));
+        u_spi.expect_word(REG_SCRATCH, 32'h7777_1111, "SCRATCH after transfers of 130 clocks");
     endtask
 
     // -----------------------------------------------------------------------
@@ -744,12 +782,33 @@ module beigel_flp_tb;
     // -----------------------------------------------------------------------
     // Run: abort in a capture
     // -----------------------------------------------------------------------
+    // Starts a frame and aborts it the given number of cycles after its
+    // last window. busy must still be high then, or the abort would find the
+    // front done.
+    task automatic abort_front(input int cycles, input string what);
+        realtime edge_time;
+
+        start_frame(0);
+        u_law.drop_expected();
+        wait_echo_idle();
+        pause_cycles(cycles);
+        check_pin(busy, 1'b1, {what, ": busy before the abort"});
+        u_spi.write_word(REG_CONTROL, CONTROL_RUN | CONTROL_ABORT);
+        edge_time = u_spi.last_rising_edge;
+        check_busy_falls(edge_time, what);
+    endtask
+
     task automatic run_abort_capture();
         realtime edge_time;
 
         apply_reset();
         configure(0, 32'h0);
         load_geometry(0);
+
+        // The extraction takes about 11,000 cycles after the last window and
+        // the fit about 16,000 more.
+        abort_front(3000, "abort in the extraction");
+        abort_front(19000, "abort in the fit");
 
         start_frame(0);
         u_law.drop_expected();
@@ -777,6 +836,13 @@ module beigel_flp_tb;
     task automatic run_bist();
         longint      start_cycle;
         longint      bist_cycles;
+        int          blocked_words[8] = '{7, 39, 71, 103, 135, 167, 199, 231};
+        logic [31:0] data;
+        int          lanes;
+        realtime     search_start;
+        realtime     front_ns;
+        realtime     search_ns;
+        real         search_delay;
 
         apply_reset();
         configure(0, 32'h8);
@@ -791,6 +857,20 @@ module beigel_flp_tb;
         u_spi.expect_masked(REG_STATUS, 32'h4, 32'h4, "TRIG_REFUSED for a trigger during BIST");
         clear_status(32'h4);
 
+        // Abort and table access while the BIST runs
+        // The BIST owns the table, so every read gives 0 and every write is
+        // dropped. Writes that land after the March of the geometry macro
+        // would stay in the table, where the reads after the BIST find them.
+        u_spi.write_word(REG_CONTROL, CONTROL_RUN | CONTROL_ABORT);
+        u_spi.expect_masked(REG_STATUS, 32'h100, 32'h100, "BIST_RUNNING after an abort");
+        foreach (blocked_words[i]) begin
+            pause_cycles(4000);
+            u_spi.read_word(GEOMETRY_BASE + 9'(blocked_words[i]), data);
+            if (data !== 32'h0) fail($sformatf("geometry read during BIST returned %h", data));
+            u_spi.write_word(GEOMETRY_BASE + 9'(blocked_words[i]), 32'hA5C3_0000 | 32'(i));
+            if (irq === 1'b1) fail("BIST ended before the table accesses were done");
+        end
+
         while (irq !== 1'b1 && core_cycle - start_cycle < 80000) #(POLL_NS);
         if (irq !== 1'b1) fail("BIST_DONE not seen within 80,000 core cycles");
         bist_cycles = core_cycle - start_cycle;
@@ -800,6 +880,10 @@ module beigel_flp_tb;
         u_spi.expect_word(REG_BIST_RESULT, 32'h0, "BIST_RESULT");
         for (int word = 0; word < GEOMETRY_WORDS; word += 51) begin
             u_spi.expect_word(GEOMETRY_BASE + 9'(word), 32'h0, "geometry word after BIST");
+        end
+        foreach (blocked_words[i]) begin
+            u_spi.expect_word(GEOMETRY_BASE + 9'(blocked_words[i]), 32'h0,
+                              "geometry word written during BIST");
         end
         clear_status(32'h8);
         u_spi.expect_word(REG_STATUS, 32'h0, "STATUS after BIST_DONE clear");
@@ -817,14 +901,38 @@ module beigel_flp_tb;
         check_pin(irq, 1'b1, "irq with BIST_REFUSED enabled");
         clear_status(32'h10);
         wait_busy_low(POLL_NS);
+        search_start = busy_changed;
+        front_ns     = search_start - accept_time[accept_time.size() - 1];
         pause_cycles(1000);
         u_spi.write_word(REG_CONTROL, CONTROL_RUN | CONTROL_BIST_START);
         u_spi.expect_masked(REG_STATUS, 32'h118, 32'h10, "STATUS after BIST_START during a search");
         clear_status(32'h10);
 
-        wait_frames(1);
-        u_spi.expect_word(REG_BIST_RESULT, 32'h0, "BIST_RESULT after the frame");
-        u_spi.expect_masked(REG_STATUS, 32'h11E, 32'h2, "STATUS after the frame");
+        // Frame whose search starts in the readout of the first
+        // busy fell when the first search started. The second trigger is
+        // placed so that its front ends about 4,000 cycles after that search,
+        // and the conversion of its first laws then meets the readout's reads
+        // of the law bank. The exact 4,008 cycles were chosen so that a
+        // conversion write lands on a readout read and is held, and so that
+        // the extraction's table reads meet the search's. The bench can't see
+        // either meeting. The coverage of law_convert shows the first.
+        u_spi.read_word(REG_CONFIG, data);
+        lanes     = (data[3:0] == 0) ? 8 : int'(data[3:0]);
+        search_ns = 128.0 * ((64 + lanes - 1) / lanes) * 256.0 * period_ns;
+        #(search_start + search_ns - front_ns + 4008.0 * period_ns - $realtime);
+        start_frame(1);
+
+        // The frames leave the port one search time apart plus the delay of
+        // the second search, which must fall inside the first readout.
+        wait_frames(2);
+        search_delay = (u_law.frame_end_time[1] - u_law.frame_end_time[0] - search_ns) / period_ns;
+        note($sformatf("second search started about %0.0f cycles after the first ended", search_delay));
+        if (search_delay < 1000.0 || search_delay > 12000.0) begin
+            fail("second search did not start inside the first readout");
+        end
+        u_spi.expect_word(REG_BIST_RESULT, 32'h0, "BIST_RESULT after the frames");
+        u_spi.expect_word(REG_FRAME_COUNT, 32'h2, "FRAME_COUNT after the frames");
+        u_spi.expect_masked(REG_STATUS, 32'h11E, 32'h2, "STATUS after the frames");
     endtask
 
     // -----------------------------------------------------------------------
@@ -850,6 +958,48 @@ module beigel_flp_tb;
     endtask
 
     // -----------------------------------------------------------------------
+    // Run: test clocking
+    // -----------------------------------------------------------------------
+    // With test_mode high every domain runs on core_clk, so the forwarded
+    // law_clk follows core_clk, in reset too. The law monitor stays off,
+    // because the layout netlist puts the scan chain ends on law_data[3:0].
+    int law_clk_errors = 0;
+    int law_clk_checks = 0;
+
+    task automatic check_law_clk_follows(input int cycles);
+        repeat (cycles) begin
+            @(posedge core_clk);
+            #(0.25 * period_ns);
+            law_clk_checks++;
+            if (law_clk !== 1'b1) law_clk_errors++;
+            @(negedge core_clk);
+            #(0.25 * period_ns);
+            law_clk_checks++;
+            if (law_clk !== 1'b0) law_clk_errors++;
+        end
+    endtask
+
+    task automatic run_test_mode();
+        test_mode = 1'b1;
+        #100.0;
+        check_law_clk_follows(20);
+        assert_reset();
+        check_law_clk_follows(20);
+        @(negedge core_clk);
+        release_reset();
+        outputs_checked = 1'b1;
+        check_law_clk_follows(200);
+        if (law_clk_errors != 0) begin
+            fail($sformatf("law_clk missed core_clk in %0d of %0d half periods in test mode",
+                           law_clk_errors, law_clk_checks));
+        end
+        check_pin(busy, 1'b1, "busy in test mode");
+        check_pin(irq, 1'b0, "irq in test mode");
+        check_pin(law_valid, 1'b0, "law_valid in test mode");
+        if (law_data[15:4] !== '0) fail($sformatf("law_data %h in test mode", law_data));
+    endtask
+
+    // -----------------------------------------------------------------------
     // Run selection
     // -----------------------------------------------------------------------
     string   test_name;
@@ -861,9 +1011,10 @@ module beigel_flp_tb;
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
         // Each run takes a second case of its own, to vary the data
         case (test_name)
-            "resets": other_case = "tilted";
-            "bist":   other_case = "concave";
-            default:  other_case = "curved";
+            "workload": other_case = "flat_shear";
+            "resets":   other_case = "tilted";
+            "bist":     other_case = "concave";
+            default:    other_case = "curved";
         endcase
         if (!$value$plusargs("case=%s", first_case)) first_case = "flat";
         void'($value$plusargs("case2=%s", other_case));
@@ -874,9 +1025,10 @@ module beigel_flp_tb;
             "spi_reset":     time_limit = 0.5e6;
             "resets":        time_limit = 10.0e6;
             "fast_triggers": time_limit = 7.0e6;
-            "abort_capture": time_limit = 5.0e6;
-            "bist":          time_limit = 5.0e6;
+            "abort_capture": time_limit = 6.0e6;
+            "bist":          time_limit = 9.0e6;
             "curved":        time_limit = 5.0e6;
+            "test_mode":     time_limit = 0.1e6;
             default:         time_limit = 1.0e3;
         endcase
 
@@ -889,7 +1041,7 @@ module beigel_flp_tb;
             end
         join_none
 
-        if (test_name != "registers" && test_name != "spi_reset") begin
+        if (test_name != "registers" && test_name != "spi_reset" && test_name != "test_mode") begin
             void'(load_case(0, first_case));
             void'(load_case(1, other_case));
             if (case_name[0] == "" || case_name[1] == "") finish_bench();
@@ -905,6 +1057,7 @@ module beigel_flp_tb;
             "abort_capture": run_abort_capture();
             "bist":          run_bist();
             "curved":        run_curved();
+            "test_mode":     run_test_mode();
             default:         fail($sformatf("unknown run %s", test_name));
         endcase
         finish_bench();

@@ -33,6 +33,16 @@ module echo_source
         end
     endtask
 
+    // The gaps between windows come from the bench's own generator and not
+    // from $urandom, so every simulator and every random start of a netlist
+    // sees the same frame timing.
+    int unsigned gap_state = 32'h2545_F491;
+
+    function automatic int next_gap();
+        gap_state = gap_state * 32'd1664525 + 32'd1013904223;
+        return 3 + int'((gap_state >> 16) % 14);
+    endfunction
+
     // -----------------------------------------------------------------------
     // One frame of element windows
     // -----------------------------------------------------------------------
@@ -42,7 +52,7 @@ module echo_source
     task automatic send_frame(input int case_index, input bit with_first, input int first_element = 0);
         sending = 1;
         for (int element = first_element; element < ELEMENTS; element++) begin
-            idle((element == first_element) ? 2 : 3 + ($urandom % 14));
+            idle((element == first_element) ? 2 : next_gap());
             element_now = element;
             for (int sample = 0; sample < SAMPLES; sample++) begin
                 @(negedge echo_clk);
