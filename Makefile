@@ -21,6 +21,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include tests/checks.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -63,11 +64,14 @@ signoff-early: $(EARLY_INPUT)
 signoff-sources:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff/sources
 
-signoff:
+# The whole level from the sources to the filled GDS, then the sign-off
+# command and the project's own checks on it
+signoff: $(BUILD)/pnr/final.gds
 	signoff run $(SIGNOFF_CFG)
+	$(MAKE) --no-print-directory checks
 
-# The flow include adds its placement target ahead of eq.
-ci-checks: signoff-sources synth eq signoff-early
+ci:
+	.ci/run
 
 # ---------------------------------------------------------------------------
 # Housekeeping
@@ -77,4 +81,4 @@ ci-checks: signoff-sources synth eq signoff-early
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/signoff
 
-.PHONY: synth lint signoff-early signoff-sources signoff ci-checks clean
+.PHONY: synth lint signoff-early signoff-sources signoff ci clean

@@ -1,0 +1,32 @@
+# ---------------------------------------------------------------------------
+# write_netlist.tcl   Gate netlist of a layout database
+# ---------------------------------------------------------------------------
+
+set database $::env(NETLIST_DB)
+set netlist  $::env(NETLIST_FILE)
+
+read_db $database
+
+# Cells without function: fill, decap, pad fillers, corners, bond pads and
+# antenna diodes
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(CORE_SPACER|CORE_ANTENNACELL|CORE_WELLTAP|PAD_SPACER|COVER|ENDCAP)} [$master getType]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $netlist.body
+
+# The router writes no timescale, and the simulator warns of a module
+# without one among the kit models, which carry theirs.
+set input  [open $netlist.body]
+set output [open $netlist.new w]
+puts $output "`timescale 1ns/1ps"
+fcopy $input $output
+close $input
+close $output
+file delete $netlist.body
+file rename -force $netlist.new $netlist
+puts "netlist: [llength [[ord::get_db_block] getInsts]] instances in $database, [llength $physical] physical masters left out"

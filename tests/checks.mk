@@ -1,0 +1,270 @@
+# ---------------------------------------------------------------------------
+# checks.mk   Chip checks that sign-off leaves to the project
+# ---------------------------------------------------------------------------
+# Included by the top Makefile after tb/tb.mk and flow/flow.mk. Needs
+# SIM_CHECK and SIM_GATES (the simulator for own testbenches, on RTL and on
+# netlists, each followed by the top module) and PNR from the tools include.
+
+CHECK_DIR       := $(BUILD)/checks
+PNR_RESULTS     ?= $(BUILD)/pnr
+CHECK_PERIOD    := +period_ns=$(TB_PERIOD_NS)
+CHECK_MODELS    := $(addprefix -v ,$(TB_MODELS) $(TB_CELLS_SIM))
+CHECK_TECH_LEF  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# The routed database when the flow has finished, else the placed one
+CHECK_LAYOUT_DB ?= $(firstword $(wildcard $(PNR_RESULTS)/final.odb $(PNR_RESULTS)/4_place.odb))
+CHECK_NETLIST   ?= $(CHECK_DIR)/netlist/$(basename $(notdir $(CHECK_LAYOUT_DB))).v
+
+# A run passes on exit status 0 with BENCH PASS and no error line in its log.
+CHECK_JUDGE      = [ $(1) -eq 0 ] && $(call TB_JUDGE,$(2))
+
+# Self-tests run a check again through the top Makefile on a broken input.
+CHECK_MAKE      := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# ---------------------------------------------------------------------------
+# Common steps
+# ---------------------------------------------------------------------------
+.PHONY: check-commands
+check-commands:
+	@test -n "$(SIM_CHECK)" -a -n "$(SIM_GATES)" -a -n "$(PNR)" \
+	    || { echo "FAIL: SIM_CHECK, SIM_GATES or PNR is not set in the tools include"; exit 1; }
+
+# The netlist is written from the database, so it holds the scan chains,
+# the clock tree and the ECO cells of the layout. The database is compared
+# by date here and is not a prerequisite, so that no check starts a stage.
+$(CHECK_DIR)/netlist/%.v: FORCE | check-commands
+	@test -s $(PNR_RESULTS)/$*.odb || { echo "FAIL: $(PNR_RESULTS)/$*.odb is missing"; exit 1; }
+	@if [ ! -s $@ ] || [ $(PNR_RESULTS)/$*.odb -nt $@ ] || [ scripts/write_netlist.tcl -nt $@ ]; then \
+	    mkdir -p $(@D); rm -f $@; \
+	    echo "writing $@ from $(PNR_RESULTS)/$*.odb"; \
+	    NETLIST_DB=$(PNR_RESULTS)/$*.odb NETLIST_FILE=$@ $(PNR) scripts/write_netlist.tcl > $(@D)/$*.log 2>&1; \
+	    test -s $@ || { tail -20 $(@D)/$*.log; echo "FAIL: no netlist written from $(PNR_RESULTS)/$*.odb"; exit 1; }; \
+	fi
+
+.PHONY: check-layout
+check-layout:
+	@test -n "$(CHECK_LAYOUT_DB)" || { echo "FAIL: no routed or placed database in $(PNR_RESULTS)"; exit 1; }
+	@echo "layout database: $(CHECK_LAYOUT_DB)"
+
+# ---------------------------------------------------------------------------
+# Lane count
+# ---------------------------------------------------------------------------
+# One frame of the flat case at each lane count, compared with the model's
+# laws. The workload run is not used, because its frame period limit is
+# missed at 6 lanes by design.
+CHECK_LANES      ?= 10 6
+CHECK_LANES_CASE ?= flat
+CHECK_LANES_TAG  ?= frame
+
+$(CHECK_DIR)/lanes/files_%.f: design.json tb/tb.mk tests/checks.mk tests/lanes_tb.sv
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL +define+CHECK_LANES=$* $(CHECK_MODELS) $(RTL_FILES) $(TB_FILES) \
+	    tests/lanes_tb.sv > $@
+
+.PHONY: check-lanes
+check-lanes: $(foreach lanes,$(CHECK_LANES),$(CHECK_DIR)/lanes/files_$(lanes).f) | check-commands
+	@status=0; \
+	for lanes in $(CHECK_LANES); do \
+	    log=$(CHECK_DIR)/lanes/$(CHECK_LANES_TAG)_$$lanes.log; \
+	    $(SIM_CHECK) lanes_tb -f $(CHECK_DIR)/lanes/files_$$lanes.f +test=curved +case2=$(CHECK_LANES_CASE) \
+	        $(CHECK_PERIOD) > $$log 2>&1; rc=$$?; \
+	    grep -hE '^NOTE .*(lanes:|read out at)' $$log; \
+	    if $(call CHECK_JUDGE,$$rc,$$log) \
+	        && grep -q "^NOTE  lanes: search built with $$lanes lanes" $$log \
+	        && grep -q ': 8192 law words compared, 1 frames read out' $$log; then \
+	        echo "check-lanes: $$lanes lanes pass"; \
+	    else echo "check-lanes: $$lanes lanes FAIL ($$log)"; status=1; fi; \
+	done; exit $$status
+
+# A copy of the flat case with one law word changed must fail.
+CHECK_BROKEN_CASE := $(CHECK_DIR)/lanes/broken_flat
+
+.PHONY: check-lanes-selftest
+check-lanes-selftest:
+	@mkdir -p $(CHECK_BROKEN_CASE)
+	@rm -f $(CHECK_DIR)/lanes/selftest_*.log
+	cp tests/cases/flat/*.hex $(CHECK_BROKEN_CASE)/
+	$(PYTHON) -c 'import sys; p = sys.argv[1]; w = open(p).read().split(); \
+	    w[4000] = "%04x" % (int(w[4000], 16) ^ 1); open(p, "w").write("\n".join(w) + "\n")' \
+	    $(CHECK_BROKEN_CASE)/laws.hex
+	@if $(CHECK_MAKE) check-lanes CHECK_LANES=10 CHECK_LANES_TAG=selftest \
+	        CHECK_LANES_CASE=../../$(CHECK_BROKEN_CASE); then \
+	    echo "check-lanes-selftest: FAIL, a wrong law word passed"; exit 1; fi
+	grep -m1 'law word 4000 ' $(CHECK_DIR)/lanes/selftest_10.log
+	@echo "check-lanes-selftest: pass, the wrong law word was found"
+
+# ---------------------------------------------------------------------------
+# Unknown outputs after reset
+# ---------------------------------------------------------------------------
+CHECK_XPROP_ARGS ?=
+CHECK_XPROP_TAG  ?= xprop
+
+$(CHECK_DIR)/xprop/rtl.f: design.json tb/tb.mk tests/checks.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL $(CHECK_MODELS) $(RTL_FILES) tests/xprop_tb.sv > $@
+
+$(CHECK_DIR)/xprop/synth.f: tb/tb.mk tests/checks.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL $(CHECK_MODELS) $(SYNTH_NET) tests/xprop_tb.sv > $@
+
+.PHONY: check-xprop check-xprop-netlist
+check-xprop: $(CHECK_DIR)/xprop/rtl.f | check-commands
+	@log=$(CHECK_DIR)/xprop/$(CHECK_XPROP_TAG)_rtl.log; \
+	$(SIM_CHECK) xprop_tb -f $< $(CHECK_PERIOD) $(CHECK_XPROP_ARGS) > $$log 2>&1; rc=$$?; \
+	grep -E '^(NOTE|BENCH)' $$log; \
+	if $(call CHECK_JUDGE,$$rc,$$log); then echo "check-xprop: pass"; \
+	else echo "check-xprop: FAIL ($$log)"; exit 1; fi
+
+check-xprop-netlist: $(CHECK_DIR)/xprop/synth.f | check-commands
+	@test -s $(SYNTH_NET) || { echo "FAIL: $(SYNTH_NET) is missing, run make synth first"; exit 1; }
+	@log=$(CHECK_DIR)/xprop/$(CHECK_XPROP_TAG)_synth.log; \
+	$(SIM_GATES) xprop_tb -f $< $(CHECK_PERIOD) $(CHECK_XPROP_ARGS) > $$log 2>&1; rc=$$?; \
+	grep -E '^(NOTE|BENCH)' $$log; \
+	if $(call CHECK_JUDGE,$$rc,$$log); then echo "check-xprop-netlist: pass"; \
+	else echo "check-xprop-netlist: FAIL ($$log)"; exit 1; fi
+
+# A chip that never sees rst_n low must fail both.
+.PHONY: check-xprop-selftest
+check-xprop-selftest:
+	@rm -f $(CHECK_DIR)/xprop/selftest_*.log
+	@for target in check-xprop check-xprop-netlist; do \
+	    if $(CHECK_MAKE) $$target CHECK_XPROP_ARGS=+no_reset CHECK_XPROP_TAG=selftest; then \
+	        echo "check-xprop-selftest: FAIL, $$target passed without a reset"; exit 1; fi; \
+	done
+	grep -H '^BENCH FAIL: [1-9][0-9]* of ' $(CHECK_DIR)/xprop/selftest_rtl.log $(CHECK_DIR)/xprop/selftest_synth.log
+	@echo "check-xprop-selftest: pass, both runs found unknown outputs"
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+# The chain list of the scan stage gives each chain's length, and every
+# scan flop of the netlist must be on it.
+CHECK_CHAINS       ?= $(PNR_RESULTS)/scan_chains.txt
+CHECK_SCAN_NETLIST ?= $(CHECK_NETLIST)
+CHECK_SCAN_TAG     ?= scan
+
+.PHONY: check-scan
+check-scan: check-layout $(CHECK_SCAN_NETLIST) | check-commands
+	@test -s $(CHECK_CHAINS) || { echo "FAIL: $(CHECK_CHAINS) is missing"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/scan
+	@$(PYTHON) scripts/scan_chain_lengths.py --chains $(CHECK_CHAINS) --count 4 --netlist $(CHECK_SCAN_NETLIST) \
+	    --output $(CHECK_DIR)/scan/$(CHECK_SCAN_TAG)_chains.f
+	@printf '%s\n' +define+FUNCTIONAL $(CHECK_MODELS) $(CHECK_SCAN_NETLIST) tests/scan_tb.sv \
+	    > $(CHECK_DIR)/scan/$(CHECK_SCAN_TAG).f
+	@log=$(CHECK_DIR)/scan/$(CHECK_SCAN_TAG).log; \
+	$(SIM_GATES) scan_tb -f $(CHECK_DIR)/scan/$(CHECK_SCAN_TAG).f -f $(CHECK_DIR)/scan/$(CHECK_SCAN_TAG)_chains.f \
+	    > $$log 2>&1; rc=$$?; \
+	grep -E '^(NOTE|BENCH)' $$log; \
+	if $(call CHECK_JUDGE,$$rc,$$log) && [ $$(grep -c '^NOTE  chain [0-3]: .* 0 of [0-9]* bits wrong' $$log) -eq 4 ]; then \
+	    echo "check-scan: pass on $(CHECK_SCAN_NETLIST)"; \
+	else echo "check-scan: FAIL ($$log)"; exit 1; fi
+
+# A netlist in which one flop of chain 1 is bypassed must fail.
+CHECK_SCAN_BROKEN := $(CHECK_DIR)/scan/bypassed.v
+
+.PHONY: check-scan-selftest
+check-scan-selftest: $(CHECK_NETLIST) | check-commands
+	@mkdir -p $(CHECK_DIR)/scan
+	@rm -f $(CHECK_DIR)/scan/selftest.log
+	$(PYTHON) tests/break_netlist.py $(CHECK_NETLIST) $(CHECK_SCAN_BROKEN) --bypass $(CHECK_CHAINS) 1 1000
+	@if $(CHECK_MAKE) check-scan CHECK_SCAN_NETLIST=$(CHECK_SCAN_BROKEN) CHECK_SCAN_TAG=selftest; then \
+	    echo "check-scan-selftest: FAIL, a bypassed flop passed"; exit 1; fi
+	grep '^NOTE  chain 1: ' $(CHECK_DIR)/scan/selftest.log | grep -v ' 0 of '
+	@echo "check-scan-selftest: pass, the short chain was found"
+
+# ---------------------------------------------------------------------------
+# Memory BIST on the layout netlist
+# ---------------------------------------------------------------------------
+# The bench's BIST run on the netlist with the kit's cell models, zero delay
+CHECK_BIST_NETLIST ?= $(CHECK_NETLIST)
+CHECK_BIST_TAG     ?= bist
+
+.PHONY: check-bist-netlist
+check-bist-netlist: check-layout $(CHECK_BIST_NETLIST) | check-commands
+	@mkdir -p $(CHECK_DIR)/bist
+	@printf '%s\n' +define+FUNCTIONAL $(CHECK_MODELS) $(CHECK_BIST_NETLIST) $(TB_FILES) \
+	    > $(CHECK_DIR)/bist/$(CHECK_BIST_TAG).f
+	@log=$(CHECK_DIR)/bist/$(CHECK_BIST_TAG).log; start=$$(date +%s); \
+	$(SIM_GATES) beigel_flp_tb -f $(CHECK_DIR)/bist/$(CHECK_BIST_TAG).f +test=bist $(CHECK_PERIOD) > $$log 2>&1; rc=$$?; \
+	grep -E '^(NOTE .*(BIST|law words compared)|BENCH)' $$log; \
+	echo "check-bist-netlist: simulated in $$(( $$(date +%s) - start )) s"; \
+	if $(call CHECK_JUDGE,$$rc,$$log) && grep -q 'BIST finished' $$log; then \
+	    echo "check-bist-netlist: pass on $(CHECK_BIST_NETLIST)"; \
+	else echo "check-bist-netlist: FAIL ($$log)"; exit 1; fi
+
+# A netlist with one BIST data bit of the geometry macro (index 6) tied low
+# must fail, with the fail flag of that macro set.
+CHECK_BIST_BROKEN := $(CHECK_DIR)/bist/stuck.v
+
+.PHONY: check-bist-selftest
+check-bist-selftest: $(CHECK_NETLIST) | check-commands
+	@mkdir -p $(CHECK_DIR)/bist
+	@rm -f $(CHECK_DIR)/bist/selftest.log
+	$(PYTHON) tests/break_netlist.py $(CHECK_NETLIST) $(CHECK_BIST_BROKEN) \
+	    --tie u_core/u_geometry/g_256x32.u_macro A_BIST_DIN
+	@if $(CHECK_MAKE) check-bist-netlist CHECK_BIST_NETLIST=$(CHECK_BIST_BROKEN) CHECK_BIST_TAG=selftest; then \
+	    echo "check-bist-selftest: FAIL, a stuck BIST data bit passed"; exit 1; fi
+	grep -m1 '^ERROR .*BIST_RESULT: read 00000040 ' $(CHECK_DIR)/bist/selftest.log
+	@echo "check-bist-selftest: pass, the stuck bit was found in macro 6"
+
+# ---------------------------------------------------------------------------
+# Current density
+# ---------------------------------------------------------------------------
+# The currents come from the power and ir groups of sign-off, run with
+# --out $(BUILD)/signoff/ir on the same DEF. Metal inside pad cells, bond
+# pads and macros belongs to their own views and is listed, not judged.
+CHECK_IR_DIR    ?= $(BUILD)/signoff/ir/ir
+CHECK_EM_DEF    ?= $(PNR_RESULTS)/final.def
+CHECK_CELL_LEFS ?= $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+                   $(addprefix $(KIT)/sg13g2_sram/lef/,RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef)
+CHECK_EM_ARGS   ?=
+
+.PHONY: check-em check-em-selftest
+check-em:
+	@mkdir -p $(CHECK_DIR)/em
+	@for currents in $(wildcard $(CHECK_IR_DIR)/*.current.csv); do \
+	    [ $$currents -nt $(CHECK_EM_DEF) ] || { echo "FAIL: $$currents is older than $(CHECK_EM_DEF)"; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_current_density.py --currents $(CHECK_IR_DIR) --lef $(CHECK_TECH_LEF) \
+	    --def $(CHECK_EM_DEF) --cell-lef $(CHECK_CELL_LEFS) --report $(CHECK_DIR)/em/current_density.txt \
+	    $(CHECK_EM_ARGS)
+
+check-em-selftest:
+	$(PYTHON) -B -m pytest -q -p no:cacheprovider tests/test_check_current_density.py
+
+# ---------------------------------------------------------------------------
+# Clock insertion and skew
+# ---------------------------------------------------------------------------
+# The targets hold on the routed database with extracted parasitics only.
+CHECK_CLOCK_STAGE ?= final
+
+.PHONY: check-clock check-clock-selftest
+check-clock: | check-commands
+	@test -s $(PNR_RESULTS)/$(CHECK_CLOCK_STAGE).odb \
+	    || { echo "FAIL: $(PNR_RESULTS)/$(CHECK_CLOCK_STAGE).odb is missing"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/clock
+	@log=$(CHECK_DIR)/clock/$(CHECK_CLOCK_STAGE).log; \
+	FLOW_RESULTS=$(PNR_RESULTS) CLOCK_REPORT_STAGE=$(CHECK_CLOCK_STAGE) \
+	    CLOCK_REPORT_FILE=$(CHECK_DIR)/clock/$(CHECK_CLOCK_STAGE).txt \
+	    $(PNR) scripts/clock_tree_report.tcl < /dev/null > $$log 2>&1; rc=$$?; \
+	grep -E '^(database|parasitics|sinks|macro clock pins +[0-9]|untimed|board|insertion|skew|problem|clock (report|targets))' $$log; \
+	if [ $$rc -eq 0 ] && grep -qx 'clock targets met' $$log \
+	    && grep -qE '^parasitics +extracted' $$log; then echo "check-clock: pass"; \
+	else echo "check-clock: FAIL ($$log)"; exit 1; fi
+
+# The placed database has no clock tree and must fail.
+check-clock-selftest:
+	@rm -f $(CHECK_DIR)/clock/4_place.log
+	@if $(CHECK_MAKE) check-clock CHECK_CLOCK_STAGE=4_place; then \
+	    echo "check-clock-selftest: FAIL, a database without a clock tree passed"; exit 1; fi
+	grep -x 'clock targets missed' $(CHECK_DIR)/clock/4_place.log
+	@echo "check-clock-selftest: pass, the missing tree was found"
+
+# ---------------------------------------------------------------------------
+# Groups
+# ---------------------------------------------------------------------------
+.PHONY: checks checks-selftest
+checks: check-lanes check-xprop check-xprop-netlist check-scan check-bist-netlist check-em check-clock
+
+checks-selftest: check-lanes-selftest check-xprop-selftest check-scan-selftest check-bist-selftest \
+                 check-em-selftest check-clock-selftest
