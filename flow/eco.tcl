@@ -3,13 +3,25 @@
 # ---------------------------------------------------------------------------
 
 source flow/corners.tcl
-load_corner_checkpoint 6_route
+
+# One round repairs one mode: the flow constraints first, then the shift
+# constraints, which alone time the paths that test mode clocks.
+set eco_from $::env(ECO_FROM)
+set eco_to   $::env(ECO_TO)
+if {[info exists ::env(ECO_SDC)]} { set sdc $::env(ECO_SDC) }
+load_corner_checkpoint $eco_from
 read_constraints_after_tree
 apply_sram_hold_margin
+puts "eco: $eco_from to $eco_to with $sdc"
 
-set spef_dir  build/signoff/beigel_flp/parasitics
-set spef_slow $spef_dir/slow_1p08V_125C.spef
-set spef_fast $spef_dir/fast_1p32V_m40C.spef
+# Sign-off parasitics are read only when a round names them, because a
+# sign-off run of an earlier layout leaves files that no longer match.
+set spef_slow ""
+set spef_fast ""
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+    set spef_slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+    set spef_fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+}
 set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Cells and their masters, fill left out, to tell whether a repair changed
@@ -25,7 +37,7 @@ proc netlist_signature {} {
 
 proc load_parasitics {} {
     global spef_slow spef_fast extraction_rules
-    if {[file exists $spef_slow] && [file exists $spef_fast]} {
+    if {$spef_slow ne "" && [file exists $spef_slow] && [file exists $spef_fast]} {
         puts "eco: sign-off parasitics from $spef_slow and $spef_fast"
         read_spef -corner slow $spef_slow
         read_spef -corner fast $spef_fast
@@ -67,9 +79,9 @@ if {$setup_wns < 0 || $hold_wns < 0} {
     global_connect
     set changed [expr {[netlist_signature] ne $before}]
     if {$changed} {
-        detailed_route -output_drc $result_dir/7_eco_drc.rpt \
+        detailed_route -output_drc $result_dir/${eco_to}_drc.rpt \
             -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
-        check_antennas -report_file $result_dir/7_eco_antennas.rpt
+        check_antennas -report_file $result_dir/${eco_to}_antennas.rpt
         global_connect
     } else {
         puts "eco: the repair changed no cell"
@@ -77,7 +89,7 @@ if {$setup_wns < 0 || $hold_wns < 0} {
 } else {
     puts "eco: no violations, the database is unchanged"
 }
-save_checkpoint 7_eco
+save_checkpoint $eco_to
 
 # ---------------------------------------------------------------------------
 # Reports
@@ -88,6 +100,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -slack_max 0 -group_path_count 10 -format end
 report_checks -path_delay min -slack_max 0 -group_path_count 10 -format end
 
-set clock_report_file $result_dir/7_clock_tree.txt
+set clock_report_file $result_dir/${eco_to}_clock_tree.txt
 source scripts/clock_tree_report.tcl
 exit

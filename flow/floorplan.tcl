@@ -144,6 +144,25 @@ foreach inst [$block getInsts] {
 place_bondpad -bond $bond_master $pad_cells -offset [list 5.0 [expr {-$io_offset / 2.0}]]
 remove_io_rows
 
+# Signal ports are drawn on the bond pads' Metal5, one of the layers of the
+# bond pad's own pin, because no signal shape may stand above Metal5. Supply
+# ports stay on TopMetal2, where the grid is fed.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    foreach bpin [$bterm getBPins] {
+        set shapes {}
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach shape $shapes { odb::dbBox_create $pin $port_layer {*}$shape }
+        $pin setPlacementStatus $status
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------

@@ -23,7 +23,7 @@ endef
 define late_stage
 	@mkdir -p $(PNR_RESULTS)
 	@start=$$(date +%s); \
-	$(PNR) $(1) > $(PNR_RESULTS)/$(2).log 2>&1 || { tail -30 $(PNR_RESULTS)/$(2).log; rm -f $(PNR_RESULTS)/$(2).odb; exit 1; }; \
+	$(3) $(PNR) $(1) > $(PNR_RESULTS)/$(2).log 2>&1 || { tail -30 $(PNR_RESULTS)/$(2).log; rm -f $(PNR_RESULTS)/$(2).odb; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(PNR_RESULTS)/run_times.txt
 endef
 
@@ -39,9 +39,20 @@ $(PNR_RESULTS)/5_clock_tree.odb: $(PNR_RESULTS)/5_clock_tree.sha256
 	$(call late_stage,flow/cts.tcl,5_clock_tree)
 
 # ---------------------------------------------------------------------------
+# Hold repair in test mode
+# ---------------------------------------------------------------------------
+SHIFT_INPUTS := flow/shift_hold.tcl $(LATE_COMMON) $(PNR_RESULTS)/5_clock_tree.odb
+
+$(PNR_RESULTS)/5_1_shift_hold.sha256: $(SHIFT_INPUTS) FORCE
+	$(call content_stamp,$(SHIFT_INPUTS))
+
+$(PNR_RESULTS)/5_1_shift_hold.odb: $(PNR_RESULTS)/5_1_shift_hold.sha256
+	$(call late_stage,flow/shift_hold.tcl,5_1_shift_hold)
+
+# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
-ROUTE_INPUTS := flow/route.tcl scripts/clock_tree_report.tcl $(LATE_COMMON) $(PNR_RESULTS)/5_clock_tree.odb
+ROUTE_INPUTS := flow/route.tcl scripts/clock_tree_report.tcl $(LATE_COMMON) $(PNR_RESULTS)/5_1_shift_hold.odb
 
 $(PNR_RESULTS)/6_route.sha256: $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
@@ -52,29 +63,38 @@ $(PNR_RESULTS)/6_route.odb: $(PNR_RESULTS)/6_route.sha256
 # ---------------------------------------------------------------------------
 # ECO
 # ---------------------------------------------------------------------------
-# The sign-off parasitics join the inputs once a sign-off run has left them.
-ECO_SPEF     := $(wildcard $(BUILD)/signoff/beigel_flp/parasitics/*.spef)
+# Sign-off parasitics are used only when ECO_SPEF_DIR names them.
+ECO_SPEF     := $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))
+export ECO_SPEF_DIR
 ECO_INPUTS   := flow/eco.tcl $(LATE_COMMON) $(PNR_RESULTS)/6_route.odb $(ECO_SPEF)
 
 $(PNR_RESULTS)/7_eco.sha256: $(ECO_INPUTS) FORCE
 	$(call content_stamp,$(ECO_INPUTS))
 
 $(PNR_RESULTS)/7_eco.odb: $(PNR_RESULTS)/7_eco.sha256
-	$(call late_stage,flow/eco.tcl,7_eco)
+	$(call late_stage,flow/eco.tcl,7_eco,ECO_FROM=6_route ECO_TO=7_eco)
+
+SHIFT_ECO_INPUTS := flow/eco.tcl $(LATE_COMMON) $(PNR_RESULTS)/7_eco.odb $(ECO_SPEF)
+
+$(PNR_RESULTS)/7_1_eco_shift.sha256: $(SHIFT_ECO_INPUTS) FORCE
+	$(call content_stamp,$(SHIFT_ECO_INPUTS))
+
+$(PNR_RESULTS)/7_1_eco_shift.odb: $(PNR_RESULTS)/7_1_eco_shift.sha256
+	$(call late_stage,flow/eco.tcl,7_1_eco_shift,ECO_FROM=7_eco ECO_TO=7_1_eco_shift ECO_SDC=constraints/shift.sdc)
 
 # ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
 # The final database is the ECO's, renamed to what sign-off reads. The
 # picture of the routed layout is drawn from the stream before fill.
-FINISH_INPUTS := scripts/finish_gds.py $(PNR_RESULTS)/7_eco.odb
+FINISH_INPUTS := scripts/finish_gds.py $(PNR_RESULTS)/7_1_eco_shift.odb
 
 $(PNR_RESULTS)/final.sha256: $(FINISH_INPUTS) FORCE
-	$(call content_stamp,$(FINISH_INPUTS) $(PNR_RESULTS)/7_eco.def)
+	$(call content_stamp,$(FINISH_INPUTS) $(PNR_RESULTS)/7_1_eco_shift.def)
 
 $(PNR_RESULTS)/final.gds: $(PNR_RESULTS)/final.sha256
-	cp $(PNR_RESULTS)/7_eco.odb $(PNR_RESULTS)/final.odb
-	cp $(PNR_RESULTS)/7_eco.def $(PNR_RESULTS)/final.def
+	cp $(PNR_RESULTS)/7_1_eco_shift.odb $(PNR_RESULTS)/final.odb
+	cp $(PNR_RESULTS)/7_1_eco_shift.def $(PNR_RESULTS)/final.def
 	@start=$$(date +%s); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_TECH) $(PYTHON_EXE) scripts/finish_gds.py \
 	    --def $(PNR_RESULTS)/final.def --work $(PNR_RESULTS)/gds --klayout "$(KLAYOUT)" \
@@ -113,8 +133,8 @@ clock-check: $(PNR_RESULTS)/6_route.odb
 # Stage targets
 # ---------------------------------------------------------------------------
 .PHONY: cts route eco finish gds clock-check views
-cts:    $(PNR_RESULTS)/5_clock_tree.odb
+cts:    $(PNR_RESULTS)/5_clock_tree.odb $(PNR_RESULTS)/5_1_shift_hold.odb
 route:  $(PNR_RESULTS)/6_route.odb
-eco:    $(PNR_RESULTS)/7_eco.odb
+eco:    $(PNR_RESULTS)/7_eco.odb $(PNR_RESULTS)/7_1_eco_shift.odb
 finish: $(PNR_RESULTS)/final.gds
 gds:    finish

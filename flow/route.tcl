@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/corners.tcl
-load_corner_checkpoint 5_clock_tree
+load_corner_checkpoint 5_1_shift_hold
 read_constraints_after_tree
 apply_sram_hold_margin
 

@@ -125,9 +125,23 @@ foreach entry $branches {
         set key [expr {$row % 2 ? -$x : $x}]
         lappend rows [list $inst $row $key $branch]
     }
+    set branch_order {}
     foreach member [lsort -integer -index 1 [lsort -integer -index 2 $rows]] {
-        lappend order [list [lindex $member 0] [lindex $member 3]]
+        lappend branch_order [list [lindex $member 0] [lindex $member 3]]
     }
+
+    # A lockup latch follows the last flop of a branch, and its data input
+    # is not gated by scan_en, so no branch ends on a synchronizer's first
+    # stage: the last other flop is moved behind it.
+    set end [expr {[llength $branch_order] - 1}]
+    while {$end > 0 && [regexp $synchronizer_first [plain_name [lindex $branch_order $end 0]]]} {
+        incr end -1
+    }
+    if {$end < [llength $branch_order] - 1} {
+        set tail [lrange $branch_order $end+1 end]
+        set branch_order [concat [lrange $branch_order 0 $end-1] $tail [list [lindex $branch_order $end]]]
+    }
+    set order [concat $order $branch_order]
 }
 
 set total [llength $order]
