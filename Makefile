@@ -62,7 +62,7 @@ signoff-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CFG) --early $(EARLY_INPUT)
 
 signoff-sources:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff/sources
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
 
 # The whole level from the sources to the filled GDS, then the sign-off
 # command and the project's own checks on it
