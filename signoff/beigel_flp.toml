@@ -182,9 +182,13 @@ extra_rules = false
 # ---------------------------------------------------------------------------
 
 # The core supply is fed at its ten pads, which sign-off finds by itself.
+# The window is the 40 us after the third trigger, when the search, the
+# readout of the frame before and the capture of the frame after all run.
 [power]
 workload = "test=workload"
 mode     = "func"
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
 
 # ---------------------------------------------------------------------------
 # Coverage

@@ -29,7 +29,8 @@ module beigel_flp_tb;
     logic        irq;
     logic        busy;
 
-    localparam real POLL_NS = 100.0;
+    localparam real POLL_NS        = 100.0;
+    localparam real PEAK_WINDOW_NS = 40000.0;
 
     logic        monitor_enable = 1'b0;
     logic        outputs_checked = 1'b0;
@@ -377,6 +378,13 @@ module beigel_flp_tb;
         frame_cycles = u_law.completion_cycle[2] - u_law.completion_cycle[1];
         note($sformatf("frame periods %0d and %0d core cycles", first_period, frame_cycles));
         $display("FIGURE frame_cycles %0d", frame_cycles);
+
+        // Power window: from the third trigger the search of frame 2, the
+        // readout of frame 1 and the capture of frame 3 run side by side.
+        if (accept_time.size() == 3) begin
+            $display("FIGURE peak_start_ns %0d", longint'(accept_time[2]));
+            $display("FIGURE peak_end_ns %0d", longint'(accept_time[2] + PEAK_WINDOW_NS));
+        end
         if (frame_cycles * period_ns > 2.5e6) begin
             fail($sformatf("frame period %0.1f us exceeds 2.5 ms", frame_cycles * period_ns / 1000.0));
         end
