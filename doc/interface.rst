@@ -203,5 +203,6 @@ outcome, are listed in the table below.
 With ``test_mode`` high, every clock domain is clocked by ``core_clk`` and
 every reset comes straight from ``rst_n``. ``echo_data[3:0]`` are the scan
 inputs and ``law_data[3:0]`` the scan outputs of four chains, shifted while
-``scan_en`` is high at up to 20 MHz. ``test_mode`` and ``scan_en`` must be 0
-in operation.
+``scan_en`` is high at up to 20 MHz. The ``law_clk`` pin carries ``core_clk``
+in test mode, in reset too. ``test_mode`` and ``scan_en`` must be 0 in
+operation.

@@ -18,8 +18,8 @@ each of 128 focal laws its 64 refracted delays. The laws are streamed to the
 FPGA on a 16-bit port.
 
 The chip is built in IHP SG13G2 as one flat level, ``beigel_flp``, with a
-68-pad ring, about 33,000 standard cell instances and 11 single-port SRAM
-macros. All processing runs on ``core_clk`` at 117.5 MHz (8.51 ns). The echo
+68-pad ring, about 74,000 standard cell instances (the plan's estimate was
+33,000) and 11 single-port SRAM macros. All processing runs on ``core_clk`` at 117.5 MHz (8.51 ns). The echo
 input registers run on ``echo_clk``, the serial register port on ``spi_clk``
 and the law port registers on ``law_div_clk`` (``core_clk`` divided by two).
 
@@ -231,8 +231,8 @@ synthesis is recorded in the run records.
 ---------------------
 
 The capture of 64 windows at 100 MS/s takes 82 us (9,640 core cycles),
-extraction about 64 x 60 cycles and the fit about 12,000 cycles, far inside
-one search. The readout sends one 16-bit word per ``law_div_clk`` cycle, so a
+extraction 176 cycles for each element (about 11,300 in all) and the fit
+about 15,600 cycles after it, far inside one search. The readout sends one 16-bit word per ``law_div_clk`` cycle, so a
 frame of 8,192 words takes 16,384 core cycles. It reads law k by 128 (k + 1)
 core cycles after it starts, while the next search writes law k about
 2,048 (k + 1) cycles after its start, so the readout always stays ahead.
