@@ -230,9 +230,11 @@ place_at $geometry [expr {$centre_x - [macro_width $geometry] / 2.0}] [expr {$co
 # ---------------------------------------------------------------------------
 # Rows and keep-outs
 # ---------------------------------------------------------------------------
-# Rows stop a micron short of every macro, because rails that end at or
-# under a macro edge short to its Metal1 supply shapes.
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+# Rows stop short of every macro: rails that end at or under a macro edge
+# short to its Metal1 supply shapes, and a cell well within 2 um of a pin
+# edge leaves less than the 1.8 um of p-well that rule NW.b1 asks between
+# it and the macro's own well.
+cut_rows -halo_width_x 1.0 -halo_width_y 2.0
 
 proc hard_blockage {x1 y1 x2 y2} {
     global block dbu

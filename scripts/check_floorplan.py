@@ -105,7 +105,7 @@ def strip(box, edge, depth):
             "W": (x1 - depth, y1, x1, y2), "E": (x2, y1, x2 + depth, y2)}[edge]
 
 
-def reaches(source, target, layout, components, pins_of, depth=8):
+def reaches(source, target, layout, components, pins_of, depth=24):
     """Whether a net reaches another, directly or through repair buffers and
     pairs of inverters, so that the polarity is kept."""
     frontier = {(source, False)}
@@ -118,7 +118,7 @@ def reaches(source, target, layout, components, pins_of, depth=8):
                 master = components.get(inst, ("",))[0]
                 if pin != "A":
                     continue
-                if master.startswith("sg13g2_buf") and pins_of[inst].get("X"):
+                if master.startswith(("sg13g2_buf", "sg13g2_dlygate")) and pins_of[inst].get("X"):
                     following.add((pins_of[inst]["X"], inverted))
                 elif master.startswith("sg13g2_inv") and pins_of[inst].get("Y"):
                     following.add((pins_of[inst]["Y"], not inverted))

@@ -38,6 +38,7 @@ METAL_FILL = {
 }
 MACRO_KEEP_OUT = ("Metal1", "Metal4", "Metal5")
 DENSE_LAYERS, DENSE_BELOW, DENSE_PITCH = ("Metal1", "Metal2", "Metal3"), 0.36, 1.5
+SMALL_INSET = 0.5
 ACTIV = (1, 0)
 ACTIV_FILL = (1, 22)
 GATPOLY = (5, 0)
@@ -231,8 +232,15 @@ def fill_tile(tile_box):
             candidates = grid_squares(tile, micron(square), micron(square), micron(pitch), micron(pitch))
             squares = candidates.inside(free)
             if small > 0:
+                # Large squares of the neighbouring tiles reach into this one,
+                # and small squares stay half a space inside the tile, so that
+                # fill of two tiles never touches across their edge.
+                reaching = grid_squares(grown, micron(square), micron(square), micron(pitch), micron(pitch))
+                reaching = reaching.inside(free)
+                inner = db.Region(tile.enlarged(-micron(SMALL_INSET), -micron(SMALL_INSET)))
+                free_small = (free & inner) - reaching.sized(micron(pitch - square))
                 candidates = grid_squares(tile, micron(small), micron(small), micron(small_pitch), micron(small_pitch))
-                small_squares = candidates.inside(free - squares.sized(micron(pitch - square)))
+                small_squares = candidates.inside(free_small)
                 # Tiles of the lower metals still under the density target,
                 # as in busy logic, get a denser pass on two offset grids.
                 for shift in (0.0, DENSE_PITCH / 2) if name in DENSE_LAYERS else ():
@@ -243,7 +251,7 @@ def fill_tile(tile_box):
                                               micron(DENSE_PITCH), micron(DENSE_PITCH))
                     candidates.move(micron(shift), micron(shift))
                     placed = (squares + small_squares).sized(micron(DENSE_PITCH - small))
-                    small_squares += candidates.inside(free - placed)
+                    small_squares += candidates.inside(free_small - placed)
         covered = (drawn & db.Region(tile)) + (squares & db.Region(tile)) + (small_squares & db.Region(tile))
         result["squares"][name] = [(box.left, box.bottom) for box in (polygon.bbox() for polygon in squares.each())]
         if small > 0:
@@ -301,12 +309,12 @@ def add_fill(layout, top, gds_path, tile_um, processes):
     shapes["Activ"] = (ACTIV_FILL[0], ACTIV_FILL[1], ACTIV_SQUARE, ACTIV_SQUARE)
     shapes["GatPoly"] = (GATPOLY_FILL[0], GATPOLY_FILL[1], ACTIV_SQUARE + 2 * POLY_END_CAP,
                          ACTIV_SQUARE - 2 * POLY_INSET)
-    cells = {}
+    # Fill goes into the top cell as plain boxes, because the layout
+    # extractor reads a cell placement for each square far more slowly.
+    targets = {}
     for name, (layer, datatype, width, height) in shapes.items():
-        cell = layout.create_cell(f"fill_{name}")
-        cell.shapes(layout.layer(layer, datatype)).insert(
-            db.Box(0, 0, int(round(width / dbu)), int(round(height / dbu))))
-        cells[name] = cell.cell_index()
+        targets[name] = (top.shapes(layout.layer(layer, datatype)),
+                         int(round(width / dbu)), int(round(height / dbu)))
 
     counts = {name: 0 for name in shapes}
     areas = {name: 0 for name in DENSITY_RULES}
@@ -314,8 +322,9 @@ def add_fill(layout, top, gds_path, tile_um, processes):
     with multiprocessing.Pool(processes, initializer=start_worker, initargs=(gds_path,)) as pool:
         for done, result in enumerate(pool.imap_unordered(fill_tile, tiles, chunksize=4), start=1):
             for name, corners in result["squares"].items():
+                target, width, height = targets[name]
                 for x, y in corners:
-                    top.insert(db.CellInstArray(cells[name], db.Trans(db.Vector(x, y))))
+                    target.insert(db.Box(x, y, x + width, y + height))
                 counts[name] += len(corners)
             for name, area in result["area"].items():
                 areas[name] += area
