@@ -26,7 +26,7 @@ that covers it.
         synchronizer ate the first two clocks of the first transfer                   released by its falling edge
    R3   triggers accepted faster than the search let a fit overwrite an    high      a trigger is accepted only when a profile bank is free,     bench run fast_triggers
         unsearched profile bank                                                       busy shows it, a refused trigger sets TRIG_REFUSED
-   R4   at LANES = 10 the last pass held elements 64 to 69, which read     medium    an element-valid bit travels with the element, invalid      unit bench of fermat_search at LANES 6, 8, 10
+   R4   at LANES = 10 the last pass held elements 64 to 69, which read     medium    an element-valid bit travels with the element, invalid      chip frames at LANES 6 and 10 (check-lanes)  
         spare geometry words and overwrote minima 0 to 5                              lanes write nothing and stay out of the reference
    R5   an abort reset only the FIFO's read side, which corrupts the       medium    FIFO words carry the echo_first tag, the writer drains      bench run abort_capture
         FIFO or delivers the rest of the aborted frame as the next                    and discards until a tagged word, the abort closes the

@@ -416,16 +416,20 @@ pipelines. The derivation from the measured area is given in the table below.
    Item                                                   Value
    =====================================================  ================
    macros, 8 x 150,101 um2 + 3 x 49,489 um2               1,349,276 um2
-   standard cells after the scan swap                     1,285,121 um2
+   standard cells after the scan swap                     1,285,444 um2
    core area at 53%                                       4.97 mm2
    core, 4,645 sites x 590 rows                           2,229.6 x 2,230.2 um
    bond pad, seal-ring offset, pad depth, ring margin     355 um per side
    die                                                    2,940 um square
    pad row per edge                                       2,300 um (28 pad widths)
-   utilization after the swap / on the placed design      52.98% / 53.7%
+   utilization after the swap / on the placed design      52.99% / 53.8%
    =====================================================  ================
 
-The outline is fixed at RTL freeze from the area measured then.
+The RTL is frozen at commit 8fee26a, the last change to ``rtl/``, and the
+outline is fixed with it from the area that run 005 measured after the scan
+swap and before the clock tree: a core of 2,229.6 um by 2,230.2 um (4.972
+mm2) and a die of 2,940 um by 2,940 um (die_area_um2 8,643,600). From then
+on an RTL change needs a reason from a report, a review or a failing test.
 
 The two 512x64 banks sit along the north core edge, the capture bank in the
 northwest corner and the law bank in the northeast, where no signal has to
