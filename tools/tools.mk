@@ -67,10 +67,12 @@ $(SYNTH_NET): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/files.f
 # Equivalence
 # ---------------------------------------------------------------------------
 
-# The last netlist of the flow, else the synthesized one
-EQ_NETLIST   ?= $(firstword $(shell ls -t $(BUILD)/pnr/*.v 2>/dev/null) $(SYNTH_NET))
+# The placed netlist with its scan chains, written by the rule in
+# tests/checks.mk; EQ_NETLIST=$(SYNTH_NET) checks the synthesized one.
+EQ_NETLIST   ?= $(BUILD)/checks/netlist/4_place.v
 EQ_DIR       := $(BUILD)/eq
 EQ_TIME      ?= 3600
+EQ_THREADS   ?= 8
 
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the resolved folder with its inputs one level below.
@@ -82,6 +84,42 @@ $(EQ_DIR)/in/ref.v: $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/files.f
 	    --findings $(EQ_DIR)/in/ref.findings -o $@ $(abspath $(RTL_FILES)) > $(EQ_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 
+# Pad cells as logic
+# The checker takes every pad cell of the kit library for a box that is
+# compared at its pins, so a constant on a pad input never reaches the core.
+# This library gives the signal pads as buffers and the supply pads as empty
+# cells, and stands in for the kit's pad library in the job. A pad cell that
+# is not listed here makes the job fail as an unknown cell.
+define EQ_PAD_CELLS
+library (pad_logic) {
+  delay_model             : table_lookup;
+  time_unit               : "1ns";
+  voltage_unit            : "1V";
+  current_unit            : "1mA";
+  pulling_resistance_unit : "1kohm";
+  capacitive_load_unit (1, pf);
+  cell (sg13g2_IOPadIn) {
+    pin (pad) { direction : input; }
+    pin (p2c) { direction : output; function : "pad"; }
+  }
+  cell (sg13g2_IOPadOut16mA) {
+    pin (c2p) { direction : input; }
+    pin (pad) { direction : output; function : "c2p"; }
+  }
+  cell (sg13g2_IOPadVdd) { }
+  cell (sg13g2_IOPadVss) { }
+  cell (sg13g2_IOPadIOVdd) { }
+  cell (sg13g2_IOPadIOVss) { }
+}
+endef
+export EQ_PAD_CELLS
+
+EQ_LIBS      := $(CELL_LIB) $(SRAM_LIBS)
+
+$(EQ_DIR)/in/pads.lib: tools/tools.mk
+	@mkdir -p $(@D)
+	printf '%s\n' "$$EQ_PAD_CELLS" > $@
+
 # test_mode puts scan_out on law_data[3:0] and core_clk on every domain, and
 # scan_en shifts the chains, so both are held at their functional values.
 $(EQ_DIR)/job.yaml: $(EQ_DIR)/in/ref.v tools/tools.mk
@@ -91,7 +129,7 @@ $(EQ_DIR)/job.yaml: $(EQ_DIR)/in/ref.v tools/tools.mk
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIBS),'$(lib)') 'in/pads.lib'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
@@ -101,9 +139,10 @@ $(EQ_DIR)/job.yaml: $(EQ_DIR)/in/ref.v tools/tools.mk
 	  echo "hints: ['in/stages']"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eq.log'"; \
-	  echo "budget_wall_s: $(EQ_TIME)"; } > $@
+	  echo "budget_wall_s: $(EQ_TIME)"; \
+	  echo "threads: $(EQ_THREADS)"; } > $@
 
-eq: $(EQ_DIR)/job.yaml $(EQ_NETLIST)
+eq: $(EQ_DIR)/job.yaml $(EQ_DIR)/in/pads.lib $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)/in/stages $(EQ_DIR)/in/net.v
 	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_STAGES) $(EQ_DIR)/in/stages
