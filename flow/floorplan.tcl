@@ -231,10 +231,11 @@ place_at $geometry [expr {$centre_x - [macro_width $geometry] / 2.0}] [expr {$co
 # Rows and keep-outs
 # ---------------------------------------------------------------------------
 # Rows stop short of every macro: rails that end at or under a macro edge
-# short to its Metal1 supply shapes, and a cell well within 2 um of a pin
-# edge leaves less than the 1.8 um of p-well that rule NW.b1 asks between
-# it and the macro's own well.
-cut_rows -halo_width_x 1.0 -halo_width_y 2.0
+# short to its Metal1 supply shapes, and a cell well nearer than 2.5 um to
+# a macro edge or corner leaves less than the 1.8 um of p-well that rule
+# NW.b1 asks between it and the macro's own well, which reaches 0.2 um past
+# the outline.
+cut_rows -halo_width_x 2.5 -halo_width_y 2.5
 
 proc hard_blockage {x1 y1 x2 y2} {
     global block dbu

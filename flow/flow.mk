@@ -25,7 +25,7 @@ FLOW_SDCS    := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 define pnr_stamp
 $(PNR_RESULTS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "netlist $$(FLOW_NETLIST) sdc $$(FLOW_SDC)"; } > $$@.new
+	@{ sha256sum $(2) | sed 's#$(PNR_RESULTS)/#RESULTS/#'; echo "netlist $$(FLOW_NETLIST) sdc $$(FLOW_SDC)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

@@ -12,11 +12,11 @@ GDS_PROCESSES ?= 8
 LATE_COMMON  := flow/settings.tcl flow/load.tcl flow/corners.tcl $(wildcard constraints/*.sdc)
 
 # A stage reruns when the content of one of its inputs changes, not its
-# date: each stamp holds the inputs' hashes and is rewritten only when they
-# differ. A stage that fails removes its checkpoint, so that it runs again.
+# date: each stamp holds the inputs' hashes, without the results folder's
+# name, and is rewritten only when they differ. A stage that fails removes its checkpoint, so that it runs again.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@sha256sum $(1) | sed 's#$(PNR_RESULTS)/#RESULTS/#' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -101,6 +101,14 @@ $(PNR_RESULTS)/final.gds: $(PNR_RESULTS)/final.sha256
 	    --processes $(GDS_PROCESSES) --picture $(PNR_RESULTS)/routed.png \
 	    --output $@ > $(PNR_RESULTS)/final_gds.log 2>&1 || { tail -30 $(PNR_RESULTS)/final_gds.log; rm -f $@; exit 1; }; \
 	echo "final_gds: $$(( $$(date +%s) - start )) s" | tee -a $(PNR_RESULTS)/run_times.txt
+
+# ---------------------------------------------------------------------------
+# Layout picture
+# ---------------------------------------------------------------------------
+# The routed chip before fill, halved, for the README
+.PHONY: layout-picture
+layout-picture: $(PNR_RESULTS)/final.gds
+	$(PYTHON_EXE) scripts/shrink_png.py $(PNR_RESULTS)/routed.png doc/layout.png 2
 
 # ---------------------------------------------------------------------------
 # Hand-off views

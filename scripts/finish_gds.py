@@ -37,7 +37,8 @@ METAL_FILL = {
     "TopMetal2": (134, 22, 5.0, 8.1, 0.0, 0.0, 3.1),
 }
 MACRO_KEEP_OUT = ("Metal1", "Metal4", "Metal5")
-DENSE_LAYERS, DENSE_BELOW, DENSE_PITCH = ("Metal1", "Metal2", "Metal3"), 0.36, 1.5
+DENSE_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+DENSE_BELOW, DENSE_PITCH = 0.45, 1.5
 SMALL_INSET = 0.5
 ACTIV = (1, 0)
 ACTIV_FILL = (1, 22)
@@ -241,8 +242,8 @@ def fill_tile(tile_box):
                 free_small = (free & inner) - reaching.sized(micron(pitch - square))
                 candidates = grid_squares(tile, micron(small), micron(small), micron(small_pitch), micron(small_pitch))
                 small_squares = candidates.inside(free_small)
-                # Tiles of the lower metals still under the density target,
-                # as in busy logic, get a denser pass on two offset grids.
+                # Tiles still under the density target, as in busy logic,
+                # get a denser pass on two offset grids.
                 for shift in (0.0, DENSE_PITCH / 2) if name in DENSE_LAYERS else ():
                     covered = (drawn + squares + small_squares) & db.Region(tile)
                     if covered.merged().area() >= DENSE_BELOW * tile.area():

@@ -1,0 +1,36 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst   Table of layout runs
+.. ---------------------------------------------------------------------------
+
+==========
+Run Table
+==========
+
+Each row below is one stage of a run, with the figures that the flow's own
+reports print at the slow corner (setup) and at the worse of the slow and
+fast corners (hold). Slack comes from estimated parasitics up to global
+route and from extraction after detailed route. Overflow is the global
+router's count of gcell edges over their reduced capacity, all of which
+still had free tracks. Area is cells and macros over the core. Each record
+file tells what the run decided.
+
+.. table:: Runs by stage
+
+   ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========
+   Run  Stage             WNS (ns)    TNS (ns)     Hold (ns)   Overflow    DRC        Util.  Record
+   ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========
+   002  placed            -3.36       -186.4       n/a         90          n/a        76.4%  002
+   003  placed            +0.433      0            n/a         566         n/a        53.7%  003
+   003  trial tree        +0.405      0            n/a         n/a         n/a        53.7%  003
+   004  routed, first     -2.507      -1960.2      -0.027      382         473        53.6%  004
+   004  routed, halo      -1.253      -340.8       +0.029      389         0          53.6%  004
+   004  routed            +0.405      0            -0.034      389         0          53.6%  004
+   004  ECO               +0.405      0            +0.104      n/a         0          53.6%  004
+   005  clock tree        +0.486      0            +0.044      n/a         n/a        53.8%  005
+   005  global route      +0.822      0            +0.085      177         n/a        53.8%  005
+   005  routed            -1.007      -1.178       -0.117      177         0          53.8%  005
+   005  ECO, func         +0.065      0            +0.093      n/a         0          53.8%  005
+   006  routed            -0.437      -0.806       +0.033      309         0          53.8%  006
+   006  ECO, func         +0.029      0            +0.033      n/a         0          53.8%  006
+   006  ECO, shift        +7.399      0            +0.062      n/a         0          53.8%  006
+   ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========
