@@ -30,3 +30,14 @@ set_false_path -setup -from [get_ports scan_en]
 # tree that the shift clock does not need. The shift mode of sign-off times
 # hold on these paths at the test clock.
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks {echo_clk spi_clk law_div_clk}]
+
+# ---------------------------------------------------------------------------
+# Scan inputs
+# ---------------------------------------------------------------------------
+
+# echo_data[3:0] reach core-side registers only as the scan chain inputs,
+# which the shift mode of sign-off times against the tester clock. With
+# scan_en free here they would be held to the echo-to-core limit, which
+# the hold delay that shift mode needs on them cannot meet.
+set_false_path -from [get_ports {echo_data[0] echo_data[1] echo_data[2] echo_data[3]}] \
+    -to [get_clocks {core_clk spi_clk law_div_clk}]

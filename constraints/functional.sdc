@@ -127,14 +127,3 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]     ;#
 # budget times against spi_clk, ends that reset in the same gate.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_cs_clk] -to [get_clocks spi_clk]
 set_false_path -hold -from [get_clocks spi_cs_clk] -to [get_clocks spi_clk]   ;# latch set between transfers, no hold relation
-
-# ---------------------------------------------------------------------------
-# Scan inputs
-# ---------------------------------------------------------------------------
-
-# echo_data[3:0] reach core-side registers only through the scan inputs of
-# the chain heads, which scan_en = 0 blocks here. The hold delay that the
-# shift mode needs on them from the tester's 0 ns input hold would otherwise
-# be held to the echo-to-core limit. The shift mode times these paths.
-set_false_path -from [get_ports {echo_data[0] echo_data[1] echo_data[2] echo_data[3]}] \
-    -to [get_clocks {core_clk spi_clk law_div_clk}]
