@@ -449,8 +449,11 @@ toward the east edge. The geometry table, the register file, the SPI slave,
 the BIST sequencer and the reset block sit in the south centre.
 
 Halos of 20 um apply to the macro edges without pins. The 80 um between
-facing pin edges is kept free of halos, so each channel keeps 21 rows for its
-registers and the hold buffers that the SRAM inputs need.
+facing pin edges is kept free of halos, so each channel keeps about 20 rows for its
+registers and the hold buffers that the SRAM inputs need. Rows stop 2.5 um
+short of every macro edge, so that no rail ends on a macro's own supply
+metal and no cell well comes within the 1.8 um that rule NW.b1 asks of the
+macro's well, which reaches 0.2 um past its outline.
 
 10. Clock Tree
 ==============

@@ -33,4 +33,5 @@ file tells what the run decided.
    006  routed            -0.437      -0.806       +0.033      309         0          53.8%  006
    006  ECO, func         +0.029      0            +0.033      n/a         0          53.8%  006
    006  ECO, shift        +7.399      0            +0.062      n/a         0          53.8%  006
+   006  sign-off          +0.450      0            +0.089      n/a         6 (M2Fil)  53.8%  006
    ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========

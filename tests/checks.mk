@@ -210,10 +210,10 @@ check-bist-selftest: $(CHECK_NETLIST) | check-commands
 # ---------------------------------------------------------------------------
 # Current density
 # ---------------------------------------------------------------------------
-# The currents come from the power and ir groups of sign-off, run with
-# --out $(BUILD)/signoff/ir on the same DEF. Metal inside pad cells, bond
+# The currents come from the power and ir groups of the whole sign-off run
+# on the same DEF. Metal inside pad cells, bond
 # pads and macros belongs to their own views and is listed, not judged.
-CHECK_IR_DIR    ?= $(BUILD)/signoff/ir/ir
+CHECK_IR_DIR    ?= $(BUILD)/signoff/beigel_flp/ir
 CHECK_EM_DEF    ?= $(PNR_RESULTS)/final.def
 CHECK_CELL_LEFS ?= $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
                    $(addprefix $(KIT)/sg13g2_sram/lef/,RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef)
