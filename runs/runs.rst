@@ -12,7 +12,9 @@ fast corners (hold). Slack comes from estimated parasitics up to global
 route and from extraction after detailed route. Overflow is the global
 router's count of gcell edges over their reduced capacity, all of which
 still had free tracks. Area is cells and macros over the core. Each record
-file tells what the run decided.
+file tells what the run decided. ``signoff.csv`` holds the main figures of
+run 006 as the sign-off command wrote them with ``--record``, the timing
+figures from the re-run of its constraint groups.
 
 .. table:: Runs by stage
 
