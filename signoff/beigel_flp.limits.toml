@@ -136,3 +136,9 @@ density = true
 figure = "frame_time_us"
 value  = "bench_frame_cycles * period_ns / 1000"
 max    = 2500
+
+# Outline fixed at RTL freeze: die 2,940 um square (core 2,229.6 x
+# 2,230.2 um) for 53% utilization after the scan swap.
+[[goal]]
+figure = "die_area_um2"
+max    = 8643600
