@@ -38,7 +38,8 @@ METAL_FILL = {
 }
 MACRO_KEEP_OUT = ("Metal1", "Metal4", "Metal5")
 DENSE_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
-DENSE_BELOW, DENSE_PITCH = 0.45, 1.5
+DENSE_BELOW, DENSE_SIZES, DENSE_SPACE = 0.45, (2.0, 1.0), 0.45
+DENSITY_CELL = 20.0
 SMALL_INSET = 0.5
 ACTIV = (1, 0)
 ACTIV_FILL = (1, 22)
@@ -206,13 +207,58 @@ def micron(value):
     return int(round(value / WORKER["dbu"]))
 
 
+def packed_squares(region):
+    """Squares of each dense size packed into the region, largest first"""
+    scratch = db.Layout()
+    scratch.dbu = WORKER["dbu"]
+    holder = scratch.create_cell("holder")
+    packed = {}
+    rest = region.dup()
+    for size in DENSE_SIZES:
+        square = scratch.create_cell(f"square_{size:g}")
+        footprint = db.Box(0, 0, micron(size), micron(size))
+        step = micron(size + DENSE_SPACE)
+        # Two passes, the second in what the first left over
+        for _ in range(2):
+            if rest.is_empty():
+                break
+            remaining = db.Region()
+            holder.fill_region(rest, square.cell_index(), footprint, db.Vector(step, 0), db.Vector(0, step),
+                               None, remaining, db.Vector(micron(DENSE_SPACE), micron(DENSE_SPACE)), None)
+            rest = remaining
+        boxes = db.Region()
+        for instance in holder.each_inst():
+            if instance.cell_index != square.cell_index():
+                continue
+            rows, columns = (instance.na, instance.nb) if instance.is_regular_array() else (1, 1)
+            for row in range(rows):
+                for column in range(columns):
+                    origin = instance.cplx_trans.disp
+                    if instance.is_regular_array():
+                        origin = origin + instance.a * row + instance.b * column
+                    boxes.insert(footprint.moved(origin))
+        packed[size] = boxes
+    return packed
+
+
+def cell_areas(tile, covered):
+    """Covered area in each density cell of the tile, by lower left corner"""
+    step = micron(DENSITY_CELL)
+    areas = []
+    for x in range(tile.left, tile.right, step):
+        for y in range(tile.bottom, tile.top, step):
+            cell = db.Box(x, y, min(x + step, tile.right), min(y + step, tile.top))
+            areas.append((x, y, (covered & db.Region(cell)).area()))
+    return areas
+
+
 def fill_tile(tile_box):
     """Fill squares and covered area of each layer in one tile"""
     top = WORKER["top"]
     layout = WORKER["layout"]
     tile = db.Box(*tile_box)
     window = db.Region(tile) & WORKER["inside"]
-    result = {"tile": tile_box, "squares": {}, "area": {}}
+    result = {"tile": tile_box, "squares": {}, "area": {}, "cells": {}}
     margin = micron(5.0)
     grown = tile.enlarged(margin, margin)
     grown_region = db.Region(grown)
@@ -221,6 +267,7 @@ def fill_tile(tile_box):
         drawn = layer_region(layout, top, (layer, 0), grown)
         squares = db.Region()
         small_squares = db.Region()
+        dense_squares = {}
         if not window.is_empty():
             keep_out = WORKER["bond_pads"] & grown_region
             if name in MACRO_KEEP_OUT:
@@ -240,25 +287,30 @@ def fill_tile(tile_box):
                 reaching = reaching.inside(free)
                 inner = db.Region(tile.enlarged(-micron(SMALL_INSET), -micron(SMALL_INSET)))
                 free_small = (free & inner) - reaching.sized(micron(pitch - square))
-                candidates = grid_squares(tile, micron(small), micron(small), micron(small_pitch), micron(small_pitch))
-                small_squares = candidates.inside(free_small)
-                # Tiles still under the density target, as in busy logic,
-                # get a denser pass on two offset grids.
-                for shift in (0.0, DENSE_PITCH / 2) if name in DENSE_LAYERS else ():
-                    covered = (drawn + squares + small_squares) & db.Region(tile)
-                    if covered.merged().area() >= DENSE_BELOW * tile.area():
-                        break
-                    candidates = grid_squares(tile.moved(-micron(shift), -micron(shift)), micron(small), micron(small),
-                                              micron(DENSE_PITCH), micron(DENSE_PITCH))
-                    candidates.move(micron(shift), micron(shift))
-                    placed = (squares + small_squares).sized(micron(DENSE_PITCH - small))
-                    small_squares += candidates.inside(free_small - placed)
+                covered = ((drawn & db.Region(tile)) + squares).merged()
+                if name in DENSE_LAYERS and covered.area() < DENSE_BELOW * tile.area():
+                    # Busy logic leaves only narrow gaps between routed
+                    # wires. Each gap gets squares on a grid of its own, so
+                    # that they fit wherever the gap is wide enough.
+                    packed = packed_squares(free_small)
+                    for size, boxes in packed.items():
+                        dense_squares[size] = boxes
+                else:
+                    candidates = grid_squares(tile, micron(small), micron(small), micron(small_pitch), micron(small_pitch))
+                    small_squares = candidates.inside(free_small)
         covered = (drawn & db.Region(tile)) + (squares & db.Region(tile)) + (small_squares & db.Region(tile))
+        for boxes in dense_squares.values():
+            covered += boxes & db.Region(tile)
         result["squares"][name] = [(box.left, box.bottom) for box in (polygon.bbox() for polygon in squares.each())]
         if small > 0:
             result["squares"][f"{name}_small"] = [(box.left, box.bottom)
                                                   for box in (polygon.bbox() for polygon in small_squares.each())]
-        result["area"][name] = covered.merged().area()
+        for size in DENSE_SIZES if name in DENSE_LAYERS else ():
+            boxes = dense_squares.get(size, db.Region())
+            result["squares"][f"{name}_{size:g}"] = [(box.left, box.bottom) for box in (polygon.bbox() for polygon in boxes.each())]
+        covered.merge()
+        result["area"][name] = covered.area()
+        result["cells"][name] = cell_areas(tile, covered)
 
     # Activ and GatPoly only outside every cell, clear of the drawn front end
     activ = layer_region(layout, top, ACTIV, grown)
@@ -289,7 +341,9 @@ def fill_tile(tile_box):
         poly_bars = bars.inside(free)
     result["squares"]["Activ"] = [(box.left, box.bottom) for box in (p.bbox() for p in activ_squares.each())]
     result["squares"]["GatPoly"] = [(box.left, box.bottom) for box in (p.bbox() for p in poly_bars.each())]
-    result["area"]["Activ"] = ((activ & db.Region(tile)) + (activ_squares & db.Region(tile))).merged().area()
+    covered = ((activ & db.Region(tile)) + (activ_squares & db.Region(tile))).merged()
+    result["area"]["Activ"] = covered.area()
+    result["cells"]["Activ"] = cell_areas(tile, covered)
     result["area"]["GatPoly"] = ((poly & db.Region(tile)) + (poly_bars & db.Region(tile))).merged().area()
     return result
 
@@ -307,6 +361,8 @@ def add_fill(layout, top, gds_path, tile_um, processes):
         shapes[name] = (layer, datatype, square, square)
         if small > 0:
             shapes[f"{name}_small"] = (layer, datatype, small, small)
+        for size in DENSE_SIZES if name in DENSE_LAYERS else ():
+            shapes[f"{name}_{size:g}"] = (layer, datatype, size, size)
     shapes["Activ"] = (ACTIV_FILL[0], ACTIV_FILL[1], ACTIV_SQUARE, ACTIV_SQUARE)
     shapes["GatPoly"] = (GATPOLY_FILL[0], GATPOLY_FILL[1], ACTIV_SQUARE + 2 * POLY_END_CAP,
                          ACTIV_SQUARE - 2 * POLY_INSET)
@@ -319,7 +375,7 @@ def add_fill(layout, top, gds_path, tile_um, processes):
 
     counts = {name: 0 for name in shapes}
     areas = {name: 0 for name in DENSITY_RULES}
-    tile_areas = []
+    density_cells = []
     with multiprocessing.Pool(processes, initializer=start_worker, initargs=(gds_path,)) as pool:
         for done, result in enumerate(pool.imap_unordered(fill_tile, tiles, chunksize=4), start=1):
             for name, corners in result["squares"].items():
@@ -329,21 +385,30 @@ def add_fill(layout, top, gds_path, tile_um, processes):
                 counts[name] += len(corners)
             for name, area in result["area"].items():
                 areas[name] += area
-            tile_areas.append((result["tile"], result["area"]))
+            density_cells.append((result["tile"], result["cells"]))
             if done % 200 == 0:
                 log(f"{done} of {len(tiles)} tiles filled")
     for name, count in counts.items():
         if count > 0:
             log(f"{name}: {count} fill shapes")
-    return areas, tile_areas
+    return areas, density_cells
 
 
 # ---------------------------------------------------------------------------
 # Density
 # ---------------------------------------------------------------------------
 # Global density counts drawn and fill shapes over the die. The local rules
-# use 800 um windows at a 400 um step, summed here from the tiles.
-def density_report(layout, top, areas, tile_areas, window_um=800.0, step_um=400.0):
+# use 800 um windows at a 400 um step from the lower left corner, with one
+# more row and column of windows that end on the top and right edges, as the
+# kit's density deck places them. Window areas are summed from 20 um cells.
+def window_starts(low, high, window, step):
+    starts = list(range(low, max(low + 1, high - window + 1), step))
+    if starts[-1] + window < high:
+        starts.append(max(low, high - window))
+    return starts
+
+
+def density_report(layout, top, areas, density_cells, window_um=800.0, step_um=400.0):
     dbu = layout.dbu
     die = top.bbox()
     die_area = die.area()
@@ -361,13 +426,16 @@ def density_report(layout, top, areas, tile_areas, window_um=800.0, step_um=400.
     local_limits = {name: (0.25, 0.75) for name in METAL_FILL if name.startswith("Metal")}
     local_limits["Activ"] = (0.25, 0.65)
     for name, (low, high) in local_limits.items():
+        cells = [cell for (_tile, tile_cells) in density_cells for cell in tile_cells[name]]
         densities = []
-        for x in range(die.left, max(die.left + 1, die.right - window + 1), step):
-            for y in range(die.bottom, max(die.bottom + 1, die.top - window + 1), step):
+        for x in window_starts(die.left, die.right, window, step):
+            for y in window_starts(die.bottom, die.top, window, step):
                 box = db.Box(x, y, min(x + window, die.right), min(y + window, die.top))
-                area = sum(tile_area[name] for (tile, tile_area) in tile_areas
-                           if box.contains(db.Point(tile[0], tile[1])))
+                area = sum(cell_area for (cell_x, cell_y, cell_area) in cells
+                           if box.left <= cell_x < box.right and box.bottom <= cell_y < box.top)
                 densities.append((area / box.area(), x * dbu, y * dbu))
+        for density, x, y in sorted(densities):
+            log(f"window {name:10s} ({x:.0f}, {y:.0f}) {100 * density:6.2f} %")
         lowest, highest = min(densities), max(densities)
         verdict = "ok" if lowest[0] >= low and highest[0] <= high else "FAIL"
         if verdict != "ok":
@@ -437,8 +505,8 @@ def main():
     top = layout.top_cell()
     if len(list(layout.top_cells())) != 1:
         raise RuntimeError("the sealed layout has more than one top cell")
-    areas, tile_areas = add_fill(layout, top, str(sealed), arguments.tile, arguments.processes)
-    failed = density_report(layout, top, areas, tile_areas)
+    areas, density_cells = add_fill(layout, top, str(sealed), arguments.tile, arguments.processes)
+    failed = density_report(layout, top, areas, density_cells)
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False
