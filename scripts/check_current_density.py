@@ -3,7 +3,8 @@
 # check_current_density.py   Supply grid current density against LEF limits
 # ---------------------------------------------------------------------------
 """Usage: check_current_density.py --currents DIR --lef TECH.lef --def LAYOUT.def
-                                [--cell-lef LEF ...] [--report FILE] [--peak-scale S]
+                                [--cell-lef LEF ...] [--macro-strap-layer LAYER ...]
+                                [--report FILE] [--peak-scale S]
 
 Exits 1 on a violation, and 2 when an input is missing or can't be read.
 """
@@ -21,6 +22,13 @@ MARGIN_SHARE = 0.70
 MARGIN_SCALE = 1.25
 BUCKET_UM    = 25.0
 SUPPLY_USES  = ("POWER", "GROUND")
+
+# Wire kinds by DEF shape, and the order in which a via takes the kind of
+# the wires that it joins
+SHAPE_KINDS = {"RING": "ring", "FOLLOWPIN": "rail", "DRCFILL": "via pad",
+               "IOWIRE": "pad connection", "PADRING": "pad connection"}
+VIA_PLACES  = ("pad connection", "ring", "macro strap", "rail", "strap")
+KIND_ORDER  = ("ring", "strap", "macro strap", "pad connection", "rail", "via pad", "via")
 
 CURRENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                    "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
@@ -408,7 +416,7 @@ def wire_box(wire):
 class Shapes:
     """Supply wires, via pads and via cuts of one net, in buckets."""
 
-    def __init__(self, net, units, vias):
+    def __init__(self, net, units, vias, strap_layers=()):
         self.units = units
         self.step = round(BUCKET_UM * units)
         self.buckets = defaultdict(list)
@@ -417,7 +425,7 @@ class Shapes:
         self.vias = []
         for wire in net["wires"]:
             box = wire_box(wire)
-            kind = {"RING": "ring", "FOLLOWPIN": "rail"}.get(wire["shape"], "strap")
+            kind = SHAPE_KINDS.get(wire["shape"], "macro strap" if wire["layer"] in strap_layers else "strap")
             record = {"kind": kind, "box": box, "layer": wire["layer"]}
             self.add(("wire", wire["layer"]), box, record)
             if kind == "ring":
@@ -433,7 +441,7 @@ class Shapes:
             self.add(("cut", via["cut"]), record["box"], record)
             self.vias.append(record)
             for metal, box in boxes.items():
-                self.add(("pad", metal), box, {"kind": "via pad", "box": box, "layer": metal})
+                self.add(("pad", metal), box, {"kind": "via pad", "box": box, "layer": metal, "via": record})
 
         # Straps that leave the ring reach the pads.
         if self.ring is not None:
@@ -441,6 +449,20 @@ class Shapes:
                 box = record["box"]
                 if box[0] < self.ring[0] or box[1] < self.ring[1] or box[2] > self.ring[2] or box[3] > self.ring[3]:
                     record["kind"] = "pad connection"
+
+        for record in self.vias:
+            record["place"] = self.via_place(record)
+
+    def via_place(self, record):
+        """Kind of the wires that a via joins, else a via stack."""
+        x, y = record["at"]
+        kinds = set()
+        for metal in record["metals"]:
+            for wire in self.near(("wire", metal), x, y):
+                box = wire["box"]
+                if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
+                    kinds.add(wire["kind"])
+        return next((kind for kind in VIA_PLACES if kind in kinds), "stack")
 
     def add(self, group, box, record):
         for column in range(box[0] // self.step, box[2] // self.step + 1):
@@ -574,8 +596,12 @@ def check_net(name, rows, shapes, cells, layers, order, peak_scale):
                 entry[1] = max(entry[1], milliamperes)
                 continue
             width_um = width / units
+            if "via" in record:
+                place = record["via"]["place"]
+            else:
+                place = "stack" if record["kind"] == "via pad" else record["kind"]
             items.append({"net": name, "layer": layer0, "kind": record["kind"], "current": milliamperes,
-                          "size": width_um, "density": milliamperes / width_um,
+                          "size": width_um, "density": milliamperes / width_um, "place": place,
                           "limit": limit_of(layers[layer0], width_um), "at": microns(start, units)})
         else:
             cut = cut_between.get((layer0, layer1))
@@ -596,8 +622,89 @@ def check_net(name, rows, shapes, cells, layers, order, peak_scale):
             continue
         items.append({"net": name, "layer": record["layer"], "kind": "via", "current": sum(links),
                       "size": record["cuts"], "density": max(links) * len(links) / record["cuts"],
+                      "place": record["place"],
                       "limit": limit_of(layers[record["layer"]], 0.0), "at": microns(record["at"], units)})
     return items, unmatched
+
+
+def analyse(currents, lef, def_file, cell_lefs=(), strap_layers=(), peak_scale=1.0):
+    """Judged items of every routed supply net, the technology layers, their
+    stack order and the lines that count the connections."""
+    layers, lef_vias = read_lef(lef)
+    for layer in strap_layers:
+        if layers.get(layer, {}).get("type") != "ROUTING":
+            raise InputError(f"macro strap layer {layer} is no routing layer of the technology LEF")
+    order = [name for name in layers if layers[name]["type"] in ("ROUTING", "CUT")]
+    cells = read_cell_sizes(cell_lefs)
+    units, vias, nets, components = read_def(def_file, layers, lef_vias, cells)
+    placed = Cells(components, units)
+    supplies = [name for name, net in nets.items()
+                if net["use"] in SUPPLY_USES and (net["wires"] or net["vias"])]
+    if not supplies:
+        raise InputError(f"DEF {def_file}: no routed supply net")
+    folder = Path(currents)
+    if not folder.is_dir():
+        raise InputError(f"currents: {folder} is not a folder")
+
+    items = []
+    lines = []
+    for name in supplies:
+        rows = read_currents(folder / f"{name}.current.csv", units)
+        shapes = Shapes(nets[name], units, vias, strap_layers)
+        found, unmatched = check_net(name, rows, shapes, placed, layers, order, peak_scale)
+        missed = sum(count for count, _ in unmatched.values())
+        astray = sum(count for (_, where), (count, _) in unmatched.items() if where == "outside every cell")
+        if astray or missed > len(rows) / 2:
+            raise InputError(f"{name}: {missed} of {len(rows)} connections fit no supply shape of the DEF, "
+                             f"{astray} of them outside every cell")
+        items += found
+        lines.append(f"{name}: {len(rows)} connections, {len(found)} wires and vias judged, "
+                     f"{missed} connections in cell metal not judged")
+        for (layer, where), (count, largest) in sorted(unmatched.items()):
+            lines.append(f"  {layer:<20} in {where:<15} {count:7d} connections, largest {largest:.4f} mA")
+    for item in items:
+        if item["limit"] is None:
+            raise InputError(f"layer {item['layer']} carries current and has no DCCURRENTDENSITY "
+                             f"in the technology LEF")
+        item["ratio"] = item["density"] / (PEAK_SHARE * item["limit"])
+        item["margin_ratio"] = item["density"] * MARGIN_SCALE / (MARGIN_SHARE * item["limit"])
+    return items, layers, order, lines
+
+
+def worst_by_kind(items, layers, order):
+    """Worst item of each kind on each layer, vias and via pads apart by
+    the wires that they join, in kind and stack order."""
+    worst = {}
+    counts = defaultdict(int)
+    for item in items:
+        key = (item["kind"], item["layer"], item["place"] if item["kind"] in ("via", "via pad") else "")
+        counts[key] += 1
+        if key not in worst or item["ratio"] > worst[key]["ratio"]:
+            worst[key] = item
+    places = ("",) + VIA_PLACES + ("stack",)
+    rows = []
+    for kind in KIND_ORDER:
+        for layer in order:
+            for place in places:
+                if (kind, layer, place) in worst:
+                    rows.append(dict(worst[(kind, layer, place)], count=counts[(kind, layer, place)],
+                                     cut=layers[layer]["type"] == "CUT"))
+    return rows
+
+
+def kind_table(items, layers, order):
+    """Worst of each kind and layer, as shares of the LEF limit."""
+    lines = [f"{'kind':<15} {'layer':<10} {'count':>7} {'current mA':>10} {'size':>10} {'density':>16} "
+             f"{'LEF':>6} {'1x':>6} {'1.25x':>6}  {'place (um)':<16} on"]
+    for row in worst_by_kind(items, layers, order):
+        size = f"{row['size']:.0f} cuts" if row["cut"] else f"{row['size']:.2f} um"
+        density = f"{row['density']:.4f} {'mA/cut' if row['cut'] else 'mA/um'}"
+        share = row["density"] / row["limit"]
+        place = f"{row['at'][0]:.1f} {row['at'][1]:.1f}"
+        lines.append(f"{row['kind']:<15} {row['layer']:<10} {row['count']:7d} {row['current']:10.4f} {size:>10} "
+                     f"{density:>16} {row['limit']:6.2f} {share:6.1%} {share * MARGIN_SCALE:6.1%}  "
+                     f"{place:<16} {row['net']} {row['place']}")
+    return lines
 
 
 def main():
@@ -607,56 +714,25 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--cell-lef", nargs="*", default=[],
                         help="cell LEFs: every connection outside the supply shapes must lie in a cell")
+    parser.add_argument("--macro-strap-layer", nargs="*", default=[],
+                        help="layers whose stripes belong to the macro grids, not to the core grid")
     parser.add_argument("--report", help="report file")
     parser.add_argument("--peak-scale", type=float, default=1.0,
                         help="peak current over the current of the files")
     args = parser.parse_args()
 
     try:
-        layers, lef_vias = read_lef(args.lef)
-        order = [name for name in layers if layers[name]["type"] in ("ROUTING", "CUT")]
-        cells = read_cell_sizes(args.cell_lef)
-        units, vias, nets, components = read_def(args.def_file, layers, lef_vias, cells)
-        placed = Cells(components, units)
-        supplies = [name for name, net in nets.items()
-                    if net["use"] in SUPPLY_USES and (net["wires"] or net["vias"])]
-        if not supplies:
-            raise InputError(f"DEF {args.def_file}: no routed supply net")
-        folder = Path(args.currents)
-        if not folder.is_dir():
-            raise InputError(f"currents: {folder} is not a folder")
-
-        items = []
-        lines = []
-        for name in supplies:
-            rows = read_currents(folder / f"{name}.current.csv", units)
-            shapes = Shapes(nets[name], units, vias)
-            found, unmatched = check_net(name, rows, shapes, placed, layers, order, args.peak_scale)
-            missed = sum(count for count, _ in unmatched.values())
-            astray = sum(count for (_, where), (count, _) in unmatched.items() if where == "outside every cell")
-            if astray or missed > len(rows) / 2:
-                raise InputError(f"{name}: {missed} of {len(rows)} connections fit no supply shape of the DEF, "
-                                 f"{astray} of them outside every cell")
-            items += found
-            lines.append(f"{name}: {len(rows)} connections, {len(found)} wires and vias judged, "
-                         f"{missed} connections in cell metal not judged")
-            for (layer, where), (count, largest) in sorted(unmatched.items()):
-                lines.append(f"  {layer:<20} in {where:<15} {count:7d} connections, largest {largest:.4f} mA")
+        items, layers, order, lines = analyse(args.currents, args.lef, args.def_file, args.cell_lef,
+                                              args.macro_strap_layer, args.peak_scale)
     except InputError as error:
         print(f"FAIL {error}")
         return 2
-
     return judge(items, layers, order, lines, args)
 
 
 def judge(items, layers, order, lines, args):
     worst = {}
     for item in items:
-        if item["limit"] is None:
-            print(f"FAIL layer {item['layer']} carries current and has no DCCURRENTDENSITY in the technology LEF")
-            return 2
-        item["ratio"] = item["density"] / (PEAK_SHARE * item["limit"])
-        item["margin_ratio"] = item["density"] * MARGIN_SCALE / (MARGIN_SHARE * item["limit"])
         key = item["layer"]
         if key not in worst or item["ratio"] > worst[key]["ratio"]:
             worst[key] = item
@@ -683,10 +759,13 @@ def judge(items, layers, order, lines, args):
         if item["kind"] not in kinds or item["ratio"] > kinds[item["kind"]]["ratio"]:
             kinds[item["kind"]] = item
     report.append(f"{'kind':<15} {'count':>8} {'worst layer':<11} {'ratio':>7}")
-    for kind in ("ring", "strap", "pad connection", "rail", "via pad", "via"):
+    for kind in KIND_ORDER:
         if kind in kinds:
             count = sum(1 for item in items if item["kind"] == kind)
             report.append(f"{kind:<15} {count:8d} {kinds[kind]['layer']:<11} {kinds[kind]['ratio']:7.3f}")
+    report.append("")
+    report.append("Worst by kind and layer, as shares of the LEF limit at the peak and at 1.25 times it")
+    report += kind_table(items, layers, order)
     report.append("")
     for item in sorted(violations, key=lambda entry: -entry["ratio"])[:20]:
         report.append(f"VIOLATION {item['net']} {item['layer']} {item['kind']} at {item['at'][0]:.2f} "

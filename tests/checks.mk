@@ -213,11 +213,15 @@ check-bist-selftest: $(CHECK_NETLIST) | check-commands
 # The currents come from the power and ir groups of the whole sign-off run
 # on the same DEF. Metal inside pad cells, bond
 # pads and macros belongs to their own views and is listed, not judged.
-CHECK_IR_DIR    ?= $(BUILD)/signoff/beigel_flp/ir
-CHECK_EM_DEF    ?= $(PNR_RESULTS)/final.def
-CHECK_CELL_LEFS ?= $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
-                   $(addprefix $(KIT)/sg13g2_sram/lef/,RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef)
-CHECK_EM_ARGS   ?=
+CHECK_SIGNOFF_DIR ?= $(BUILD)/signoff/beigel_flp
+CHECK_IR_DIR      ?= $(CHECK_SIGNOFF_DIR)/ir
+CHECK_EM_DEF      ?= $(PNR_RESULTS)/final.def
+CHECK_CELL_LEFS   ?= $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+                     $(addprefix $(KIT)/sg13g2_sram/lef/,RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef)
+CHECK_EM_ARGS     ?=
+
+# Stripes on Metal5 belong to the SRAM grid of flow/pdn.tcl.
+CHECK_STRAP_LAYERS ?= Metal5
 
 .PHONY: check-em check-em-selftest
 check-em:
@@ -226,11 +230,49 @@ check-em:
 	    [ $$currents -nt $(CHECK_EM_DEF) ] || { echo "FAIL: $$currents is older than $(CHECK_EM_DEF)"; exit 1; }; \
 	done
 	$(PYTHON) scripts/check_current_density.py --currents $(CHECK_IR_DIR) --lef $(CHECK_TECH_LEF) \
-	    --def $(CHECK_EM_DEF) --cell-lef $(CHECK_CELL_LEFS) --report $(CHECK_DIR)/em/current_density.txt \
-	    $(CHECK_EM_ARGS)
+	    --def $(CHECK_EM_DEF) --cell-lef $(CHECK_CELL_LEFS) --macro-strap-layer $(CHECK_STRAP_LAYERS) \
+	    --report $(CHECK_DIR)/em/current_density.txt $(CHECK_EM_ARGS)
 
 check-em-selftest:
 	$(PYTHON) -B -m pytest -q -p no:cacheprovider tests/test_check_current_density.py
+
+# Drop of each rail and current density of each kind of supply shape at the
+# peak and at 1.25 times it, and a map of the VDD drop. The drop limit is
+# 2% of 1.08 V, the slow corner's supply, below the 1.2 V of the analysis.
+# The DEF must be the one whose hash the sign-off report holds.
+CHECK_POWER_DIR     ?= $(CHECK_DIR)/power
+CHECK_LOWEST_SUPPLY ?= 1.08
+
+.PHONY: power-report power-report-selftest
+power-report:
+	@mkdir -p $(CHECK_POWER_DIR)
+	@rm -f $(CHECK_POWER_DIR)/power_integrity.txt $(CHECK_POWER_DIR)/ir_drop.png
+	$(PYTHON) scripts/ir_report.py --signoff $(CHECK_SIGNOFF_DIR) --def $(CHECK_EM_DEF) --lef $(CHECK_TECH_LEF) \
+	    --cell-lef $(CHECK_CELL_LEFS) --macro-strap-layer $(CHECK_STRAP_LAYERS) \
+	    --lowest-supply $(CHECK_LOWEST_SUPPLY) --report $(CHECK_POWER_DIR)/power_integrity.txt \
+	    --picture $(CHECK_POWER_DIR)/ir_drop.png
+
+# Copies of the run, linked but for one file, must fail: one row of the VDD
+# voltages short of a column, and the VSS log missing.
+CHECK_POWER_BROKEN := $(CHECK_POWER_DIR)/broken
+
+power-report-selftest:
+	@rm -rf $(CHECK_POWER_BROKEN)
+	@for case in row log; do \
+	    copy=$(CHECK_POWER_BROKEN)/$$case; mkdir -p $$copy/ir; \
+	    ln -s $(abspath $(CHECK_SIGNOFF_DIR))/report.json $(abspath $(CHECK_SIGNOFF_DIR))/power $$copy/; \
+	    ln -s $(abspath $(CHECK_SIGNOFF_DIR))/ir/* $$copy/ir/; \
+	done
+	rm $(CHECK_POWER_BROKEN)/row/ir/VDD.voltage.csv $(CHECK_POWER_BROKEN)/log/ir/VSS.log
+	sed '1000s/,[^,]*$$//' $(CHECK_SIGNOFF_DIR)/ir/VDD.voltage.csv > $(CHECK_POWER_BROKEN)/row/ir/VDD.voltage.csv
+	@for case in row log; do \
+	    if $(CHECK_MAKE) power-report CHECK_SIGNOFF_DIR=$(CHECK_POWER_BROKEN)/$$case \
+	            CHECK_POWER_DIR=$(CHECK_POWER_BROKEN)/$$case/out > $(CHECK_POWER_BROKEN)/$$case.log 2>&1; then \
+	        echo "power-report-selftest: FAIL, the broken $$case passed"; exit 1; fi; \
+	done
+	grep -H '^FAIL .*VDD.voltage.csv:1000: unparsed row' $(CHECK_POWER_BROKEN)/row.log
+	grep -H '^FAIL drop log: .*VSS.log' $(CHECK_POWER_BROKEN)/log.log
+	@echo "power-report-selftest: pass, the short row and the missing log were found"
 
 # ---------------------------------------------------------------------------
 # Clock insertion and skew
@@ -264,7 +306,8 @@ check-clock-selftest:
 # Groups
 # ---------------------------------------------------------------------------
 .PHONY: checks checks-selftest
-checks: check-lanes check-xprop check-xprop-netlist check-scan check-bist-netlist check-em check-clock
+checks: check-lanes check-xprop check-xprop-netlist check-scan check-bist-netlist check-em check-clock \
+        power-report
 
 checks-selftest: check-lanes-selftest check-xprop-selftest check-scan-selftest check-bist-selftest \
-                 check-em-selftest check-clock-selftest
+                 check-em-selftest check-clock-selftest power-report-selftest

@@ -1,6 +1,7 @@
 # ---------------------------------------------------------------------------
 # test_check_current_density.py   Current density check on a small grid
 # ---------------------------------------------------------------------------
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -163,3 +164,56 @@ def test_current_outside_every_shape_fails(tmp_path):
     result = run_check(write_inputs(tmp_path, rows))
     assert result.returncode == 2, result.stdout
     assert "outside every cell" in result.stdout
+
+
+# ---------------------------------------------------------------------------
+# Kinds of shape
+# ---------------------------------------------------------------------------
+KIND_ROW = re.compile(r"^(?P<kind>[a-z][a-z ]*?) +(?P<layer>Metal\d|Via\d) +\d+ .* (?P<net>VDD) (?P<place>[a-z ]+)$")
+
+
+def kind_rows(report):
+    """Kind, layer and place of each row of the table by kind and layer."""
+    table = report.split("Worst by kind and layer")[1]
+    return [(match["kind"], match["layer"], match["place"])
+            for match in map(KIND_ROW.match, table.splitlines()) if match]
+
+
+def test_kinds_and_via_places(tmp_path):
+    result = run_check(write_inputs(tmp_path))
+    assert result.returncode == 0, result.stdout
+    rows = kind_rows((tmp_path / "report.txt").read_text())
+    assert ("ring", "Metal5", "ring") in rows
+    assert ("strap", "Metal4", "strap") in rows
+    assert ("pad connection", "Metal5", "pad connection") in rows
+    assert ("via", "Via4", "ring") in rows
+
+
+def test_macro_strap_layer(tmp_path):
+    result = run_check(write_inputs(tmp_path), "--macro-strap-layer", "Metal4")
+    assert result.returncode == 0, result.stdout
+    rows = kind_rows((tmp_path / "report.txt").read_text())
+    assert ("macro strap", "Metal4", "macro strap") in rows
+    assert not [row for row in rows if row[0] == "strap"]
+
+
+def test_macro_strap_layer_must_be_metal(tmp_path):
+    result = run_check(write_inputs(tmp_path), "--macro-strap-layer", "Via4")
+    assert result.returncode == 2, result.stdout
+    assert "no routing layer" in result.stdout
+
+
+def test_fill_and_pad_connection_via(tmp_path):
+    # A Metal4 fill patch under the ring and a via on the pad connection
+    # that reaches no wire below
+    grid = DEF.replace("via4_5_four ;", """via4_5_four
+      NEW Metal4 600 + SHAPE DRCFILL ( 60000 19000 ) ( 64000 19000 )
+      NEW Metal5 0 + SHAPE STRIPE ( 12000 50000 ) via4_5_four ;""")
+    rows = GOOD_ROWS + ["Metal4,60.0000,19.0000,Metal4,64.0000,19.0000,1.0e-04",
+                        "Metal5,12.0000,50.0000,Metal4,12.0000,50.0000,1.0e-04"]
+    result = run_check(write_inputs(tmp_path, rows, grid))
+    assert result.returncode == 0, result.stdout
+    rows = kind_rows((tmp_path / "report.txt").read_text())
+    assert ("via pad", "Metal4", "stack") in rows
+    assert ("via", "Via4", "pad connection") in rows
+    assert ("via", "Via4", "ring") in rows
