@@ -20,41 +20,41 @@ that covers it.
    ===  ==================================================================  ========  ==========================================================  ================================================
    No.  Failing case                                                        Severity  Fix                                                         Cover
    ===  ==================================================================  ========  ==========================================================  ================================================
-   R1   leg_unit scaled its leg by r/K, so the lanes minimized |E-P| +      high      both legs keep K, leg_unit multiplies by r alone,           physics check of the model on a flat surface
-        (r/K)|P-F|. One delay was off by 420 ns on a flat surface                     law_convert removes K with 1/c and the LSB                  (Snell's law), workload laws against the model
-   R2   spi_clk idles low, so a reset released through a spi_clk           high      serial logic held in reset while spi_cs_n is high and       bench run spi_reset
+   R1   leg_unit scaled its leg by r/K, so the lanes minimized \|E-P\| +    high      both legs keep K, leg_unit multiplies by r alone,           physics check of the model on a flat surface
+        (r/K)\|P-F\|. One delay was off by 420 ns on a flat surface                   law_convert removes K with 1/c and the LSB                  (Snell's law), workload laws against the model
+   R2   spi_clk idles low, so a reset released through a spi_clk            high      serial logic held in reset while spi_cs_n is high and       bench run spi_reset
         synchronizer ate the first two clocks of the first transfer                   released by its falling edge
-   R3   triggers accepted faster than the search let a fit overwrite an    high      a trigger is accepted only when a profile bank is free,     bench run fast_triggers
+   R3   triggers accepted faster than the search let a fit overwrite an     high      a trigger is accepted only when a profile bank is free,     bench run fast_triggers
         unsearched profile bank                                                       busy shows it, a refused trigger sets TRIG_REFUSED
-   R4   at LANES = 10 the last pass held elements 64 to 69, which read     medium    an element-valid bit travels with the element, invalid      chip frames at LANES 6 and 10 (check-lanes)  
+   R4   at LANES = 10 the last pass held elements 64 to 69, which read      medium    an element-valid bit travels with the element, invalid      chip frames at LANES 6 and 10 (check-lanes)  
         spare geometry words and overwrote minima 0 to 5                              lanes write nothing and stay out of the reference
-   R5   an abort reset only the FIFO's read side, which corrupts the       medium    FIFO words carry the echo_first tag, the writer drains      bench run abort_capture
+   R5   an abort reset only the FIFO's read side, which corrupts the        medium    FIFO words carry the echo_first tag, the writer drains      bench run abort_capture
         FIFO or delivers the rest of the aborted frame as the next                    and discards until a tagged word, the abort closes the
                                                                                       window gate through a synchronized level
-   R6   A_BIST_CLK and A_BIST_EN were untimed and unsequenced, and BIST    medium    one net drives A_CLK and A_BIST_CLK, A_BIST_EN changes      bist mode timing, bench run bist, BIST on the
+   R6   A_BIST_CLK and A_BIST_EN were untimed and unsequenced, and BIST     medium    one net drives A_CLK and A_BIST_CLK, A_BIST_EN changes      bist mode timing, bench run bist, BIST on the
         left the geometry table cleared                                               only while idle, the table is reloaded after BIST           final netlist
-   R7   the insertion budget stopped at the core centre and reached        medium    a designed buf_16 trunk with bank branches, budgeted to     insertion and skew script on every clock tree
+   R7   the insertion budget stopped at the core centre and reached         medium    a designed buf_16 trunk with bank branches, budgeted to     insertion and skew script on every clock tree
         3.37 ns to the law bank channels                                              the farthest sink at 2.9 ns                                 run
-   R8   15 west and 18 east signals do not fit in the 13 pad slots below   medium    explicit slots, clocks and fast bits below the banks, the   floorplan check in CI (pin sides and slots),
+   R8   15 west and 18 east signals do not fit in the 13 pad slots below    medium    explicit slots, clocks and fast bits below the banks, the   floorplan check in CI (pin sides and slots),
         the banks                                                                     rest in front with a 60 um channel                          port timing at sign-off
-   R9   the scan swap after sizing pushed utilization to 56 or 57%         medium    utilization measured after the scan swap, the outline       utilization check in CI
+   R9   the scan swap after sizing pushed utilization to 56 or 57%          medium    utilization measured after the scan swap, the outline       utilization check in CI
                                                                                       frozen from it
-   R10  law_convert and the readout met on one law bank macro with no      low       the readout wins, law_convert stalls, a prefetch FIFO of    bench run workload (law_valid never drops in a
+   R10  law_convert and the readout met on one law bank macro with no       low       the readout wins, law_convert stalls, a prefetch FIFO of    bench run workload (law_valid never drops in a
         winner                                                                        at least four words                                         frame)
-   R11  the IR and EM budgets were stated at 1.2 V, and the top vias       low       1.6% at 1.08 V (17.3 mV), top via limits at 56%             sign-off ir, current density script
+   R11  the IR and EM budgets were stated at 1.2 V, and the top vias        low       1.6% at 1.08 V (17.3 mV), top via limits at 56%             sign-off ir, current density script
         were missing
-   R12  per-macro halos left 20 um of a 60 um pin channel                  low       halos only on edges without pins                            floorplan check in CI (keep-outs)
-   S1   scan capture cycles were timed in no mode, so hold between the     high      shift mode fixes only test_mode and leaves scan_en free,    shift mode timing at sign-off
+   R12  per-macro halos left 20 um of a 60 um pin channel                   low       halos only on edges without pins                            floorplan check in CI (keep-outs)
+   S1   scan capture cycles were timed in no mode, so hold between the      high      shift mode fixes only test_mode and leaves scan_en free,    shift mode timing at sign-off
         unbalanced echo and core trees in capture was never checked                   so capture paths between domains are timed at 50 ns
-   S2   rst_n pulsed inside an SPI transfer released the bit counter in    high      latch spi_armed, cleared by rst_n and set only while        bench run spi_reset, unit bench of the control
+   S2   rst_n pulsed inside an SPI transfer released the bit counter in     high      latch spi_armed, cleared by rst_n and set only while        bench run spi_reset, unit bench of the control
         mid-transfer, so the remaining bits were decoded as a command                 spi_cs_n is high, holds the serial logic until the next     units
                                                                                       transfer
-   S3   the window start never reached the echo time, so a 20 mm range    high      window start per element in geometry words 192 to 255,      reference model, workload laws against the model
+   S3   the window start never reached the echo time, so a 20 mm range      high      window start per element in geometry words 192 to 255,      reference model, workload laws against the model
         came out as 0.44 mm                                                           the extractor adds it to the peak position
-   S4   14 adjacent 16 mA law outputs had no IO supply pad among them      medium    both east IO supply pairs placed among the law outputs,     floorplan check in CI (slots)
+   S4   14 adjacent 16 mA law outputs had no IO supply pad among them       medium    both east IO supply pairs placed among the law outputs,     floorplan check in CI (slots)
                                                                                       one beside law_clk, displaced data bits in front of the
                                                                                       law bank
-   S5   the reference and sign of the relative delays were undefined      medium    exact formula: the element with the longest path is the     reference model, workload laws against the model
+   S5   the reference and sign of the relative delays were undefined        medium    exact formula: the element with the longest path is the     reference model, workload laws against the model
                                                                                       reference at 0, the others are delayed by the difference,
                                                                                       with rounding and saturation stated
    ===  ==================================================================  ========  ==========================================================  ================================================

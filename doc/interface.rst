@@ -70,8 +70,11 @@ others.
 and are sampled by the receiver on the next rising edge. The output delay is
 at most 7.7 ns against ``law_clk`` at the pins. ``law_valid`` is high for
 exactly 8,192 consecutive ``law_clk`` cycles, one word each, and ``law_data``
-is 0 while ``law_valid`` is low. ``law_clk`` runs at all times, including
-reset.
+is 0 while ``law_valid`` is low. ``law_clk`` runs while the core is out of
+reset. The divider behind it is held low from the assertion of ``rst_n``,
+which can cut a high phase short, until the core reset synchronizer
+releases it two ``core_clk`` edges after ``rst_n`` rises, so the receiver
+must not count ``law_clk`` edges during reset.
 
 4. Trigger and Busy
 ===================
