@@ -111,26 +111,6 @@ layout-picture: $(PNR_RESULTS)/final.gds
 	$(PYTHON_EXE) scripts/shrink_png.py $(PNR_RESULTS)/routed.png doc/layout.png 2
 
 # ---------------------------------------------------------------------------
-# Hand-off views
-# ---------------------------------------------------------------------------
-# LEF, netlist, and Liberty and SPEF at three corners from the final
-# database, each corner in a run of its own, with the GDS and the SDC of
-# every mode beside them.
-VIEW_DIR     ?= $(BUILD)/views
-VIEW_CORNERS := slow typ fast
-
-$(VIEW_DIR)/%.done: flow/views.tcl $(PNR_RESULTS)/final.gds
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl > $(VIEW_DIR)/$*.log 2>&1 \
-	    || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
-	touch $@
-
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(corner).done)
-	cp $(PNR_RESULTS)/final.gds $(VIEW_DIR)/beigel_flp.gds
-	cp constraints/functional.sdc constraints/func.sdc constraints/shift.sdc constraints/bist.sdc $(VIEW_DIR)/
-	ls -l $(VIEW_DIR)
-
-# ---------------------------------------------------------------------------
 # Clock check
 # ---------------------------------------------------------------------------
 # Insertion and skew of the routed tree, extracted, at the slow corner
@@ -140,9 +120,14 @@ clock-check: $(PNR_RESULTS)/6_route.odb
 # ---------------------------------------------------------------------------
 # Stage targets
 # ---------------------------------------------------------------------------
-.PHONY: cts route eco finish gds clock-check views
+.PHONY: cts route eco finish gds clock-check
 cts:    $(PNR_RESULTS)/5_clock_tree.odb $(PNR_RESULTS)/5_1_shift_hold.odb
 route:  $(PNR_RESULTS)/6_route.odb
 eco:    $(PNR_RESULTS)/7_eco.odb $(PNR_RESULTS)/7_1_eco_shift.odb
 finish: $(PNR_RESULTS)/final.gds
 gds:    finish
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+include flow/views.mk

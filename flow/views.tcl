@@ -1,51 +1,91 @@
 # ---------------------------------------------------------------------------
-# views.tcl   Hand-off views of the final layout, one corner
+# views.tcl   Hand-off views of the final layout, one step
 # ---------------------------------------------------------------------------
 
 source flow/load.tcl
 
-set corner   $::env(VIEW_CORNER)
+set step     $::env(VIEW_STEP)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
 # ---------------------------------------------------------------------------
-# Corner views
+# Parasitics
 # ---------------------------------------------------------------------------
-# Each corner is written in a session of its own, because with several
-# corners loaded a timing model takes clock-to-output times from the slow one.
-array set corner_libs {
-    slow {sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_io_slow_1p08V_3p0V_125C.lib _slow_1p08V_125C.lib}
-    typ  {sg13g2_stdcell_typ_1p20V_25C.lib sg13g2_io_typ_1p2V_3p3V_25C.lib _typ_1p20V_25C.lib}
-    fast {sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_io_fast_1p32V_3p6V_m40C.lib _fast_1p32V_m55C.lib}
+# The router's own extraction of run 006 gave 3% more capacitance than
+# sign-off's over the chip, and up to 20% more on clock nets. The open
+# extractor therefore reads the final DEF with the platform LEFs and
+# extracts once with the platform rules, as sign-off does. Each cut layer
+# takes sign-off's resistance, in ohms a cut; the router's database holds a
+# tenth of these, from the timing estimates. The corners are copies of this
+# one file (views.mk).
+if {$step eq "parasitics"} {
+    foreach lef [list $tech_lef {*}$cell_lefs] { read_lef $platform_dir/lef/$lef }
+    foreach master $macro_masters { read_lef [macro_view $master lef .lef] }
+    read_def $result_dir/final.def
+
+    foreach {layer ohms} {
+        Cont     22.0
+        Via1     20.0
+        Via2     20.0
+        Via3     20.0
+        Via4     20.0
+        TopVia1   4.0
+        TopVia2   2.2
+    } {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    write_spef $::env(VIEW_SPEF)
+    puts "views: parasitics written to $::env(VIEW_SPEF)"
+    exit
 }
-lassign $corner_libs($corner) cell_lib pad_lib macro_suffix
-read_liberty $platform_dir/lib/$cell_lib
-read_liberty $platform_dir/lib/$pad_lib
-foreach master $macro_masters { read_liberty [macro_view $master lib $macro_suffix] }
-
-read_db $result_dir/final.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
 
 # ---------------------------------------------------------------------------
-# Parasitics and timing model
+# Timing model
 # ---------------------------------------------------------------------------
-# The kit has one set of extraction rules, so the three corners share the
-# wire parasitics and differ in their cell views.
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $view_dir/${design}_$corner.spef
-write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+# One corner a session, because with several corners loaded a model takes
+# its clock-to-output times from the slow one. The SDC has no driving cell,
+# which the model would count into every arc and the top again.
+if {$step eq "corner"} {
+    set corner $::env(VIEW_CORNER)
+    foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
+
+    read_db $result_dir/final.odb
+    read_spef $view_dir/${design}_$corner.spef
+    read_sdc $::env(VIEW_MODEL_SDC)
+    set_propagated_clock [all_clocks]
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+
+    write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+    puts "views: $corner model written to $view_dir"
+    exit
+}
 
 # ---------------------------------------------------------------------------
-# Corner-free views
+# Abstract and netlists
 # ---------------------------------------------------------------------------
-if {$corner eq "typ"} {
+# Both netlists leave out the core and pad fillers, the corners and the
+# bond pads, which have no logic. The antenna diodes stay, so that every
+# pin of the parasitics has its instance.
+if {$step eq "layout"} {
+    read_db $result_dir/final.odb
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-    write_verilog -remove_cells {bondpad_70x70 sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-        sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000
-        sg13g2_Filler4000 sg13g2_Filler10000} $view_dir/$design.v
+
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(CORE_SPACER|CORE_WELLTAP|PAD_SPACER|COVER|ENDCAP)} [$master getType]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $view_dir/$design.v
+    write_verilog -include_pwr_gnd -remove_cells $physical $view_dir/$design.pg.v
+    puts "views: abstract and netlists written to $view_dir"
+    exit
 }
-puts "views: $corner written to $view_dir"
-exit
+
+error "views: unknown step '$step'"
