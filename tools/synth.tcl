@@ -60,7 +60,11 @@ set_keep_registers
 # Flat names keep the hierarchy with slashes, as the constraints name them
 set_flatten_separator /
 
-read_rtl -top $top {*}[split [string trim [read [set list [open $file_list]]]] \n]
+# Bits of unpacked arrays are counted over the whole array, as slang names
+# them for the RTL comparison. Named by element, the one-bit tags of the
+# leg's CORDIC (stage_tag[0:8]) took the names of the reversed stages there,
+# and the comparison paired each stage with the wrong one.
+read_rtl -top $top -arrays bits {*}[split [string trim [read [set list [open $file_list]]]] \n]
 close $list
 link_design $top
 
