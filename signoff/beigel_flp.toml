@@ -89,15 +89,6 @@ ports  = ["echo_data[0]", "echo_data[1]", "echo_data[2]", "echo_data[3]"]
 stage  = "layout"
 reason = "scan flops, lockup latches and four chains are added in layout; the chains enter on echo_data[3:0] and leave on law_data[3:0] through the test_mode mux of the RTL"
 
-# The register comparison with the RTL finds the next states of the leg's
-# valid pipeline unequal, while the sequential equivalence check of the
-# final netlist against the RTL proves the chip equal. What synthesis did to
-# these registers has not been traced, so their fan-out rests on the
-# comparison's random runs.
-[[retimed]]
-registers = ["u_core.u_search.u_leg.product_valid", "u_core.u_search.u_leg.u_cordic.stage_tag*"]
-reason    = "next states unequal register by register, the final netlist proved equal to the RTL as a whole"
-
 # ---------------------------------------------------------------------------
 # Structure
 # ---------------------------------------------------------------------------
