@@ -188,6 +188,128 @@ if {$clock_trunk} {
 }
 
 # ---------------------------------------------------------------------------
+# Clock gate copies
+# ---------------------------------------------------------------------------
+# The placer spreads the registers of a clock gate wherever their data goes,
+# so one gate can drive groups hundreds of microns apart, and the tree
+# builder then misjudges the delay behind it. Each group of registers gets a
+# copy of the gate at its centre, on the same clock, enable and test enable.
+proc sink_groups {loads} {
+    global gate_group_gap gate_group_min dbu
+    set bucket_size [expr {round($gate_group_gap * $dbu)}]
+    array set bucket_loads {}
+    foreach iterm $loads {
+        lassign [box_centre [[$iterm getInst] getBBox]] x y
+        lappend bucket_loads([expr {$x / $bucket_size}],[expr {$y / $bucket_size}]) $iterm
+    }
+
+    # Buckets that touch, also across a corner, form one group. A bucket
+    # with one or two registers links nothing, so that a few registers
+    # strung out between two groups do not join them.
+    array set group_of {}
+    set groups {}
+    foreach key [array names bucket_loads] {
+        if {[info exists group_of($key)]} { continue }
+        set members {}
+        set pending [list $key]
+        set group_of($key) [llength $groups]
+        while {[llength $pending] > 0} {
+            set pending [lassign $pending current]
+            lappend members {*}$bucket_loads($current)
+            if {[llength $bucket_loads($current)] < 3} { continue }
+            lassign [split $current ,] column row
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    set next [expr {$column + $dx}],[expr {$row + $dy}]
+                    if {[info exists bucket_loads($next)] && ![info exists group_of($next)]
+                        && [llength $bucket_loads($next)] >= 3} {
+                        set group_of($next) [llength $groups]
+                        lappend pending $next
+                    }
+                }
+            }
+        }
+        lappend groups $members
+    }
+
+    # Small groups join the nearest large one.
+    set large {}
+    set small {}
+    foreach members [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups] {
+        if {[llength $large] == 0 || [llength $members] >= $gate_group_min} {
+            lappend large $members
+        } else {
+            lappend small $members
+        }
+    }
+    foreach members $small {
+        lassign [group_centre $members] x y
+        set nearest 0
+        set best Inf
+        set index 0
+        foreach target $large {
+            lassign [group_centre $target] tx ty
+            set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+            if {$distance < $best} { set best $distance; set nearest $index }
+            incr index
+        }
+        lset large $nearest [concat [lindex $large $nearest] $members]
+    }
+    return $large
+}
+
+proc group_centre {loads} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        lassign [box_centre [[$iterm getInst] getBBox]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+}
+
+set gate_master [$db findMaster $clock_gate_master]
+set gate_copies 0
+foreach gate [$block getInsts] {
+    if {[$gate getMaster] ne $gate_master} { continue }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set groups [sink_groups $loads]
+    puts "cts: [$gate getName] drives [llength $loads] loads in [llength $groups] groups"
+    if {[llength $groups] < 2} { continue }
+
+    $gate setLocation {*}[group_centre [lindex $groups 0]]
+    set index 0
+    foreach members [lrange $groups 1 end] {
+        incr index
+        set name [$gate getName]_copy_$index
+        set copy [odb::dbInst_create $block $gate_master $name]
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block ${name}_gclk]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation {*}[group_centre $members]
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+    }
+}
+if {$gate_copies > 0} {
+    global_connect
+    detailed_placement
+}
+puts "cts: $gate_copies clock gate copies"
+
+# ---------------------------------------------------------------------------
 # Local trees
 # ---------------------------------------------------------------------------
 # Liberty allows a fanout of 8, on clock nets too.

@@ -200,3 +200,8 @@ set cluster_size      8
 set cluster_diameter  60
 set insertion_target  3.5
 set skew_target       0.6
+# Registers of one clock gate that stand more than this gap apart get a copy
+# of the gate each, unless a group is smaller than the minimum.
+set clock_gate_master sg13g2_slgcp_1
+set gate_group_gap    150.0
+set gate_group_min    8
