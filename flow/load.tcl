@@ -37,7 +37,19 @@ proc read_timing_views {} {
 proc read_constraints {} {
     global sdc platform_dir
     read_sdc $sdc
-    source $platform_dir/setRC.tcl
+    source flow/wire_rc.tcl
+}
+
+# Nets between the bond pads and the pad cells, which the router leaves
+# alone and the estimates therefore see without wire
+proc pad_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match PAD* [[$inst getMaster] getType]]} { continue }
+        set iterm [$inst findITerm pad]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+    }
+    return [get_nets $nets]
 }
 
 proc set_layers {} {

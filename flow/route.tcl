@@ -31,6 +31,7 @@ if {[catch {global_route -congestion_report_file $result_dir/6_congestion.rpt} m
 }
 
 estimate_parasitics -global_routing
+set_load $pad_net_load [pad_nets]
 report_corner_slack global_route
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 
@@ -44,6 +45,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $result_dir/6_congestion.rpt
 estimate_parasitics -global_routing
+set_load $pad_net_load [pad_nets]
 report_corner_slack repaired
 
 set repaired_setup [expr {1e9 * [sta::worst_slack_scene [sta::find_corner slow] max]}]
@@ -73,6 +75,8 @@ save_checkpoint 6_1_global_route
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
+# The extraction below sees the pad nets' own metal.
+set_load 0 [pad_nets]
 detailed_route -output_drc $result_dir/6_route_drc.rpt \
     -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 check_antennas -report_file $result_dir/6_route_antennas.rpt

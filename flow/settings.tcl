@@ -179,6 +179,9 @@ set setup_margin      0.0
 
 # Global route capacity taken off each layer for the congestion probe
 set route_reductions  {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+# Extracted capacitance of each pad net in run 006 (pad cell pin shapes,
+# bond pad and port), in pF, which the estimates add by hand
+set pad_net_load      1.62
 
 # ---------------------------------------------------------------------------
 # Pictures
