@@ -15,7 +15,28 @@ if {[info exists ::env(CLOCK_REPORT_STAGE)] && ![info exists clock_report_stage]
         puts "clock report: $result_dir/$clock_report_stage.odb is missing"
         exit 1
     }
-    load_checkpoint $clock_report_stage
+    # The targets are judged at the slow corner. The typical and fast
+    # corners are reported on the same extraction, with their cell views.
+    array set corner_views {
+        typ  {sg13g2_stdcell_typ_1p20V_25C.lib sg13g2_io_typ_1p2V_3p3V_25C.lib _typ_1p20V_25C.lib}
+        fast {sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_io_fast_1p32V_3p6V_m40C.lib _fast_1p32V_m55C.lib}
+    }
+    set clock_report_corner slow
+    if {[info exists ::env(CLOCK_REPORT_CORNER)]} { set clock_report_corner $::env(CLOCK_REPORT_CORNER) }
+    if {$clock_report_corner eq "slow"} {
+        load_checkpoint $clock_report_stage
+    } elseif {[info exists corner_views($clock_report_corner)]} {
+        lassign $corner_views($clock_report_corner) cell_lib pad_lib macro_suffix
+        read_liberty $platform_dir/lib/$cell_lib
+        read_liberty $platform_dir/lib/$pad_lib
+        foreach master $macro_masters { read_liberty [macro_view $master lib $macro_suffix] }
+        read_db $result_dir/$clock_report_stage.odb
+        read_constraints
+        set_layers
+    } else {
+        puts "clock report: no corner $clock_report_corner"
+        exit 1
+    }
     set_propagated_clock [all_clocks]
 
     set routed_nets 0
@@ -171,6 +192,7 @@ foreach channel [list stdout $report] {
     if {[info exists clock_report_stage]} {
         puts $channel [format "%-30s %s" "database" $result_dir/$clock_report_stage.odb]
         puts $channel [format "%-30s %s" "parasitics" $clock_parasitics]
+        puts $channel [format "%-30s %s" "corner" $clock_report_corner]
     }
     puts $channel [format "%-30s %d" "sinks of $clock_name" [llength $sink_arrivals]]
     puts $channel [format "%-30s %d, on %d of %d macros" "macro clock pins" [llength $macro_arrivals] \

@@ -294,6 +294,20 @@ check-clock: | check-commands
 	    && grep -qE '^parasitics +extracted' $$log; then echo "check-clock: pass"; \
 	else echo "check-clock: FAIL ($$log)"; exit 1; fi
 
+# Insertion and skew at the typical and fast corners, for the record; the
+# targets are the slow corner's.
+.PHONY: clock-corners
+clock-corners: | check-commands
+	@mkdir -p $(CHECK_DIR)/clock
+	@for corner in typ fast; do \
+	    FLOW_RESULTS=$(PNR_RESULTS) CLOCK_REPORT_STAGE=$(CHECK_CLOCK_STAGE) CLOCK_REPORT_CORNER=$$corner \
+	        CLOCK_REPORT_FILE=$(CHECK_DIR)/clock/$(CHECK_CLOCK_STAGE)_$$corner.txt \
+	        $(PNR) scripts/clock_tree_report.tcl < /dev/null > $(CHECK_DIR)/clock/$(CHECK_CLOCK_STAGE)_$$corner.log 2>&1; \
+	    grep -qE '^corner +'$$corner $(CHECK_DIR)/clock/$(CHECK_CLOCK_STAGE)_$$corner.txt \
+	        || { tail -5 $(CHECK_DIR)/clock/$(CHECK_CLOCK_STAGE)_$$corner.log; echo "clock-corners: FAIL, no $$corner report"; exit 1; }; \
+	    grep -E '^(corner|insertion|skew)' $(CHECK_DIR)/clock/$(CHECK_CLOCK_STAGE)_$$corner.txt; \
+	done
+
 # The placed database has no clock tree and must fail.
 check-clock-selftest:
 	@rm -f $(CHECK_DIR)/clock/4_place.log
