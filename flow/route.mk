@@ -111,6 +111,17 @@ layout-picture: $(PNR_RESULTS)/final.gds
 	$(PYTHON_EXE) scripts/shrink_png.py $(PNR_RESULTS)/routed.png doc/layout.png 2
 
 # ---------------------------------------------------------------------------
+# Congestion picture
+# ---------------------------------------------------------------------------
+# Global-route edges over their reduced capacity, drawn over the macros
+SRAM_LEFS    ?= $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/, \
+                  RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef)
+
+congestion-picture: $(PNR_RESULTS)/6_route.odb
+	$(PYTHON_EXE) scripts/congestion_picture.py --def $(PNR_RESULTS)/6_route.def \
+	    --report $(PNR_RESULTS)/6_congestion.rpt --lef $(SRAM_LEFS) --output $(PNR_RESULTS)/congestion.png
+
+# ---------------------------------------------------------------------------
 # Clock check
 # ---------------------------------------------------------------------------
 # Insertion and skew of the routed tree, extracted, at the slow corner
@@ -120,7 +131,7 @@ clock-check: $(PNR_RESULTS)/6_route.odb
 # ---------------------------------------------------------------------------
 # Stage targets
 # ---------------------------------------------------------------------------
-.PHONY: cts route eco finish gds clock-check
+.PHONY: cts route eco finish gds clock-check congestion-picture
 cts:    $(PNR_RESULTS)/5_clock_tree.odb $(PNR_RESULTS)/5_1_shift_hold.odb
 route:  $(PNR_RESULTS)/6_route.odb
 eco:    $(PNR_RESULTS)/7_eco.odb $(PNR_RESULTS)/7_1_eco_shift.odb
