@@ -95,22 +95,50 @@ module beigel_flp_tb;
     end
 
     // The echo clock starts at an odd offset so that its edges drift across
-    // the core clock edges instead of repeating a fixed phase.
+    // the core clock edges instead of repeating a fixed phase. While held it
+    // stops low, and it restarts on the same grid.
+    bit echo_clock_held = 0;
+
     initial begin
         #3.37;
         forever begin
             #5.0;
-            echo_clk = ~echo_clk;
+            if (!echo_clock_held || echo_clk) echo_clk = ~echo_clk;
         end
+    end
+
+    // Echo clock edges since rst_n last rose, and the edge that took the
+    // first echo_first sample after it
+    int echo_edges_after_reset = 0;
+    int echo_first_edge        = 0;
+
+    always @(posedge echo_clk) begin
+        echo_edges_after_reset++;
+        if (echo_first === 1'b1 && echo_first_edge == 0) echo_first_edge = echo_edges_after_reset;
+    end
+
+    always @(posedge rst_n) begin
+        echo_edges_after_reset = 0;
+        echo_first_edge        = 0;
     end
 
     // -----------------------------------------------------------------------
     // Output checks
     // -----------------------------------------------------------------------
-    realtime busy_changed = 0.0;
+    realtime busy_changed   = 0.0;
+    realtime busy_rise_time = 0.0;
+    realtime busy_fall_time [$];
 
     always @(busy) begin
         busy_changed = $realtime;
+    end
+
+    always @(posedge busy) begin
+        busy_rise_time = $realtime;
+    end
+
+    always @(negedge busy) begin
+        busy_fall_time.push_back($realtime);
     end
 
     always @(negedge core_clk) begin
@@ -175,6 +203,17 @@ module beigel_flp_tb;
         outputs_checked = 1'b1;
         wait_cycles(8);
     endtask
+
+    // A meeting of two requests inside the design is seen only by a bound
+    // probe, which the project's own builds carry and the sign-off build
+    // does not. +meeting_shift=N moves both tuned meetings by N cycles.
+    int meeting_shift = 0;
+
+    function automatic void check_meeting(input string what, input int probes, input int seen);
+        if (probes == 0) note($sformatf("%s: not observed, no bound probe in this build", what));
+        else if (seen == 0) fail($sformatf("%s: did not happen", what));
+        else note($sformatf("%s: %0d cycles", what, seen));
+    endfunction
 
     task automatic check_pin(input logic value, input logic expected, input string what);
         if (value !== expected) begin
@@ -323,12 +362,54 @@ module beigel_flp_tb;
     endtask
 
     // -----------------------------------------------------------------------
+    // Timed abort
+    // -----------------------------------------------------------------------
+    // The last spi_clk edge of a timed abort write comes this far after a
+    // core_clk edge, so that the request synchronizer takes it after the
+    // same number of cycles every time.
+    localparam real ABORT_PHASE = 0.3;
+
+    // With RUN set and the pipeline empty, an abort shows only as busy high
+    // in the cycle after the abort pulse. The latency runs from the start of
+    // the write's last clock to that rise of busy.
+    task automatic measure_abort_latency(output realtime latency);
+        realtime start_time;
+
+        u_spi.begin_write(REG_CONTROL, CONTROL_RUN | CONTROL_ABORT);
+        @(posedge core_clk);
+        #(ABORT_PHASE * period_ns);
+        start_time = $realtime;
+        u_spi.finish_write();
+        latency = busy_rise_time - start_time;
+        if (busy_rise_time <= start_time) fail("abort with the pipeline empty did not raise busy");
+        else note($sformatf("abort raises busy %0.2f core cycles after its last spi_clk period starts",
+                            latency / period_ns));
+    endtask
+
+    // Ends an abort write so that its pulse comes in the cycle before the
+    // given core_clk edge, and checks that busy rose at that edge.
+    task automatic abort_before(input realtime edge_time, input realtime latency, input string what);
+        u_spi.begin_write(REG_CONTROL, CONTROL_RUN | CONTROL_ABORT);
+        if ($realtime > edge_time - latency) begin
+            fail($sformatf("%s: the abort write began too late for its edge", what));
+        end
+        #(edge_time - latency - $realtime);
+        u_spi.finish_write();
+        if (busy_rise_time < edge_time - 0.1 * period_ns
+            || busy_rise_time > edge_time + 0.1 * period_ns) begin
+            fail($sformatf("%s: busy rose %0.2f core cycles from the intended edge", what,
+                           (busy_rise_time - edge_time) / period_ns));
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
     // Run: workload
     // -----------------------------------------------------------------------
     task automatic run_workload();
         longint frame_cycles;
         longint first_period;
         longint count;
+        int     meetings;
 
         apply_reset();
         configure(0, 32'h2);
@@ -339,16 +420,20 @@ module beigel_flp_tb;
         // The second trigger comes 14 cycles after busy falls. The delay was
         // chosen so that the extraction asks for a window start, after the
         // fit's own table read, while a table fetch of the first search
-        // holds the port. The bench can't see that meeting, but a front that
-        // ignored the search's priority would lose the window start and hang.
+        // holds the port. A front that ignored the search's priority would
+        // lose the window start and hang. The meeting is over when the first
+        // search ends, which is when the third trigger is taken.
         start_frame(0);
-        start_frame(0, 14);
+        meetings = table_meetings;
+        start_frame(0, 14 + meeting_shift);
 
         // The third frame takes the velocity ratio of the second case. Its
         // trigger is taken only after the first search has freed its bank,
         // when the second search has already started and sampled the old
         // ratio, so the new value must reach the third frame alone.
         start_frame(1);
+        check_meeting("window start request held by a search table fetch", table_probes,
+                      table_meetings - meetings);
         u_spi.write_word(REG_VELOCITY_RATIO, velocity_ratio[1]);
 
         for (int frame = 1; frame <= 3; frame++) begin
@@ -721,10 +806,17 @@ module beigel_flp_tb;
         int          taken_busy = 0;
         bit          stop       = 0;
         logic [31:0] data;
+        int          lanes;
+        realtime     abort_latency;
+        realtime     search_period;
+        realtime     search_end;
+        real         nominal_cycles;
 
         apply_reset();
         configure(0, 32'h0);
         load_geometry(0);
+        measure_abort_latency(abort_latency);
+        pause_cycles(20);
 
         fork
             while (!stop) begin
@@ -785,6 +877,36 @@ module beigel_flp_tb;
         if (refused < 10) fail($sformatf("only %0d triggers refused", refused));
         if (accepted != 3) fail($sformatf("%0d triggers taken, expected 3", accepted));
         u_spi.expect_word(REG_FRAME_COUNT, 32'h2, "FRAME_COUNT");
+
+        // Abort in the last cycle of the third search
+        // A search that ends hands its frame to the readout in the next
+        // cycle, unless an abort request or pulse is in that cycle. The first
+        // two searches each ended with a frame waiting behind them, so busy
+        // fell at their hand-over edges, one search period apart, and the
+        // third hands over one period after the second. The abort pulse goes
+        // into the third search's last cycle, where it raises busy at the
+        // hand-over edge. The frame is dropped and no readout may start.
+        u_spi.read_word(REG_CONFIG, data);
+        lanes          = (data[3:0] == 0) ? 8 : int'(data[3:0]);
+        nominal_cycles = 128.0 * ((64 + lanes - 1) / lanes) * 256.0;
+        if (busy_fall_time.size() < 2) begin
+            fail("busy fell fewer than two times");
+            return;
+        end
+        search_end    = busy_fall_time[busy_fall_time.size() - 1];
+        search_period = search_end - busy_fall_time[busy_fall_time.size() - 2];
+        if (search_period < 0.99 * nominal_cycles * period_ns
+            || search_period > 1.01 * nominal_cycles * period_ns) begin
+            fail($sformatf("last two busy falls %0.0f cycles apart, expected about %0.0f",
+                           search_period / period_ns, nominal_cycles));
+            return;
+        end
+        u_law.drop_expected();
+        abort_before(search_end + search_period, abort_latency, "abort at the end of a search");
+        pause_cycles(2000);
+        check_pin(law_valid, 1'b0, "law_valid after an abort at the end of a search");
+        check_pin(busy, 1'b0, "busy after an abort at the end of a search");
+        u_spi.expect_word(REG_FRAME_COUNT, 32'h2, "FRAME_COUNT after an abort at the end of a search");
     endtask
 
     // -----------------------------------------------------------------------
@@ -851,6 +973,7 @@ module beigel_flp_tb;
         realtime     front_ns;
         realtime     search_ns;
         real         search_delay;
+        int          writes;
 
         apply_reset();
         configure(0, 32'h8);
@@ -921,18 +1044,19 @@ module beigel_flp_tb;
         // placed so that its front ends about 4,000 cycles after that search,
         // and the conversion of its first laws then meets the readout's reads
         // of the law bank. The exact 4,008 cycles were chosen so that a
-        // conversion write lands on a readout read and is held, and so that
-        // the extraction's table reads meet the search's. The bench can't see
-        // either meeting. The coverage of law_convert shows the first.
+        // conversion write lands on a readout read and is held. A few cycles
+        // either way lose that meeting.
         u_spi.read_word(REG_CONFIG, data);
         lanes     = (data[3:0] == 0) ? 8 : int'(data[3:0]);
         search_ns = 128.0 * ((64 + lanes - 1) / lanes) * 256.0 * period_ns;
-        #(search_start + search_ns - front_ns + 4008.0 * period_ns - $realtime);
+        #(search_start + search_ns - front_ns + (4008.0 + meeting_shift) * period_ns - $realtime);
+        writes = held_writes;
         start_frame(1);
 
         // The frames leave the port one search time apart plus the delay of
         // the second search, which must fall inside the first readout.
         wait_frames(2);
+        check_meeting("conversion write held by a readout read", write_probes, held_writes - writes);
         search_delay = (u_law.frame_end_time[1] - u_law.frame_end_time[0] - search_ns) / period_ns;
         note($sformatf("second search started about %0.0f cycles after the first ended", search_delay));
         if (search_delay < 1000.0 || search_delay > 12000.0) begin
@@ -946,19 +1070,43 @@ module beigel_flp_tb;
     // -----------------------------------------------------------------------
     // Run: second case
     // -----------------------------------------------------------------------
-    // Two untagged windows come first, as from a firing that the chip did not
-    // ask for, and must be dropped.
+    // rst_n is pulsed with echo_clk stopped, and the clock starts again only
+    // after the trigger, with a tagged window whose first sample is taken at
+    // the third echo_clk edge after rst_n rose. The echo side leaves reset at
+    // the second edge and opens its window gate two edges later, so that
+    // window must be dropped. An echo reset released at once would take it.
+    // Two untagged windows follow, as from a firing that the chip did not ask
+    // for, and must be dropped too.
     task automatic run_curved();
         realtime trigger_time;
 
         apply_reset();
         configure(1, 32'h0);
         load_geometry(1);
+
+        // Reset with the echo clock stopped
+        echo_clock_held = 1;
+        #20.0;
+        assert_reset();
+        wait_cycles(20);
+        @(negedge core_clk);
+        release_reset();
+        wait_cycles(8);
+        configure(1, 32'h0);
+
         wait_busy_low(20.0);
         trigger_time = $realtime;
         pulse_trigger();
         check_pin(busy, 1'b1, "busy after the trigger");
         u_law.expect_frame(1);
+
+        // Window at the third edge of the restarted clock
+        #(trigger_time + 1200.0 - $realtime);
+        echo_clock_held = 0;
+        u_echo.send_single_window(0, 1);
+        if (echo_first_edge != 3) begin
+            fail($sformatf("early window starts at echo_clk edge %0d after rst_n, expected 3", echo_first_edge));
+        end
         u_echo.send_frame(0, 0, ELEMENTS - 2);
         send_echo_after(trigger_time, 1);
         wait_frames(1);
@@ -1008,6 +1156,25 @@ module beigel_flp_tb;
     endtask
 
     // -----------------------------------------------------------------------
+    // Bound checkers
+    // -----------------------------------------------------------------------
+    // A checker that is bound but found nothing to check fails the run.
+    function automatic void check_bound_checkers();
+        if (gate_checkers > 0) begin
+            note($sformatf("%0d clock gates checked over %0d clock periods", gate_checkers, gate_edges_checked));
+            if (gate_edges_checked == 0) fail("clock gate checkers saw no clock period");
+        end
+        if (reset_checkers > 0) begin
+            note($sformatf("%0d domain reset releases checked", reset_releases_checked));
+            if (reset_domains != 3) begin
+                fail($sformatf("%0d domain reset bypass cells found, expected 3", reset_domains));
+            end else if (reset_releases_checked < 3) begin
+                fail("domain reset checkers saw fewer than three releases");
+            end
+        end
+    endfunction
+
+    // -----------------------------------------------------------------------
     // Run selection
     // -----------------------------------------------------------------------
     string   test_name;
@@ -1026,13 +1193,14 @@ module beigel_flp_tb;
         endcase
         if (!$value$plusargs("case=%s", first_case)) first_case = "flat";
         void'($value$plusargs("case2=%s", other_case));
+        void'($value$plusargs("meeting_shift=%d", meeting_shift));
 
         case (test_name)
             "workload":      time_limit = 10.0e6;
             "registers":     time_limit = 1.5e6;
             "spi_reset":     time_limit = 0.5e6;
             "resets":        time_limit = 10.0e6;
-            "fast_triggers": time_limit = 7.0e6;
+            "fast_triggers": time_limit = 9.0e6;
             "abort_capture": time_limit = 6.0e6;
             "bist":          time_limit = 9.0e6;
             "curved":        time_limit = 5.0e6;
@@ -1074,6 +1242,7 @@ module beigel_flp_tb;
     task automatic finish_bench();
         note($sformatf("%0d law words compared, %0d frames read out, %0d core cycles",
                        u_law.words_checked, u_law.frames_done, core_cycle));
+        check_bound_checkers();
         if (error_count == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -76,6 +76,22 @@ package beigel_flp_tb_pkg;
     endfunction
 
     // -----------------------------------------------------------------------
+    // Bound checks
+    // -----------------------------------------------------------------------
+    // The checkers in tests/assertions bind inside the design, so only the
+    // project's own builds carry them. Each counts its instances and events
+    // here, and the bench reads the counts.
+    int     table_probes           = 0;
+    int     table_meetings         = 0;
+    int     write_probes           = 0;
+    int     held_writes            = 0;
+    int     gate_checkers          = 0;
+    longint gate_edges_checked     = 0;
+    int     reset_checkers         = 0;
+    int     reset_domains          = 0;
+    int     reset_releases_checked = 0;
+
+    // -----------------------------------------------------------------------
     // Case data
     // -----------------------------------------------------------------------
     string       case_name      [MAX_CASES];

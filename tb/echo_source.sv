@@ -44,28 +44,44 @@ module echo_source
     endfunction
 
     // -----------------------------------------------------------------------
-    // One frame of element windows
+    // Element windows
     // -----------------------------------------------------------------------
     // Inputs change on the falling edge of echo_clk, half a period from the
-    // sampling edge. Without with_first the windows carry no echo_first, as
-    // the front end sends them for a firing that the chip did not ask for.
-    task automatic send_frame(input int case_index, input bit with_first, input int first_element = 0);
-        sending = 1;
-        for (int element = first_element; element < ELEMENTS; element++) begin
-            idle((element == first_element) ? 2 : next_gap());
-            element_now = element;
-            for (int sample = 0; sample < SAMPLES; sample++) begin
-                @(negedge echo_clk);
-                sample_now = sample;
-                echo_valid = 1'b1;
-                echo_first = with_first && element == 0 && sample == 0;
-                echo_data  = echo[case_index][element * SAMPLES + sample];
-            end
+    // sampling edge. A window follows gap idle cycles.
+    task automatic window(input int case_index, input int element, input bit with_first, input int gap);
+        idle(gap);
+        element_now = element;
+        for (int sample = 0; sample < SAMPLES; sample++) begin
+            @(negedge echo_clk);
+            sample_now = sample;
+            echo_valid = 1'b1;
+            echo_first = with_first && sample == 0;
+            echo_data  = echo[case_index][element * SAMPLES + sample];
         end
+    endtask
+
+    task automatic finish_windows();
         idle(1);
         element_now = -1;
         sample_now  = -1;
         sending     = 0;
+    endtask
+
+    // Without with_first the windows carry no echo_first, as the front end
+    // sends them for a firing that the chip did not ask for.
+    task automatic send_frame(input int case_index, input bit with_first, input int first_element = 0);
+        sending = 1;
+        for (int element = first_element; element < ELEMENTS; element++) begin
+            window(case_index, element, with_first && element == 0, (element == first_element) ? 2 : next_gap());
+        end
+        finish_windows();
+    endtask
+
+    // Element 0 alone, with echo_first
+    task automatic send_single_window(input int case_index, input int gap);
+        sending = 1;
+        window(case_index, 0, 1, gap);
+        finish_windows();
     endtask
 
 endmodule
