@@ -236,6 +236,17 @@ check-em:
 check-em-selftest:
 	$(PYTHON) -B -m pytest -q -p no:cacheprovider tests/test_check_current_density.py
 
+# The final netlist, with its scan chains and clock tree, against the RTL
+.PHONY: check-eq
+check-eq: $(CHECK_NETLIST)
+	$(CHECK_MAKE) eq EQ_NETLIST=$(CHECK_NETLIST)
+
+# The equivalence rule folds the clock gate copies of the tree stage back
+# into their originals; a copy on another enable must be refused.
+.PHONY: eq-fold-selftest
+eq-fold-selftest:
+	$(PYTHON) -B -m pytest -q -p no:cacheprovider tests/test_fold_gate_copies.py
+
 # Drop of each rail and current density of each kind of supply shape at the
 # peak and at 1.25 times it, and a map of the VDD drop. The drop limit is
 # 2% of 1.08 V, the slow corner's supply, below the 1.2 V of the analysis.
@@ -321,7 +332,8 @@ check-clock-selftest:
 # ---------------------------------------------------------------------------
 .PHONY: checks checks-selftest
 checks: check-lanes check-xprop check-xprop-netlist check-scan check-bist-netlist check-em check-clock \
-        power-report
+        power-report check-eq
 
 checks-selftest: check-lanes-selftest check-xprop-selftest check-scan-selftest check-bist-selftest \
-                 check-em-selftest check-clock-selftest power-report-selftest
+                 check-em-selftest check-clock-selftest power-report-selftest \
+                 eq-fold-selftest
