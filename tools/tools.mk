@@ -78,9 +78,9 @@ EQ_THREADS   ?= 8
 # it runs in the resolved folder with its inputs one level below.
 EQ_REAL       = $(realpath $(EQ_DIR))
 
-$(EQ_DIR)/in/ref.v: $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/files.f
+$(EQ_DIR)/in/ref.v: $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/files.f tools/tools.mk
 	@mkdir -p $(@D)
-	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	$(SYNTH) ref --top $(TOP) --names slang $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	    --findings $(EQ_DIR)/in/ref.findings -o $@ $(abspath $(RTL_FILES)) > $(EQ_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 
@@ -144,7 +144,7 @@ $(EQ_DIR)/job.yaml: $(EQ_DIR)/in/ref.v tools/tools.mk
 
 eq: $(EQ_DIR)/job.yaml $(EQ_DIR)/in/pads.lib $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)/in/stages $(EQ_DIR)/in/net.v
-	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
+	$(PYTHON) scripts/fold_gate_copies.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_STAGES) $(EQ_DIR)/in/stages
 	cd $(EQ_REAL) && $(EQUIV) --config job.yaml
 
