@@ -40,6 +40,7 @@ MACRO_KEEP_OUT = ("Metal1", "Metal4", "Metal5")
 DENSE_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 DENSE_BELOW, DENSE_SIZES, DENSE_SPACE = 0.45, (2.0, 1.0), 0.45
 DENSITY_CELL = 20.0
+DRAWING_GRID = 0.005
 SMALL_INSET = 0.5
 ACTIV = (1, 0)
 ACTIV_FILL = (1, 22)
@@ -226,7 +227,11 @@ def packed_squares(region):
             holder.fill_region(rest, square.cell_index(), footprint, db.Vector(step, 0), db.Vector(0, step),
                                None, remaining, db.Vector(micron(DENSE_SPACE), micron(DENSE_SPACE)), None)
             rest = remaining
+        # A gap's own grid starts where the gap does, which need not be on
+        # the drawing grid, so each square is put back on it and kept only
+        # if it still fits.
         boxes = db.Region()
+        grid = micron(DRAWING_GRID)
         for instance in holder.each_inst():
             if instance.cell_index != square.cell_index():
                 continue
@@ -236,8 +241,9 @@ def packed_squares(region):
                     origin = instance.cplx_trans.disp
                     if instance.is_regular_array():
                         origin = origin + instance.a * row + instance.b * column
+                    origin = db.Vector(-(-origin.x // grid) * grid, -(-origin.y // grid) * grid)
                     boxes.insert(footprint.moved(origin))
-        packed[size] = boxes
+        packed[size] = boxes.inside(region)
     return packed
 
 
