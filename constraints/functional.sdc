@@ -99,6 +99,12 @@ set_output_delay -clock spi_clk -min 0.0         [get_ports spi_miso]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n trigger}]
 set_false_path -hold -from [get_ports {rst_n trigger}]    ;# asynchronous, no hold relation
 
+# The SPI serial registers take rst_n without a synchronizer while spi_clk
+# stands still, and the first transfer may begin one SPI period after rst_n
+# rises, so that period bounds their reset. The test-mode hold delay on
+# rst_n would not fit in a core period on this path.
+set_max_delay $spi_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks spi_clk]
+
 # irq and busy are levels that the host synchronizes itself.
 set_max_delay $core_period -ignore_clock_latency -to [get_ports {irq busy}]
 set_false_path -hold -to [get_ports {irq busy}]           ;# asynchronous, no hold relation
