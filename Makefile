@@ -64,10 +64,13 @@ signoff-early: $(EARLY_INPUT)
 signoff-sources:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sources
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 # The whole level from the sources to the filled GDS, then the sign-off
 # command and the project's own checks on it
 signoff: $(BUILD)/pnr/final.gds
-	signoff run $(SIGNOFF_CFG)
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
 
 ci:

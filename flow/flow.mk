@@ -12,7 +12,7 @@ OPENROAD     ?= openroad
 export FLOW_NETLIST FLOW_SDC
 export FLOW_RESULTS := $(PNR_RESULTS)
 
-PNR_COMMON   := flow/settings.tcl flow/load.tcl
+PNR_COMMON   := flow/settings.tcl flow/load.tcl flow/wire_rc.tcl
 FLOW_SDCS    := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 
 # ---------------------------------------------------------------------------

@@ -9,7 +9,7 @@ PYTHON_EXE   ?= python3
 KIT_TECH     ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 GDS_PROCESSES ?= 8
 
-LATE_COMMON  := flow/settings.tcl flow/load.tcl flow/corners.tcl $(wildcard constraints/*.sdc)
+LATE_COMMON  := flow/settings.tcl flow/load.tcl flow/wire_rc.tcl flow/corners.tcl $(wildcard constraints/*.sdc)
 
 # A stage reruns when the content of one of its inputs changes, not its
 # date: each stamp holds the inputs' hashes, without the results folder's
