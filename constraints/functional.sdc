@@ -105,6 +105,12 @@ set_false_path -hold -from [get_ports {rst_n trigger}]    ;# asynchronous, no ho
 # rst_n would not fit in a core period on this path.
 set_max_delay $spi_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks spi_clk]
 
+# rst_n also reaches the test input of each reset bypass mux, which only the
+# test modes select, so here the path ends unused at the mux and carries the
+# test-mode hold delay. One SPI period keeps it bounded.
+set reset_bypass_inputs [get_pins {u_core/u_clock_reset/u_*_rst_sync/u_bypass/u_cell/A1 u_core/u_spi/u_reset_bypass/u_cell/A1}]
+set_max_delay $spi_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_bypass_inputs
+
 # irq and busy are levels that the host synchronizes itself.
 set_max_delay $core_period -ignore_clock_latency -to [get_ports {irq busy}]
 set_false_path -hold -to [get_ports {irq busy}]           ;# asynchronous, no hold relation
