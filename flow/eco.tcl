@@ -65,12 +65,16 @@ report_checks -path_delay min -slack_max 0 -group_path_count 5 -format end
 # ---------------------------------------------------------------------------
 # Fillers come out so that new cells can be placed, and only the nets that
 # the repair touched are routed again. The database is written before the
-# extraction for the report, which drops the router's patches.
+# extraction for the report, which drops the router's patches. Sign-off
+# times the slow corner with 1.12 times the extracted capacitance, so slew
+# and capacitance are repaired with that margin.
+set design_margin 12
 set changed 0
-if {$setup_wns < 0 || $hold_wns < 0} {
-    set before [netlist_signature]
-    remove_fillers
-    global_route -start_incremental
+set before [netlist_signature]
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $design_margin -cap_margin $design_margin
+if {$setup_wns < 0 || $hold_wns < 0 || [netlist_signature] ne $before} {
     if {$setup_wns < 0} { repair_timing -setup -setup_margin 0.0 }
     if {$hold_wns < 0}  { repair_timing -hold -hold_margin $hold_margin }
     detailed_placement
@@ -87,7 +91,10 @@ if {$setup_wns < 0 || $hold_wns < 0} {
         puts "eco: the repair changed no cell"
     }
 } else {
-    puts "eco: no violations, the database is unchanged"
+    global_route -end_incremental
+    filler_placement $filler_masters
+    global_connect
+    puts "eco: no repair was needed, the database is unchanged"
 }
 save_checkpoint $eco_to
 
