@@ -13,8 +13,8 @@ route and from extraction after detailed route. Overflow is the global
 router's count of gcell edges over their reduced capacity, all of which
 still had free tracks. Area is cells and macros over the core. Each record
 file tells what the run decided. ``signoff.csv`` holds the main figures of
-run 006 as the sign-off command wrote them with ``--record``, the timing
-figures from the re-run of its constraint groups.
+run 007 as the sign-off command wrote them with ``--record`` in the whole
+run of ``make signoff`` from a clean checkout.
 
 .. table:: Runs by stage
 
@@ -36,4 +36,11 @@ figures from the re-run of its constraint groups.
    006  ECO, func         +0.029      0            +0.033      n/a         0          53.8%  006
    006  ECO, shift        +7.399      0            +0.062      n/a         0          53.8%  006
    006  sign-off          +0.450      0            +0.089      n/a         6 (M2Fil)  53.8%  006
+   007  placed            +0.68       0            n/a         90          n/a        53.6%  007
+   007  clock tree        +0.504      0            +0.060      n/a         n/a        53.6%  007
+   007  global route      +0.411      0            +0.078      120         n/a        53.6%  007
+   007  routed            +0.523      0            +0.061      120         0          53.6%  007
+   007  ECO, func         +0.506      0            +0.061      n/a         0          53.6%  007
+   007  ECO, shift        +7.314      0            +0.099      n/a         0          53.6%  007
+   007  sign-off          +0.428      0            +0.084      n/a         0          53.6%  007
    ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========
