@@ -14,7 +14,7 @@ on TopMetal1 and TopMetal2, a mesh of TopMetal1 and TopMetal2 straps, Metal1
 rails and Metal5 straps over the SRAMs (BEIGEL-FLP Specification, section
 11). This sheet gives the static drop of each rail and the DC current density
 of every ring, strap, via and pad connection in the peak window of the
-workload. The figures come from the outputs of sign-off run 006 (sign-off
+workload. The figures come from the outputs of sign-off run 007 (sign-off
 version 1.6d) and the final layout of that run.
 
 2. Workload
@@ -27,18 +27,18 @@ capture of the frame after all run. Its bounds are the testbench's
 typical corner (1.20 V, 25 C) in the functional mode with extracted
 parasitics. The figures of the window are listed below.
 
-.. table:: Peak window of run 006
+.. table:: Peak window of run 007
 
    ==================================  ==============
    Figure                              Value
    ==================================  ==============
    window start                        3,255,421 ns
    window end                          3,295,421 ns
-   power, whole chip                   105.05 mW
+   power, whole chip                   106.85 mW
    of it in pads                       19.88 mW
-   core cells and macros               85.18 mW
-   current of each rail at 1.20 V      71.0 mA
-   current at 1.25 times the peak      88.7 mA
+   core cells and macros               86.96 mW
+   current of each rail at 1.20 V      72.5 mA
+   current at 1.25 times the peak      90.6 mA
    ==================================  ==============
 
 3. Static Drop
@@ -58,13 +58,13 @@ macro inside the core rows.
    ====  ================  ================  ==============  ==============  ===================
    Rail  Worst, peak       Worst, 1.25x      Mean, peak      Mean, 1.25x     Worst pin (um)
    ====  ================  ================  ==============  ==============  ===================
-   VDD   9.46 mV (0.79%)   11.83 mV (0.99%)  7.26 mV         9.08 mV         1372.8, 555.7
-   VSS   8.80 mV (0.73%)   11.00 mV (0.92%)  6.54 mV         8.18 mV         1549.0, 619.9
+   VDD   5.54 mV (0.46%)   6.92 mV (0.58%)   3.76 mV         4.70 mV         1682.8, 903.9
+   VSS   5.70 mV (0.47%)   7.12 mV (0.59%)   3.88 mV         4.85 mV         1524.5, 929.9
    ====  ================  ================  ==============  ==============  ===================
 
-Both rails meet the limit, the worse one (VDD) at 55% of it. A cell sees the
-sum of the two drops, which is largest at (1696.8, 650.2) um with 18.14 mV
-(1.51%) at the peak. The limits are per rail, so this sum is not judged.
+Both rails meet the limit, the worse one (VSS) at 33% of it. A cell sees the
+sum of the two drops, which is largest at (1682.8, 906.9) um with 11.01 mV
+(0.92%) at the peak. The limits are per rail, so this sum is not judged.
 
 The map below shows the VDD drop at the peak. Each point is the mean drop of
 the cell pins in a 10 um square. Macros are grey, and the squares under them
@@ -76,12 +76,11 @@ worst pin.
    :width: 600
 
 The worst drop of both rails lies among the search lanes in the south half
-of the core, just north of the geometry macro. The ring has pad connections
-on its west and east sides only, as TopMetal2 straps to the TopMetal1 rail
-of the pad cells. The north and south pads reach the ring
-through the pad ring's own rail, so the core edge beside the south VDD pad
-stands near 9 mV while the edges beside the west and east pads stay at 2 to
-3 mV.
+of the core. Every supply pad is joined to the ring: the west and east pads
+by TopMetal2 straps onto the TopMetal1 rail of the pad cells, the north and
+south pads by the straps of ``flow/pdn.tcl`` onto their own rails. In run
+006, before the north and south straps, the core edge beside the south VDD
+pad stood near 9 mV and the worst drop was 0.79%.
 
 4. Current Density
 ==================
@@ -108,31 +107,32 @@ kind over both rails is listed below, as shares of the LEF limit.
    =================  =========  ===  ===============  ==========  ===========  ===============
    Shape              Layer      Net  Worst at peak    LEF, peak   LEF, 1.25x   Place (um)
    =================  =========  ===  ===============  ==========  ===========  ===============
-   core ring          TopMetal1  VSS  0.463 mA/um      3.1%        3.9%         2599.8, 2086.6
-   core ring          TopMetal2  VDD  0.391 mA/um      2.4%        3.1%         339.2, 330.3
-   straps             TopMetal1  VSS  0.385 mA/um      2.6%        3.2%         2492.0, 1786.5
-   straps             TopMetal2  VSS  0.820 mA/um      5.1%        6.4%         346.2, 2088.9
-   SRAM straps        Metal5     VDD  0.113 mA/um      5.7%        7.1%         426.9, 2309.3
-   pad connections    TopMetal2  VDD  0.517 mA/um      3.2%        4.0%         295.0, 2264.5
-   pad connections    TopVia2    VSS  0.360 mA/cut     3.6%        4.5%         2594.8, 2225.7
-   rails              Metal1     VSS  0.326 mA/um      32.5%       40.7%        2578.1, 1111.3
-   vias               Via1       VSS  0.0149 mA/cut    3.7%        4.7%         375.2, 1988.3
-   vias               Via2       VSS  0.0093 mA/cut    2.3%        2.9%         375.2, 1988.3
-   vias               Via3       VSS  0.0092 mA/cut    2.3%        2.9%         375.2, 1988.3
-   vias               Via4       VSS  0.0122 mA/cut    3.0%        3.8%         375.2, 1988.3
-   vias               TopVia1    VDD  0.0471 mA/cut    3.4%        4.2%         425.6, 2308.8
-   vias               TopVia2    VSS  0.373 mA/cut     3.7%        4.7%         2594.8, 2189.7
-   via stack metal    TopMetal1  VDD  0.966 mA/um      6.4%        8.1%         289.0, 2261.6
+   core ring          TopMetal1  VSS  0.264 mA/um      1.8%        2.2%         2599.8, 2086.6
+   core ring          TopMetal2  VDD  0.821 mA/um      5.1%        6.4%         1367.5, 330.3
+   straps             TopMetal1  VDD  0.758 mA/um      5.1%        6.3%         1332.8, 331.3
+   straps             TopMetal2  VSS  0.441 mA/um      2.8%        3.4%         346.2, 2088.9
+   SRAM straps        Metal5     VDD  0.114 mA/um      5.7%        7.1%         1324.7, 443.5
+   pad connections    TopMetal1  VSS  0.392 mA/um      2.6%        3.3%         1497.5, 318.0
+   pad connections    TopMetal2  VDD  0.359 mA/um      2.2%        2.8%         1335.0, 289.0
+   pad connections    TopVia2    VSS  2.451 mA/cut     24.5%       30.6%        1494.0, 343.3
+   rails              Metal1     VSS  0.210 mA/um      21.0%       26.3%        2562.7, 1050.8
+   vias               Via1       VSS  0.0099 mA/cut    2.5%        3.1%         375.2, 1383.5
+   vias               Via2       VDD  0.0054 mA/cut    1.3%        1.7%         1433.6, 1394.8
+   vias               Via3       VDD  0.0054 mA/cut    1.3%        1.7%         1433.6, 1394.8
+   vias               Via4       VDD  0.0122 mA/cut    3.0%        3.8%         1334.8, 441.3
+   vias               TopVia1    VDD  0.0478 mA/cut    3.4%        4.3%         1332.8, 441.3
+   vias               TopVia2    VSS  0.248 mA/cut     2.5%        3.1%         1484.0, 345.3
+   via stack metal    TopMetal1  VSS  0.470 mA/um      3.1%        3.9%         309.0, 2059.6
    =================  =========  ===  ===============  ==========  ===========  ===============
 
-Of 1,002,068 wire segments and vias, none is over the limit. The worst is a
-Metal1 rail beside the east side of the ring, at 40.7% of the LEF limit at
-1.25 times the peak, and every other kind stays under 10%. Via1 to Via4 are
-worst in one rail stack under the westmost VSS strap, TopVia1 where an SRAM
-strap meets a TopMetal1 strap, and TopVia2 on the east side of the ring. The
-stack metal figure is that of a via's 8.33 um TopMetal1 enclosure under a
-pad connection. That enclosure lies on the 18 um TopMetal1 rail of the pad
-cell, so the true density there is lower.
+Of 1,007,999 wire segments and vias, none is over the limit. The worst is a
+single-cut TopVia2 of the strap onto the VSS ring at the south VSS pad, at
+30.6% of the LEF limit at 1.25 times the peak; these straps use single-cut
+vias, each judged alone. A Metal1 rail beside the east side of the ring
+follows at 26.3%, and every other kind stays under 10%. The stack metal
+figure is that of a via's TopMetal1 enclosure under a pad connection, which
+lies on the pad cell's wider TopMetal1 rail, so the true density there is
+lower.
 
 5. Not Covered
 ==============

@@ -480,6 +480,23 @@ below.
    limit                                        3.50
    ===========================================  ==========
 
+A clock gate whose registers stand in groups more than 150 um apart gets a
+copy of the gate at the centre of each group of eight or more before the
+tree is built, so that every gated branch stays local. In run 007 the
+memory BIST gate and the front end's datapath gate were copied once each.
+The measured tree of run 007 is listed below, over every sink with the
+macro clock pins.
+
+.. table:: core_clk tree of run 007
+
+   ========  ===============  ===============  ==========
+   Corner    Latest sink      Earliest sink    Skew
+   ========  ===============  ===============  ==========
+   slow      2.599 ns         2.114 ns         0.485 ns
+   typical   1.681 ns         1.341 ns         0.340 ns
+   fast      1.158 ns         0.899 ns         0.260 ns
+   ========  ===============  ===============  ==========
+
 Skew is held to 0.6 ns over every ``core_clk`` sink, macro clock pins
 included. Macro clock pins may be up to 0.3 ns early to help the read paths.
 ``echo_clk``, ``spi_clk`` and ``law_div_clk`` have small local trees beside
@@ -496,6 +513,14 @@ horizontal straps cross the Metal4 supply pins of each SRAM (VDD!, VDDARRAY!
 and VSS!) and join TopMetal1. Metal5 straps are used only over the SRAMs,
 because Metal5 is the only signal layer over them. The IO supply runs in the
 pad ring by abutment.
+
+The west and east supply pads are joined to the ring by TopMetal2 straps.
+Each north and south supply pad is joined by straps onto its own rail in the
+pad row, TopMetal2 for the outer ring's net and TopMetal1 under the outer
+ring for the inner ring's net, with TopVia2 cuts on the ring. In run 007 the
+static drop was 0.46% (5.54 mV) on VDD and 0.47% (5.70 mV) on VSS in the peak window, and the
+worst current density 21.0% of the LEF limit (BEIGEL-FLP Power
+Integrity).
 
 Static drop scales with current, so the limit of 2% at 1.25 times the peak
 workload is 1.6% of the supply at the peak workload, 17.3 mV at 1.08 V. The

@@ -1,0 +1,474 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst   Notes for the board and system integrator
+.. ---------------------------------------------------------------------------
+
+============================
+BEIGEL-FLP Integration Notes
+============================
+
+1. Design
+=========
+
+BEIGEL-FLP is the focal-law processor of a phased-array ultrasonic flaw
+detector. It takes the echo windows of 64 elements from the receive front end
+on a 12-bit port clocked by ``echo_clk``, and sends the 128 focal laws of 64
+delays of each frame to the beamformer FPGA on a 16-bit port with the
+forwarded clock ``law_clk``. A host configures it over SPI. The chip is one
+flat IHP SG13G2 die of 2,940 um by 2,940 um with a ring of 68 pads, and its
+core runs on ``core_clk`` at 117.5 MHz (8.51 ns).
+
+The ports, protocols and registers are specified in the BEIGEL-FLP Interface
+Specification, and the pad order in the BEIGEL-FLP Pinout. The figures in
+these notes come from the recorded sign-off of run 006 at the slow (1.08 V,
+125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, -40 °C) corners, unless a
+section names run 007 or another source. Run 007 rebuilt the layout with
+the changes its record lists, and its port and power figures differ from
+run 006's by the amounts that its record gives.
+
+2. Supplies and Pads
+====================
+
+2.1 Supplies
+------------
+
+The chip has the two supplies listed below. The ranges are those of the cell
+and pad views that sign-off used at its three corners.
+
+.. table:: Supplies
+
+   ===============  ======  =======  =================  ===============================
+   Supply           Pads    Nominal  Signed-off range   Feeds
+   ===============  ======  =======  =================  ===============================
+   VDD, VSS         5, 5    1.20 V   1.08 V to 1.32 V   core logic and SRAM macros
+   IOVDD, IOVSS     7, 7    3.3 V    3.0 V to 3.6 V     pad drivers and receivers
+   ===============  ======  =======  =================  ===============================
+
+The core supply reaches the core grid through a ring on TopMetal1 and
+TopMetal2 (BEIGEL-FLP Specification, section 11). The IO supply runs in the
+pad ring by abutment, which joins the seven IOVDD pads and the seven IOVSS
+pads. The chip has no power-on reset circuit. No order of the two supplies at
+power-up was specified or checked.
+
+2.2 Core supply current
+-----------------------
+
+Sign-off measured 105.05 mW in the peak window of the sustained workload,
+the 40 us after its third trigger, in which a search, the readout of the frame
+before it and the capture of the frame after it all run. The core logic and
+macros draw 85.18 mW of it (19.98 mW in clock nets and 4.34 mW in the
+macros), and the pads 19.88 mW. At 1.20 V the core draws 70.98 mA, an average
+of 14.2 mA for each of the five VDD and five VSS pads.
+
+The static grid analysis of sign-off feeds the core grid at the ten pads. The
+current that it finds at each pad connection is listed below.
+
+.. table:: Core supply pads in the peak window
+
+   ===  =====  ===  =====================================  ============
+   Pin  Edge   Net  Pad instance                           Current (mA)
+   ===  =====  ===  =====================================  ============
+   8    south  VDD  ``g_pad_vdd[0].u_pad/g_vdd.u_cell``    12.86
+   9    south  VSS  ``g_pad_vss[0].u_pad/g_vss.u_cell``    11.93
+   36   east   VDD  ``g_pad_vdd[1].u_pad/g_vdd.u_cell``    29.19
+   37   east   VSS  ``g_pad_vss[1].u_pad/g_vss.u_cell``    27.52
+   44   north  VSS  ``g_pad_vss[2].u_pad/g_vss.u_cell``    1.80
+   45   north  VDD  ``g_pad_vdd[2].u_pad/g_vdd.u_cell``    2.55
+   46   north  VSS  ``g_pad_vss[3].u_pad/g_vss.u_cell``    2.12
+   47   north  VDD  ``g_pad_vdd[3].u_pad/g_vdd.u_cell``    2.32
+   52   west   VDD  ``g_pad_vdd[4].u_pad/g_vdd.u_cell``    24.05
+   53   west   VSS  ``g_pad_vss[4].u_pad/g_vss.u_cell``    27.61
+   ===  =====  ===  =====================================  ============
+
+The split is uneven. On each net the west and east pads carry three quarters
+of the current or more, and the two north pads 5% to 7% of it. The
+specification's estimate of 22 mA for each VDD pad (BEIGEL-FLP Specification,
+section 11) assumed an even split. The specification sets its grid limits at
+1.25 times the peak workload, and at that scale the east VDD pad carries
+36.5 mA. All pad
+connections stay within the specification's current density limit, the worst
+at 5.8% of it. The static drop is 0.79% (9.46 mV) on VDD and 0.73% (8.80 mV)
+on VSS, against the specification's limit of 1.6%.
+
+These figures rest on the typical corner alone. Glitch power is left out,
+because the switching activity comes from a simulation without cell delays.
+The grid analysis is static, with ideal supplies at the pads, and leaves out
+the current of the pad cells. Neither the slow nor the fast corner was
+analysed, and no dynamic drop was computed.
+
+2.3 IO supply current
+---------------------
+
+The IOVDD pads stand at pins 2, 14, 24, 32, 43, 49 and 54, and the IOVSS pads
+at pins 3, 15, 25, 33, 42, 48 and 55. Sign-off did not analyse the IO supply,
+because it feeds no logic cell or macro. The pad power of 19.88 mW in the
+peak window is nearly all in the 18 law port outputs (19.83 mW, of which
+7.27 mW is in ``law_clk``). Taken as IO supply current at 3.3 V, it is an
+average of about 6.0 mA, or 0.86 mA for each IOVDD pad. This is an estimate.
+The current peaks of outputs switching together were not analysed. The east
+edge places two IO supply pairs among the law outputs to hold them down
+(BEIGEL-FLP Pinout, section 2).
+
+2.4 Signal pads
+---------------
+
+The 44 signal pads are of the two kinds listed below. Their order is given in
+the BEIGEL-FLP Pinout, section 1, and matches the placed pads of run 006.
+
+.. table:: Signal pads
+
+   ===================  =====  ============================================  ======================
+   Pad cell             Count  Ports                                         Timed with
+   ===================  =====  ============================================  ======================
+   sg13g2_IOPadIn       23     echo_clk, echo_data, echo_valid, echo_first,  driver sg13g2_buf_4
+                               core_clk, rst_n, trigger, spi_clk, spi_cs_n,
+                               spi_mosi, test_mode, scan_en
+   sg13g2_IOPadOut16mA  21     law_clk, law_data, law_valid, spi_miso, irq,  10 pF load
+                               busy
+   ===================  =====  ============================================  ======================
+
+Each output was timed, and its power computed, with a board load of 10 pF at
+its pin. Each input was timed as driven by the kit cell ``sg13g2_buf_4``.
+The Liberty views of the output pad give a maximum load of 2.10 pF (slow),
+4.21 pF (typical) and 6.50 pF (fast), below the board load. Their delay
+tables reach 15 pF, and the 10 pF figures are read inside them. Sign-off
+held these 21 pins to the table range and did not judge their slew. At 10 pF
+an output edge takes 3.75 ns at the slow corner, 2.45 ns at the typical
+corner and 1.73 ns at the fast corner.
+
+3. Power-up and Reset
+=====================
+
+``rst_n`` is asserted asynchronously in all domains and needs no clock. Its
+release passes a two-stage synchronizer in the core, echo and law domains,
+and each of these domains leaves reset only on edges of its clock. The echo
+domain, for one, stays in reset until ``echo_clk`` has given two rising
+edges. The domains and their state in reset are listed below.
+
+.. table:: Reset by domain
+
+   ======  ===========  =====================================  ====================================================
+   Domain  Clock        Released after rst_n rises at          State while in reset
+   ======  ===========  =====================================  ====================================================
+   core    core_clk     the second core_clk rising edge        every register at its reset value, busy high, irq
+                                                               low, both profile banks free, BIST idle
+   echo    echo_clk     the second echo_clk rising edge        input registers clear, window gate closed, FIFO
+                                                               empty
+   law     law_div_clk  the second law_div_clk rising edge,    law_valid low, law_data 0, law_clk low
+                        about five core_clk cycles later
+   SPI     spi_clk      with rst_n, no synchronizer            request registers clear, serial logic held,
+                                                               spi_miso 0
+   ======  ===========  =====================================  ====================================================
+
+The SPI serial logic is also held while ``spi_cs_n`` is high, and while the
+latch ``spi_armed`` is clear. The latch is cleared while ``rst_n`` is low and
+set again only while ``spi_cs_n`` is high. A transfer cut by a reset is
+therefore ignored to its end (BEIGEL-FLP Interface Specification, section
+5.2). The trigger synchronizer resets to 1, and a trigger held high through
+reset gives no edge. ``busy`` stays high after reset until CONTROL.RUN is
+written. The SRAM contents are kept through reset and are undefined after
+power-up.
+
+In functional mode the law clock divider is reset with the core. ``law_clk``
+is therefore held low while ``rst_n`` is low, and its first rising edge comes
+about three ``core_clk`` cycles after ``rst_n`` rises. An assertion of
+``rst_n`` while ``law_clk`` is high ends that high phase early. In test mode
+``law_clk`` follows ``core_clk``, in reset too, as the BEIGEL-FLP Interface
+Specification, section 3, states.
+
+No minimum reset pulse is specified. The benches hold ``rst_n`` low for 20
+``core_clk`` cycles, and the scan test for 10. Shorter pulses were not
+simulated.
+
+3.1 First access after reset
+----------------------------
+
+A transfer may start in the first ``spi_clk`` period after ``rst_n`` rises
+(BEIGEL-FLP Interface Specification, section 5.2). The benches bring the chip
+up with the steps below, which the gate-level runs of the final netlist
+passed.
+
+1. Hold ``rst_n`` low with ``core_clk`` running, then release it.
+2. Read ID (0x00), which returns 0xBE16_0001, and STATUS (0x02), which
+   returns 0x0000_0001 (BUSY set).
+3. Write VELOCITY_RATIO, RANGE_SCALE, DELAY_SCALE and IRQ_ENABLE where their
+   reset values do not fit, and set CONTROL.RUN.
+4. Run the memory BIST if it is wanted (section 7). It comes before the
+   table is loaded, because it leaves all macros at zero.
+5. Load the 256 words of the geometry table at SPI addresses 0x100 to 0x1FF
+   before the first trigger.
+
+``busy`` falls once RUN is set and the pipeline can take a frame. The host
+should change the table only while no frame is in the pipeline (BEIGEL-FLP
+Interface Specification, section 7).
+
+4. Clocks
+=========
+
+The clocks are listed below with the mean arrival of each at its registers,
+from its pin at the slow corner.
+
+.. table:: Clocks
+
+   ===========  ===================================  ====  ========  ===========  ===========  ============
+   Clock        Source                               Pin   Period    Frequency    Setup unc.   Mean arrival
+   ===========  ===================================  ====  ========  ===========  ===========  ============
+   core_clk     board                                1     8.51 ns   117.5 MHz    0.256 ns     2.54 ns
+   echo_clk     front end, forwarded with the data   62    10.0 ns   100 MHz      0.300 ns     1.67 ns
+   spi_clk      SPI host, only during transfers      10    50 ns     20 MHz max.  1.500 ns     1.44 ns
+   law_div_clk  core_clk divided by two in the chip  none  17.02 ns  58.75 MHz    0.511 ns     4.90 ns
+   law_clk      law_div_clk forwarded to its pad     26    17.02 ns  58.75 MHz    0.511 ns     output
+   ===========  ===================================  ====  ========  ===========  ===========  ============
+
+``core_clk``, ``echo_clk`` and ``spi_clk`` are asynchronous to each other
+and need no phase relation. Samples cross from ``echo_clk`` through a FIFO
+with Gray-coded pointers, and register accesses from ``spi_clk`` through a
+synchronized toggle handshake (BEIGEL-FLP Specification, section 6).
+``law_div_clk`` is derived from ``core_clk``. ``law_clk`` is the clock root
+of the law domain taken to its pad, and the law port registers and the pad
+see the same edge. ``spi_clk`` idles low (SPI mode 0). The constraints take
+each input clock at a 50% duty cycle, with a hold uncertainty of 50 ps.
+
+The core was signed off at 117.5 MHz only. In run 007 the setup slack is
++0.428 ns at the slow corner. The project's clock check measured the
+``core_clk`` tree of the final database over its 9,982 sinks, the 22 macro
+clock pins included. The latest sink is 2.599 ns from the pad pin, within
+the specification's limit of 3.5 ns, and the skew over all sinks is
+0.485 ns against the limit of 0.6 ns. Sign-off timing uses the
+propagated tree and meets setup and hold with it.
+
+With ``test_mode`` high, ``core_clk`` clocks all domains through the clock
+muxes, and ``echo_clk`` and ``spi_clk`` are not used.
+
+5. Port Timing at the Pins
+==========================
+
+Each port budget counts from the clock edge at its pin. The budgets and the
+worst margin that sign-off found on each in any corner are listed below, from
+the func mode. The bist mode gives the same figures.
+
+.. table:: Port budgets and margins
+
+   =================================  ========  =====================================  ===================  ==================
+   Ports                              Clock     Budget at the pins                     Setup margin         Hold margin
+   =================================  ========  =====================================  ===================  ==================
+   echo_data, echo_valid, echo_first  echo_clk  inputs change 1.0 ns to 4.5 ns after   +1.443 ns (slow)     +1.709 ns (fast)
+                                                the rising edge
+   law_data, law_valid                law_clk   receiver setup 7.7 ns, hold 0 ns       +5.370 ns (slow)     +0.350 ns (fast)
+   spi_mosi                           spi_clk   inputs change 0 ns to 20 ns after the  +23.294 ns (slow)    +1.408 ns (fast)
+                                                rising edge
+   spi_cs_n                           spi_clk   as spi_mosi                            +26.289 ns (slow),   +0.459 ns (fast),
+                                                                                       recovery             removal
+   spi_miso                           spi_clk   host setup 20 ns, hold 0 ns            +20.865 ns (slow)    +2.326 ns (fast)
+   rst_n, trigger                     none      8.51 ns from the pin to the register   +1.996 ns (slow)     not timed
+   irq, busy                          none      8.51 ns from the register to the pin   +2.416 ns (slow)     not timed
+   =================================  ========  =====================================  ===================  ==================
+
+The margins give the requirements at the pins below. They are derived from
+the budgets and margins, with the clock uncertainty of section 4 included,
+and were not timed separately.
+
+.. table:: Requirements at the pins
+
+   =================================  ==================================================================
+   Ports                              Requirement against the rising clock edge at the pins
+   =================================  ==================================================================
+   echo_data, echo_valid, echo_first  setup 4.06 ns, hold -0.71 ns
+   spi_mosi                           setup 6.71 ns, hold -1.41 ns
+   spi_cs_n                           falls at least 3.71 ns before the first rising edge of spi_clk
+   law_data, law_valid                change from 0.40 ns to 3.44 ns after law_clk rises
+   spi_miso                           changes from 2.38 ns to 7.64 ns after spi_clk rises
+   =================================  ==================================================================
+
+A receiver that samples the law port on the next rising edge of ``law_clk``
+thus has 13.58 ns of setup and 0.40 ns of hold at the pins. Board skew
+between ``law_clk`` and the data lines adds to these figures and was not
+analysed. ``rst_n`` and ``trigger`` pass synchronizers, and ``trigger`` must
+be high for at least 20 ns and low for at least 20 ns (BEIGEL-FLP Interface
+Specification, section 4). ``irq`` and ``busy`` are registered in
+``core_clk`` and must be synchronized by the receiver.
+
+6. Test Mode and Scan
+=====================
+
+``test_mode`` and ``scan_en`` must be 0 in operation. With ``test_mode``
+high, ``core_clk`` clocks all domains, the resets come straight from
+``rst_n``, ``echo_data[3:0]`` are the scan inputs and ``law_data[3:0]`` the
+scan outputs, and the ``law_clk`` pin carries ``core_clk``. Sign-off treats
+``test_mode`` as static, and it must change only while the clocks are
+stopped. The clock gates take ``scan_en`` on their test enable, which keeps
+the gated clocks running while the chains shift.
+
+The four chains are listed below, from the chain list that the scan stage of
+run 006 wrote. A lockup latch joins chain sections on different clock trees.
+It holds a place in the list but adds no shift cycle, and a chain of n flops
+needs n shifts.
+
+.. table:: Scan chains
+
+   =====  ============  ============  =====  ==============
+   Chain  Scan input    Scan output   Flops  Lockup latches
+   =====  ============  ============  =====  ==============
+   0      echo_data[0]  law_data[0]   2,632  2
+   1      echo_data[1]  law_data[1]   2,632  0
+   2      echo_data[2]  law_data[2]   2,632  0
+   3      echo_data[3]  law_data[3]   2,633  1
+   =====  ============  ============  =====  ==============
+
+The scan test enters test mode and shifts in the order below.
+
+1. Set ``test_mode`` to 1 while the clocks are stopped.
+2. Run ``core_clk`` at the shift period of 50 ns with ``rst_n`` low, and set
+   ``scan_en`` to 1 while ``rst_n`` is still low, so that no capture edge
+   falls between the reset and the first shift.
+3. Release ``rst_n``. It must stay high through shift and capture, because in
+   test mode it resets the flops directly.
+4. Shift with ``scan_en`` high. Drive ``echo_data[3:0]`` after the falling
+   edge of ``core_clk`` and strobe ``law_data[3:0]`` before the next rising
+   edge. A bit reaches the scan output after as many shifts as its chain has
+   flops.
+5. Capture with ``scan_en`` low and one ``core_clk`` pulse.
+
+The shift mode times every port against ``core_clk`` at the pins. Inputs
+change 0 ns to 10 ns after the rising edge, and outputs are strobed with
+10 ns of setup and 0 ns of hold. The worst margins in shift mode are
++9.228 ns of setup (slow corner, ``rst_n`` recovery) and +0.089 ns of hold
+(fast corner, inside the core). At the ports the smallest hold margins are
++0.229 ns on ``spi_mosi`` and +0.312 ns on the scan inputs (fast corner).
+
+The shift test of run 006 passed a walking one and a random word through
+each chain of the final netlist, without cell delays, and found no wrong bit
+among 7,972 for each chain. The capture cycle is timed in shift mode, but no
+capture pattern was generated or simulated. The fault coverage is not
+known.
+
+7. Memory BIST
+==============
+
+The BIST sequencer runs March C- through the BIST port of each of the 11
+SRAM macros at speed, one macro at a time in index order. It runs in
+functional mode and is started over SPI. While it runs, a trigger is refused
+and ``busy`` is high, CONTROL.ABORT has no effect, and a geometry table
+access is answered at once with the write dropped and 0 read. All macros
+hold zeros afterwards. The registers and bits that it uses are listed
+below.
+
+.. table:: BIST registers
+
+   ===========  ====  ======  ===================================================
+   Register     Addr  Bits    Use
+   ===========  ====  ======  ===================================================
+   CONTROL      0x01  [2]     BIST_START, write 1 to start, reads 0
+   CONTROL      0x01  [0]     RUN, written by the same write
+   STATUS       0x02  [3]     BIST_DONE, sticky, cleared by writing 1
+   STATUS       0x02  [4]     BIST_REFUSED, sticky, cleared by writing 1
+   STATUS       0x02  [8]     BIST_RUNNING, live
+   IRQ_ENABLE   0x03  [3]     irq on BIST_DONE
+   IRQ_ENABLE   0x03  [4]     irq on BIST_REFUSED
+   BIST_RESULT  0x08  [10:0]  fail flag of each macro, loaded when the BIST ends
+   ===========  ====  ======  ===================================================
+
+The test is run and read as follows.
+
+1. Wait until no frame is in the pipeline, that is until the last frame has
+   left the law port. Then write CONTROL with BIST_START set. The same write
+   sets RUN from bit 0, so 0x0000_0005 keeps the chip running and
+   0x0000_0004 stops it.
+2. STATUS.BIST_RUNNING is set while the test runs. If a frame was still in
+   the pipeline, the test does not start and STATUS.BIST_REFUSED is set.
+3. Wait for STATUS.BIST_DONE, or for ``irq`` with IRQ_ENABLE[3] set. The
+   test took 48,668 ``core_clk`` cycles (0.414 ms) in the bench on the final
+   netlist.
+4. Read BIST_RESULT. A value of 0 means that all macros passed, and a set
+   bit names a failed macro (table below).
+5. Clear STATUS.BIST_DONE by writing 0x0000_0008 to STATUS, and load the
+   geometry table again.
+
+BIST_RESULT also reads 0 before any BIST has run, and it counts as a pass
+only after BIST_DONE. Its bits follow the macro index of the BEIGEL-FLP
+Specification, section 5, as listed below.
+
+.. table:: BIST_RESULT bits
+
+   =======  ==============  =================================================  ===============================
+   Bits     Memory          Macro instances                                    Macro
+   =======  ==============  =================================================  ===============================
+   0 to 3   capture bank    ``u_core/u_capture_bank/g_macro[0]`` to ``[3]``    RM_IHPSG13_1P_512x64_c2_bm_bist
+   4        profile bank 0  ``u_core/u_profile0``                              RM_IHPSG13_1P_256x32_c2_bm_bist
+   5        profile bank 1  ``u_core/u_profile1``                              RM_IHPSG13_1P_256x32_c2_bm_bist
+   6        geometry table  ``u_core/u_geometry``                              RM_IHPSG13_1P_256x32_c2_bm_bist
+   7 to 10  law bank        ``u_core/u_law_bank/g_macro[0]`` to ``[3]``        RM_IHPSG13_1P_512x64_c2_bm_bist
+   =======  ==============  =================================================  ===============================
+
+The memory models of the kit do not read back wrong data. The BIST runs of
+run 006 therefore show the sequencing and the result path, not a detected
+fault. The fail flag was shown on the final netlist with one BIST data input
+of the geometry table macro tied low, which set bit 6. The power drawn during
+the BIST was not measured.
+
+8. Verification Status
+======================
+
+The layout of run 006 was signed off with the sign-off command (version 1.6d)
+in the func, shift and bist modes at all three corners. Its constraint
+groups were run again with the final mode constraints on the same layout.
+Runs 001 to 005 led up to this layout and are superseded by it. The results
+that concern integration are listed below.
+
+.. table:: Results of run 006
+
+   =====================================  ===================================  ======================================
+   Check                                  Result                               Conditions
+   =====================================  ===================================  ======================================
+   setup slack, all modes and corners     +0.450 ns                            func and bist, slow corner
+   hold slack, all modes and corners      +0.089 ns                            fast corner
+   frame period, sustained workload       2.232 ms (262,310 cycles)            specification's limit 2.5 ms
+   power in the peak window               105.05 mW                            typical corner only
+   static drop                            0.79% (9.46 mV)                      specification's limit 1.6%
+   current density, worst                 32.5% of the LEF limit               Metal1 rail, limit 56%
+   LVS                                    clean
+   DRC, main rules                        6 Metal2 density windows             rule M2Fil.h, open
+   core_clk insertion and skew            2.875 ns and 0.678 ns                skew over its limit, open
+   gate-level runs, 9 bench tests         pass on the synthesized and final    without cell delays, 4 start states
+                                          netlists
+   scan shift, 4 chains                   no wrong bit                         final netlist, without cell delays
+   memory BIST                            no fail flag                         final netlist, kit memory models
+   final netlist against the RTL          proved equal                         equivalence checker
+   line and branch coverage               99.1% and 98.2%                      RTL benches
+   =====================================  ===================================  ======================================
+
+The following were not run:
+
+- the kit's extra DRC rules,
+- gate-level simulation with cell and wire delays,
+- power at the slow and fast corners, in the bist and shift modes, and with
+  glitches,
+- a dynamic drop analysis and the current peaks of outputs switching
+  together,
+- any analysis of the IO supply,
+- scan capture patterns and a fault coverage figure.
+
+No package or bond plan has been defined, and no silicon has been
+measured.
+
+9. Open Items
+=============
+
+The items below are open at run 007. The Metal2 window density and the
+``core_clk`` skew, open at run 006, are met in run 007 (BEIGEL-FLP Run 007
+record).
+
+.. table:: Open items
+
+   ===  ==================================  ====================================================================
+   No.  Item                                Status at run 007
+   ===  ==================================  ====================================================================
+   1    law delay reference and sign        The element with the longest path is the reference at delay 0
+                                            (BEIGEL-FLP Specification, section 3.6, and BEIGEL-FLP Design
+                                            Review, case S5). The agreement with the owner of the beamformer
+                                            FPGA is not recorded.
+   2    hand-off timing models              The Liberty models misstate the law port, irq, busy, rst_n and
+                                            trigger (BEIGEL-FLP Hand-off Views). Take those ports from the
+                                            netlist, SPEF and SDC views.
+   3    kit's extra DRC rules               Not run.
+   4    release                             The release run of the sign-off command has not been made.
+   ===  ==================================  ====================================================================
