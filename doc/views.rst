@@ -17,27 +17,29 @@ sign-off corners. The timing models are of the func mode, whose constraints
 the bist mode shares, and no model is written for the shift mode.
 
 The files of the set are listed in the table below. The run is the layout
-run whose final database the views were written from.
+run whose final database the views were written from. The views of run 007
+were written and read back in the clean checkout of commit 6f21247 that run
+007 signed off.
 
 .. table:: Hand-off views
 
    ===============================  ===============  ==========  ===========================================  ===
    File                             Corner           Mode        Method                                       Run
    ===============================  ===============  ==========  ===========================================  ===
-   beigel_flp.gds                   all              all         final GDS with seal ring and fill, copied    006
-   beigel_flp.lef                   all              all         abstract of the router, used layers blocked  006
-   beigel_flp.v                     all              all         netlist of the router, no supply pins        006
-   beigel_flp.pg.v                  all              all         the same netlist with supply pins            006
-   functional.sdc                   all              func, bist  clocks, port budgets and crossings, copied   006
-   func.sdc                         all              func        sources functional.sdc, copied               006
-   shift.sdc                        all              shift       copied                                       006
-   bist.sdc                         all              bist        sources functional.sdc, copied               006
-   beigel_flp_slow_1p08V_125C.spef  slow_1p08V_125C  all         one extraction, capacitance times 1.12       006
-   beigel_flp_typ_1p20V_25C.spef    typ_1p20V_25C    all         one extraction, capacitance times 1          006
-   beigel_flp_fast_1p32V_m40C.spef  fast_1p32V_m40C  all         one extraction, capacitance times 0.88       006
-   beigel_flp_slow_1p08V_125C.lib   slow_1p08V_125C  func        timing model of the router, section 3        006
-   beigel_flp_typ_1p20V_25C.lib     typ_1p20V_25C    func        timing model of the router, section 3        006
-   beigel_flp_fast_1p32V_m40C.lib   fast_1p32V_m40C  func        timing model of the router, section 3        006
+   beigel_flp.gds                   all              all         final GDS with seal ring and fill, copied    007
+   beigel_flp.lef                   all              all         abstract of the router, used layers blocked  007
+   beigel_flp.v                     all              all         netlist of the router, no supply pins        007
+   beigel_flp.pg.v                  all              all         the same netlist with supply pins            007
+   functional.sdc                   all              func, bist  clocks, port budgets and crossings, copied   007
+   func.sdc                         all              func        sources functional.sdc, copied               007
+   shift.sdc                        all              shift       copied                                       007
+   bist.sdc                         all              bist        sources functional.sdc, copied               007
+   beigel_flp_slow_1p08V_125C.spef  slow_1p08V_125C  all         one extraction, capacitance times 1.12       007
+   beigel_flp_typ_1p20V_25C.spef    typ_1p20V_25C    all         one extraction, capacitance times 1          007
+   beigel_flp_fast_1p32V_m40C.spef  fast_1p32V_m40C  all         one extraction, capacitance times 0.88       007
+   beigel_flp_slow_1p08V_125C.lib   slow_1p08V_125C  func        timing model of the router, section 3        007
+   beigel_flp_typ_1p20V_25C.lib     typ_1p20V_25C    func        timing model of the router, section 3        007
+   beigel_flp_fast_1p32V_m40C.lib   fast_1p32V_m40C  func        timing model of the router, section 3        007
    ===============================  ===============  ==========  ===========================================  ===
 
 The GDS is the file that sign-off read, and its hash is compared with the
@@ -100,11 +102,9 @@ them at 0, and neither has ``law_clk``.
 
 The models were checked by timing a board that holds the chip as one cell,
 with the chip's func constraints, against flat timing of the netlist,
-parasitics and SDC views. Flat timing gives sign-off's worst slack within
-1 ps in every mode and corner, and each port figure of sign-off's timing
-within 11 ps. For the hold of ``spi_mosi`` sign-off lists only paths that
-are not the port's worst, so the flat figure lies 0.6 to 1.4 ns below
-sign-off's. The worst flat slack of each port group and the move of the
+parasitics and SDC views. On run 007 flat timing gives sign-off's worst
+slack within 5 ps in every mode and corner, and each of 216 port figures of
+sign-off's timing within 10 ps. The worst flat slack of each port group and the move of the
 model's figure from it, in ns, are given in the table below. A negative
 move is pessimistic.
 
@@ -113,19 +113,19 @@ move is pessimistic.
    =================================  =====  ======  =======  ======  =======  ======  =======
    Ports                              Check  slow    move     typ     move     fast    move
    =================================  =====  ======  =======  ======  =======  ======  =======
-   echo_data, echo_valid, echo_first  setup  1.443   -0.000   2.866   -0.006   3.658   -0.000
-   echo_data, echo_valid, echo_first  hold   2.740   +0.000   2.060   +0.000   1.710   +0.000
-   spi_mosi                           setup  23.294  -0.000   25.273  -0.006   26.366  -0.000
-   spi_mosi                           hold   2.001   -0.000   1.215   -0.000   0.806   +0.000
-   spi_cs_n                           setup  26.292  -0.000   27.158  -0.005   27.651  -0.000
-   spi_cs_n                           hold   1.267   +0.000   0.751   +0.004   0.460   +0.000
-   spi_miso                           setup  20.866  -0.003   23.836  -0.001   25.358  -0.000
-   spi_miso                           hold   6.169   -0.004   3.567   -0.000   2.327   -0.000
-   law_data, law_valid                setup  5.372   -17.234  6.713   -13.900  7.426   -12.175
-   law_data, law_valid                hold   1.478   +8.689   0.724   +5.366   0.352   +3.664
-   irq, busy                          setup  2.416   -2.575   4.808   -1.641   5.991   -1.111
-   rst_n                              setup  1.996   +1.209   4.448   +0.753   5.821   +0.481
-   trigger                            setup  3.728   +2.075   5.529   +1.308   6.522   +0.889
+   echo_data, echo_valid, echo_first  setup  0.428   -0.000   2.228   -0.006   3.227   -0.000
+   echo_data, echo_valid, echo_first  hold   2.646   +0.000   1.986   -0.000   1.646   +0.000
+   spi_mosi                           setup  21.814  -0.000   24.360  -0.005   25.767  -0.000
+   spi_mosi                           hold   3.080   -0.000   1.889   -0.000   1.260   +0.000
+   spi_cs_n                           setup  25.488  -0.000   26.653  -0.005   27.320  -0.000
+   spi_cs_n                           hold   1.120   +0.000   0.656   +0.004   0.400   +0.000
+   spi_miso                           setup  21.296  -0.003   24.074  -0.001   25.482  -0.000
+   spi_miso                           hold   5.879   -0.003   3.413   -0.000   2.241   -0.000
+   law_data, law_valid                setup  5.420   -17.692  6.703   -14.167  7.388   -12.324
+   law_data, law_valid                hold   1.595   +9.112   0.785   +5.614   0.384   +3.801
+   irq, busy                          setup  2.246   -2.409   4.727   -1.562   5.938   -1.077
+   rst_n                              setup  2.956   +1.588   5.034   +0.992   6.178   +0.657
+   trigger                            setup  4.192   +2.054   5.813   +1.294   6.703   +0.871
    =================================  =====  ======  =======  ======  =======  ======  =======
 
 The echo and SPI ports agree within 6 ps, and their exceptions carry over.
@@ -135,9 +135,8 @@ arcs and knows no divided clock:
 - The law outputs are launched by ``core_clk`` in the model, not by
   ``law_div_clk``, and ``law_clk`` has no arc from ``core_clk``, so the
   board sees neither the divided period nor the forwarded clock's latency.
-  The hold move equals that latency within 17 ps (sign-off puts ``law_clk``
-  at 8.71, 5.38 and 3.66 ns), and the setup move is about one core period
-  (8.51 ns) more.
+  The hold move equals that latency, and the setup move is about one core
+  period (8.51 ns) more.
 - ``irq`` and ``busy`` are bounded without clock latency, which the model's
   arcs hold, so they lose about ``core_clk``'s latency.
 - ``rst_n`` and ``trigger`` are bounded over their whole path, and the
@@ -155,21 +154,21 @@ the typical corner and has no arc at all to ``law_data``.
 
 Every view is read back by a tool, and each read-back must fail on a broken
 copy of its view (``make views-selftest`` and ``views-eq-selftest``). The
-read-backs and their results on the views of run 006 are listed in the
+read-backs and their results on the views of run 007 are listed in the
 table below.
 
 .. table:: Read-back of the views
 
    =============  ========================  =====================  ===================================  ==============================================
-   Target         View                      Tool                   Compared with                        Result, run 006
+   Target         View                      Tool                   Compared with                        Result, run 007
    =============  ========================  =====================  ===================================  ==============================================
    views-liberty  three models              router's timer         ports of the final database          44 pins and 94 arcs at each corner
    views-lef      abstract                  router                 die and ports of the final database  2940.00 x 2940.00 um, 48 pins
    views-gds      GDS                       KLayout                die of the final DEF, sign-off hash  top cell beigel_flp, 0,0 to 2940,2940 um
-   views-netlist  supply netlist            router with LEF views  cells and supplies of the database   83,699 cells, every supply pin equal
-   views-timing   netlist, parasitics, SDC  router's timer         sign-off's worst slack               18 figures within 1 ps (limit 5 ps)
+   views-netlist  supply netlist            router with LEF views  cells and supplies of the database   84,381 cells, every supply pin equal
+   views-timing   netlist, parasitics, SDC  router's timer         sign-off's worst slack               9 mode and corner pairs within 5 ps
    views-ports    models, func.sdc          router's timer         flat port figures                    within 6 ps but the listed ports (limit 20 ps)
-   views-eq       netlist                   equivalence checker    RTL                                  equivalent in 38 s on four threads
+   views-eq       netlist                   equivalence checker    RTL                                  equivalent
    =============  ========================  =====================  ===================================  ==============================================
 
 ``make views`` runs all but the equivalence, which ``make views-check``
