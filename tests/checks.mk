@@ -286,6 +286,51 @@ power-report-selftest:
 	@echo "power-report-selftest: pass, the short row and the missing log were found"
 
 # ---------------------------------------------------------------------------
+# Figures for the integration notes
+# ---------------------------------------------------------------------------
+# The current of each core supply pad from sign-off's grid run, and the worst
+# margin of each port group from its timing tables, with the requirements at
+# the pins that they leave.
+CHECK_INTEGRATION_DIR ?= $(CHECK_DIR)/integration
+CHECK_DIE_UM          ?= 2940
+CHECK_CORNERS         ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: integration-figures integration-figures-selftest
+integration-figures:
+	@mkdir -p $(CHECK_INTEGRATION_DIR)
+	@rm -f $(CHECK_INTEGRATION_DIR)/pad_currents.txt $(CHECK_INTEGRATION_DIR)/port_margins.txt
+	$(PYTHON) scripts/pad_currents.py --signoff $(CHECK_SIGNOFF_DIR) --def $(CHECK_EM_DEF) --die $(CHECK_DIE_UM) \
+	    --report $(CHECK_INTEGRATION_DIR)/pad_currents.txt
+	$(PYTHON) scripts/port_margins.py --signoff $(CHECK_SIGNOFF_DIR) --corners $(CHECK_CORNERS) \
+	    --report $(CHECK_INTEGRATION_DIR)/port_margins.txt
+
+# Copies of the run, linked but for one file, must fail: the VDD currents
+# cut after 1,000 rows, and the fast corner's timing table cut short.
+CHECK_INTEGRATION_BROKEN := $(CHECK_INTEGRATION_DIR)/broken
+CHECK_FAST_TABLE         := timing/func/fast_1p32V_m40C/sta.tsv
+
+integration-figures-selftest:
+	@rm -rf $(CHECK_INTEGRATION_BROKEN)
+	@for case in currents table; do \
+	    copy=$(CHECK_INTEGRATION_BROKEN)/$$case; mkdir -p $$copy/ir $$copy/timing/func; \
+	    ln -s $(abspath $(CHECK_SIGNOFF_DIR))/ir/* $$copy/ir/; \
+	    for corner in $(CHECK_CORNERS); do \
+	        ln -s $(abspath $(CHECK_SIGNOFF_DIR))/timing/func/$$corner $$copy/timing/func/; done; \
+	done
+	rm $(CHECK_INTEGRATION_BROKEN)/currents/ir/VDD.current.csv $(CHECK_INTEGRATION_BROKEN)/table/timing/func/fast_1p32V_m40C
+	head -1000 $(CHECK_SIGNOFF_DIR)/ir/VDD.current.csv > $(CHECK_INTEGRATION_BROKEN)/currents/ir/VDD.current.csv
+	mkdir -p $(CHECK_INTEGRATION_BROKEN)/table/timing/func/fast_1p32V_m40C
+	head -5000 $(CHECK_SIGNOFF_DIR)/$(CHECK_FAST_TABLE) > $(CHECK_INTEGRATION_BROKEN)/table/$(CHECK_FAST_TABLE)
+	@for case in currents table; do \
+	    if $(CHECK_MAKE) integration-figures CHECK_SIGNOFF_DIR=$(CHECK_INTEGRATION_BROKEN)/$$case \
+	            CHECK_INTEGRATION_DIR=$(CHECK_INTEGRATION_BROKEN)/$$case/out > $(CHECK_INTEGRATION_BROKEN)/$$case.log 2>&1; then \
+	        echo "integration-figures-selftest: FAIL, the broken $$case passed"; exit 1; fi; \
+	done
+	grep -H '^FAIL VDD: the pads give' $(CHECK_INTEGRATION_BROKEN)/currents.log
+	grep -H '^FAIL .*sta.tsv: no end line' $(CHECK_INTEGRATION_BROKEN)/table.log
+	@echo "integration-figures-selftest: pass, the cut currents and the cut table were found"
+
+# ---------------------------------------------------------------------------
 # Clock insertion and skew
 # ---------------------------------------------------------------------------
 # The targets hold on the routed database with extracted parasitics only.
@@ -332,8 +377,8 @@ check-clock-selftest:
 # ---------------------------------------------------------------------------
 .PHONY: checks checks-selftest
 checks: check-lanes check-xprop check-xprop-netlist check-scan check-bist-netlist check-em check-clock \
-        power-report check-eq
+        power-report integration-figures check-eq
 
 checks-selftest: check-lanes-selftest check-xprop-selftest check-scan-selftest check-bist-selftest \
                  check-em-selftest check-clock-selftest power-report-selftest \
-                 eq-fold-selftest
+                 integration-figures-selftest eq-fold-selftest
