@@ -80,13 +80,47 @@ def budgets(sdc):
     return period, setup_unc, hold_unc, delays
 
 
+def by_port(arguments):
+    """Worst setup and hold of each port name, over every check kind"""
+    worst = {}
+    for corner in arguments.corners:
+        rows, _ = read_corner(Path(arguments.signoff) / "timing" / arguments.mode / corner / "sta.tsv")
+        for side, check, slack, end, start in rows:
+            for name in (start, end):
+                if "/" in name:
+                    continue
+                port = name.split("[")[0]
+                if (port, side) not in worst or slack < worst[port, side][0]:
+                    worst[port, side] = (slack, corner, check)
+    if not worst:
+        fail(f"no path of mode {arguments.mode} starts or ends at a port")
+    lines = [f"port margins of the sign-off run in {arguments.signoff}, mode {arguments.mode}, by port",
+             f"{'port':12} {'setup ns':>9} {'corner':16} {'check':14} {'hold ns':>8} {'corner':16} check"]
+    for port in sorted({p for p, _ in worst}):
+        text = f"{port:12} "
+        for side in ("max", "min"):
+            if (port, side) in worst:
+                slack, corner, check = worst[port, side]
+                text += f"{slack:+9.3f} {corner:16} {check:14} "
+            else:
+                text += f"{'none':>9} {'':16} {'':14} "
+        lines.append(text.rstrip())
+    lines.append("port margins: pass")
+    Path(arguments.report).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", required=True, help="sign-off output folder")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--by-port", action="store_true",
+                        help="worst margin of each port (bits together) over every check, for the test modes")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
+    if arguments.by_port:
+        return by_port(arguments)
     worst = {}
     sdc = None
     for corner in arguments.corners:

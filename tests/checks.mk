@@ -290,7 +290,8 @@ power-report-selftest:
 # ---------------------------------------------------------------------------
 # The current of each core supply pad from sign-off's grid run, and the worst
 # margin of each port group from its timing tables, with the requirements at
-# the pins that they leave.
+# the pins that they leave, and in the shift mode the worst margin of each
+# port.
 CHECK_INTEGRATION_DIR ?= $(CHECK_DIR)/integration
 CHECK_DIE_UM          ?= 2940
 CHECK_CORNERS         ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -298,11 +299,13 @@ CHECK_CORNERS         ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 .PHONY: integration-figures integration-figures-selftest
 integration-figures:
 	@mkdir -p $(CHECK_INTEGRATION_DIR)
-	@rm -f $(CHECK_INTEGRATION_DIR)/pad_currents.txt $(CHECK_INTEGRATION_DIR)/port_margins.txt
+	@rm -f $(CHECK_INTEGRATION_DIR)/pad_currents.txt $(CHECK_INTEGRATION_DIR)/port_margins*.txt
 	$(PYTHON) scripts/pad_currents.py --signoff $(CHECK_SIGNOFF_DIR) --def $(CHECK_EM_DEF) --die $(CHECK_DIE_UM) \
 	    --report $(CHECK_INTEGRATION_DIR)/pad_currents.txt
 	$(PYTHON) scripts/port_margins.py --signoff $(CHECK_SIGNOFF_DIR) --corners $(CHECK_CORNERS) \
 	    --report $(CHECK_INTEGRATION_DIR)/port_margins.txt
+	$(PYTHON) scripts/port_margins.py --signoff $(CHECK_SIGNOFF_DIR) --corners $(CHECK_CORNERS) --mode shift --by-port \
+	    --report $(CHECK_INTEGRATION_DIR)/port_margins_shift.txt
 
 # Copies of the run, linked but for one file, must fail: the VDD currents
 # cut after 1,000 rows, and the fast corner's timing table cut short.
