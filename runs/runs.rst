@@ -14,7 +14,10 @@ router's count of gcell edges over their reduced capacity, all of which
 still had free tracks. Area is cells and macros over the core. Each record
 file tells what the run decided. ``signoff.csv`` holds the main figures of
 run 007 as the sign-off command wrote them with ``--record`` in the whole
-run of ``make signoff`` from a clean checkout.
+run of ``make signoff`` from a clean checkout. Run 008, the release of
+version 1.0, rebuilt the layout of run 007 from a clean checkout of the
+release commit; its ``--record`` wrote the same figures, and its release
+run compared its figures with them.
 
 .. table:: Runs by stage
 
@@ -43,4 +46,5 @@ run of ``make signoff`` from a clean checkout.
    007  ECO, func         +0.506      0            +0.061      n/a         0          53.6%  007
    007  ECO, shift        +7.314      0            +0.099      n/a         0          53.6%  007
    007  sign-off          +0.428      0            +0.084      n/a         0          53.6%  007
+   008  sign-off          +0.428      0            +0.084      n/a         0          53.6%  008
    ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========
