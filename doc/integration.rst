@@ -19,11 +19,13 @@ core runs on ``core_clk`` at 117.5 MHz (8.51 ns).
 
 The ports, protocols and registers are specified in the BEIGEL-FLP Interface
 Specification, and the pad order in the BEIGEL-FLP Pinout. The figures in
-these notes come from the recorded sign-off of run 006 at the slow (1.08 V,
-125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, -40 °C) corners, unless a
-section names run 007 or another source. Run 007 rebuilt the layout with
-the changes its record lists, and its port and power figures differ from
-run 006's by the amounts that its record gives.
+these notes come from run 008, the release run of version 1.0 (BEIGEL-FLP
+Run 008 record), at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and
+fast (1.32 V, -40 °C) corners, unless a section names another source. Run
+008 rebuilt the chip from a clean checkout of the release commit and ran the
+sign-off command on it, once as a sign-off and once with its release bars.
+The pad currents and the port margins were read from that run's sign-off
+outputs by ``make integration-figures``.
 
 2. Supplies and Pads
 ====================
@@ -52,12 +54,12 @@ power-up was specified or checked.
 2.2 Core supply current
 -----------------------
 
-Sign-off measured 105.05 mW in the peak window of the sustained workload,
+Sign-off measured 106.85 mW in the peak window of the sustained workload,
 the 40 us after its third trigger, in which a search, the readout of the frame
 before it and the capture of the frame after it all run. The core logic and
-macros draw 85.18 mW of it (19.98 mW in clock nets and 4.34 mW in the
-macros), and the pads 19.88 mW. At 1.20 V the core draws 70.98 mA, an average
-of 14.2 mA for each of the five VDD and five VSS pads.
+macros draw 86.96 mW of it (21.55 mW in the clock network and 4.34 mW in
+the macros), and the pads 19.88 mW. At 1.20 V the core draws 72.50 mA, an
+average of 14.5 mA for each of the five VDD and five VSS pads.
 
 The static grid analysis of sign-off feeds the core grid at the ten pads. The
 current that it finds at each pad connection is listed below.
@@ -67,27 +69,31 @@ current that it finds at each pad connection is listed below.
    ===  =====  ===  =====================================  ============
    Pin  Edge   Net  Pad instance                           Current (mA)
    ===  =====  ===  =====================================  ============
-   8    south  VDD  ``g_pad_vdd[0].u_pad/g_vdd.u_cell``    12.86
-   9    south  VSS  ``g_pad_vss[0].u_pad/g_vss.u_cell``    11.93
-   36   east   VDD  ``g_pad_vdd[1].u_pad/g_vdd.u_cell``    29.19
-   37   east   VSS  ``g_pad_vss[1].u_pad/g_vss.u_cell``    27.52
-   44   north  VSS  ``g_pad_vss[2].u_pad/g_vss.u_cell``    1.80
-   45   north  VDD  ``g_pad_vdd[2].u_pad/g_vdd.u_cell``    2.55
-   46   north  VSS  ``g_pad_vss[3].u_pad/g_vss.u_cell``    2.12
-   47   north  VDD  ``g_pad_vdd[3].u_pad/g_vdd.u_cell``    2.32
-   52   west   VDD  ``g_pad_vdd[4].u_pad/g_vdd.u_cell``    24.05
-   53   west   VSS  ``g_pad_vss[4].u_pad/g_vss.u_cell``    27.61
+   8    south  VDD  ``g_pad_vdd[0].u_pad/g_vdd.u_cell``    29.47
+   9    south  VSS  ``g_pad_vss[0].u_pad/g_vss.u_cell``    26.96
+   36   east   VDD  ``g_pad_vdd[1].u_pad/g_vdd.u_cell``    13.51
+   37   east   VSS  ``g_pad_vss[1].u_pad/g_vss.u_cell``    14.08
+   44   north  VSS  ``g_pad_vss[2].u_pad/g_vss.u_cell``    7.79
+   45   north  VDD  ``g_pad_vdd[2].u_pad/g_vdd.u_cell``    9.86
+   46   north  VSS  ``g_pad_vss[3].u_pad/g_vss.u_cell``    8.58
+   47   north  VDD  ``g_pad_vdd[3].u_pad/g_vdd.u_cell``    9.67
+   52   west   VDD  ``g_pad_vdd[4].u_pad/g_vdd.u_cell``    9.95
+   53   west   VSS  ``g_pad_vss[4].u_pad/g_vss.u_cell``    15.05
    ===  =====  ===  =====================================  ============
 
-The split is uneven. On each net the west and east pads carry three quarters
-of the current or more, and the two north pads 5% to 7% of it. The
-specification's estimate of 22 mA for each VDD pad (BEIGEL-FLP Specification,
-section 11) assumed an even split. The specification sets its grid limits at
-1.25 times the peak workload, and at that scale the east VDD pad carries
-36.5 mA. All pad
-connections stay within the specification's current density limit, the worst
-at 5.8% of it. The static drop is 0.79% (9.46 mV) on VDD and 0.73% (8.80 mV)
-on VSS, against the specification's limit of 1.6%.
+A pad's current is the current that leaves its bond pad, summed over the
+grid resistors on every layer that cross the pad's edge. The five pads of
+each net add up to its 72.50 mA. The split is uneven: the south pads,
+nearest the geometry table and the search logic, carry 37% to 41% of their
+net's current, and each of the others 11% to 21%. The specification's
+estimate of 22 mA for each VDD pad (BEIGEL-FLP Specification, section 11)
+assumed an even split. The specification sets its grid limits at 1.25 times
+the peak workload, and at that scale the south VDD pad carries 36.8 mA. All
+pad connections stay within the specification's current density limit; the
+worst is a single TopVia2 cut between a VSS pad connection and the ring, at
+24.5% of the LEF limit (30.6% at 1.25 times; BEIGEL-FLP Power Integrity,
+section 4). The static drop is 0.46% (5.54 mV) on VDD and 0.47% (5.70 mV) on
+VSS, against the specification's limit of 1.6%.
 
 These figures rest on the typical corner alone. Glitch power is left out,
 because the switching activity comes from a simulation without cell delays.
@@ -112,7 +118,7 @@ edge places two IO supply pairs among the law outputs to hold them down
 ---------------
 
 The 44 signal pads are of the two kinds listed below. Their order is given in
-the BEIGEL-FLP Pinout, section 1, and matches the placed pads of run 006.
+the BEIGEL-FLP Pinout, section 1, and matches the placed pads of run 008.
 
 .. table:: Signal pads
 
@@ -212,10 +218,10 @@ from its pin at the slow corner.
    ===========  ===================================  ====  ========  ===========  ===========  ============
    Clock        Source                               Pin   Period    Frequency    Setup unc.   Mean arrival
    ===========  ===================================  ====  ========  ===========  ===========  ============
-   core_clk     board                                1     8.51 ns   117.5 MHz    0.256 ns     2.54 ns
-   echo_clk     front end, forwarded with the data   62    10.0 ns   100 MHz      0.300 ns     1.67 ns
-   spi_clk      SPI host, only during transfers      10    50 ns     20 MHz max.  1.500 ns     1.44 ns
-   law_div_clk  core_clk divided by two in the chip  none  17.02 ns  58.75 MHz    0.511 ns     4.90 ns
+   core_clk     board                                1     8.51 ns   117.5 MHz    0.256 ns     2.46 ns
+   echo_clk     front end, forwarded with the data   62    10.0 ns   100 MHz      0.300 ns     1.54 ns
+   spi_clk      SPI host, only during transfers      10    50 ns     20 MHz max.  1.500 ns     1.43 ns
+   law_div_clk  core_clk divided by two in the chip  none  17.02 ns  58.75 MHz    0.511 ns     5.27 ns
    law_clk      law_div_clk forwarded to its pad     26    17.02 ns  58.75 MHz    0.511 ns     output
    ===========  ===================================  ====  ========  ===========  ===========  ============
 
@@ -228,7 +234,7 @@ of the law domain taken to its pad, and the law port registers and the pad
 see the same edge. ``spi_clk`` idles low (SPI mode 0). The constraints take
 each input clock at a 50% duty cycle, with a hold uncertainty of 50 ps.
 
-The core was signed off at 117.5 MHz only. In run 007 the setup slack is
+The core was signed off at 117.5 MHz only. In run 008 the setup slack is
 +0.428 ns at the slow corner. The project's clock check measured the
 ``core_clk`` tree of the final database over its 9,982 sinks, the 22 macro
 clock pins included. The latest sink is 2.599 ns from the pad pin, within
@@ -244,23 +250,25 @@ muxes, and ``echo_clk`` and ``spi_clk`` are not used.
 
 Each port budget counts from the clock edge at its pin. The budgets and the
 worst margin that sign-off found on each in any corner are listed below, from
-the func mode. The bist mode gives the same figures.
+the func mode of run 008. The bist mode gives the same figures. The echo
+port's setup margin is the smallest of the chip: the worst path of the whole
+sign-off runs from ``echo_data[5]`` to its capture register.
 
 .. table:: Port budgets and margins
 
    =================================  ========  =====================================  ===================  ==================
    Ports                              Clock     Budget at the pins                     Setup margin         Hold margin
    =================================  ========  =====================================  ===================  ==================
-   echo_data, echo_valid, echo_first  echo_clk  inputs change 1.0 ns to 4.5 ns after   +1.443 ns (slow)     +1.709 ns (fast)
+   echo_data, echo_valid, echo_first  echo_clk  inputs change 1.0 ns to 4.5 ns after   +0.428 ns (slow)     +1.645 ns (fast)
                                                 the rising edge
-   law_data, law_valid                law_clk   receiver setup 7.7 ns, hold 0 ns       +5.370 ns (slow)     +0.350 ns (fast)
-   spi_mosi                           spi_clk   inputs change 0 ns to 20 ns after the  +23.294 ns (slow)    +1.408 ns (fast)
+   law_data, law_valid                law_clk   receiver setup 7.7 ns, hold 0 ns       +5.417 ns (slow)     +0.383 ns (fast)
+   spi_mosi                           spi_clk   inputs change 0 ns to 20 ns after the  +21.814 ns (slow)    +1.259 ns (fast)
                                                 rising edge
-   spi_cs_n                           spi_clk   as spi_mosi                            +26.289 ns (slow),   +0.459 ns (fast),
+   spi_cs_n                           spi_clk   as spi_mosi                            +25.487 ns (slow),   +0.398 ns (fast),
                                                                                        recovery             removal
-   spi_miso                           spi_clk   host setup 20 ns, hold 0 ns            +20.865 ns (slow)    +2.326 ns (fast)
-   rst_n, trigger                     none      8.51 ns from the pin to the register   +1.996 ns (slow)     not timed
-   irq, busy                          none      8.51 ns from the register to the pin   +2.416 ns (slow)     not timed
+   spi_miso                           spi_clk   host setup 20 ns, hold 0 ns            +21.291 ns (slow)    +2.240 ns (fast)
+   rst_n, trigger                     none      8.51 ns from the pin to the register   +2.956 ns (slow)     not timed
+   irq, busy                          none      8.51 ns from the register to the pin   +2.244 ns (slow)     not timed
    =================================  ========  =====================================  ===================  ==================
 
 The margins give the requirements at the pins below. They are derived from
@@ -272,15 +280,15 @@ and were not timed separately.
    =================================  ==================================================================
    Ports                              Requirement against the rising clock edge at the pins
    =================================  ==================================================================
-   echo_data, echo_valid, echo_first  setup 4.06 ns, hold -0.71 ns
-   spi_mosi                           setup 6.71 ns, hold -1.41 ns
-   spi_cs_n                           falls at least 3.71 ns before the first rising edge of spi_clk
-   law_data, law_valid                change from 0.40 ns to 3.44 ns after law_clk rises
-   spi_miso                           changes from 2.38 ns to 7.64 ns after spi_clk rises
+   echo_data, echo_valid, echo_first  setup 5.07 ns, hold -0.65 ns
+   spi_mosi                           setup 8.19 ns, hold -1.26 ns
+   spi_cs_n                           falls at least 4.51 ns before the first rising edge of spi_clk
+   law_data, law_valid                change from 0.43 ns to 3.39 ns after law_clk rises
+   spi_miso                           changes from 2.29 ns to 7.21 ns after spi_clk rises
    =================================  ==================================================================
 
 A receiver that samples the law port on the next rising edge of ``law_clk``
-thus has 13.58 ns of setup and 0.40 ns of hold at the pins. Board skew
+thus has 13.63 ns of setup and 0.43 ns of hold at the pins. Board skew
 between ``law_clk`` and the data lines adds to these figures and was not
 analysed. ``rst_n`` and ``trigger`` pass synchronizers, and ``trigger`` must
 be high for at least 20 ns and low for at least 20 ns (BEIGEL-FLP Interface
@@ -299,7 +307,7 @@ stopped. The clock gates take ``scan_en`` on their test enable, which keeps
 the gated clocks running while the chains shift.
 
 The four chains are listed below, from the chain list that the scan stage of
-run 006 wrote. A lockup latch joins chain sections on different clock trees.
+run 008 wrote. A lockup latch joins chain sections on different clock trees.
 It holds a place in the list but adds no shift cycle, and a chain of n flops
 needs n shifts.
 
@@ -330,12 +338,14 @@ The scan test enters test mode and shifts in the order below.
 
 The shift mode times every port against ``core_clk`` at the pins. Inputs
 change 0 ns to 10 ns after the rising edge, and outputs are strobed with
-10 ns of setup and 0 ns of hold. The worst margins in shift mode are
-+9.228 ns of setup (slow corner, ``rst_n`` recovery) and +0.089 ns of hold
-(fast corner, inside the core). At the ports the smallest hold margins are
-+0.229 ns on ``spi_mosi`` and +0.312 ns on the scan inputs (fast corner).
+10 ns of setup and 0 ns of hold. The worst margins in shift mode of run 008
+are +9.145 ns of setup (slow corner, ``rst_n`` recovery) and +0.084 ns of
+hold (fast corner, inside the core). At the ports the smallest hold margins
+are +0.231 ns on ``echo_valid``, +0.239 ns on ``trigger``, +0.289 ns on
+``scan_en`` and +0.704 ns on ``echo_data``, the scan inputs among them (fast
+corner).
 
-The shift test of run 006 passed a walking one and a random word through
+The shift test of run 008 passed a walking one and a random word through
 each chain of the final netlist, without cell delays, and found no wrong bit
 among 7,972 for each chain. The capture cycle is timed in shift mode, but no
 capture pattern was generated or simulated. The fault coverage is not
@@ -400,7 +410,7 @@ Specification, section 5, as listed below.
    =======  ==============  =================================================  ===============================
 
 The memory models of the kit do not read back wrong data. The BIST runs of
-run 006 therefore show the sequencing and the result path, not a detected
+run 008 therefore show the sequencing and the result path, not a detected
 fault. The fail flag was shown on the final netlist with one BIST data input
 of the geometry table macro tied low, which set bit 6. The power drawn during
 the BIST was not measured.
@@ -408,32 +418,35 @@ the BIST was not measured.
 8. Verification Status
 ======================
 
-The layout of run 006 was signed off with the sign-off command (version 1.6d)
-in the func, shift and bist modes at all three corners. Its constraint
-groups were run again with the final mode constraints on the same layout.
-Runs 001 to 005 led up to this layout and are superseded by it. The results
-that concern integration are listed below.
+Run 008 rebuilt the chip from a clean checkout of the release commit, tagged
+``v1.0``, with an empty build folder. The sign-off command (version 1.6d)
+judged it in the func, shift and bist modes at all three corners, first as a
+sign-off and then with its release bars, and the project's own checks, the
+hand-off views and their read-back ran on the same build. Runs 001 to 007
+led up to this layout and are superseded by it. The results that concern
+integration are listed below.
 
-.. table:: Results of run 006
+.. table:: Results of run 008
 
    =====================================  ===================================  ======================================
    Check                                  Result                               Conditions
    =====================================  ===================================  ======================================
-   setup slack, all modes and corners     +0.450 ns                            func and bist, slow corner
-   hold slack, all modes and corners      +0.089 ns                            fast corner
+   sign-off verdict                       SIGNOFF PASS                         sign-off and release bars
+   setup slack, all modes and corners     +0.428 ns                            func and bist, slow corner
+   hold slack, all modes and corners      +0.084 ns                            shift, fast corner
    frame period, sustained workload       2.232 ms (262,310 cycles)            specification's limit 2.5 ms
-   power in the peak window               105.05 mW                            typical corner only
-   static drop                            0.79% (9.46 mV)                      specification's limit 1.6%
-   current density, worst                 32.5% of the LEF limit               Metal1 rail, limit 56%
+   power in the peak window               106.85 mW                            typical corner only
+   static drop                            0.47% (5.70 mV)                      specification's limit 1.6%
+   current density, worst                 21.0% of the LEF limit               Metal1 rail, limit 56%
    LVS                                    clean
-   DRC, main rules                        6 Metal2 density windows             rule M2Fil.h, open
-   core_clk insertion and skew            2.875 ns and 0.678 ns                skew over its limit, open
+   DRC, main rules and density            no marker                            extra rules not run
+   core_clk insertion and skew            2.599 ns and 0.485 ns                slow corner, limits 3.5 and 0.6 ns
    gate-level runs, 9 bench tests         pass on the synthesized and final    without cell delays, 4 start states
                                           netlists
    scan shift, 4 chains                   no wrong bit                         final netlist, without cell delays
    memory BIST                            no fail flag                         final netlist, kit memory models
    final netlist against the RTL          proved equal                         equivalence checker
-   line and branch coverage               99.1% and 98.2%                      RTL benches
+   line and branch coverage               99.1% and 98.1%                      RTL benches
    =====================================  ===================================  ======================================
 
 The following were not run:
@@ -453,14 +466,12 @@ measured.
 9. Open Items
 =============
 
-The items below are open at run 007. The Metal2 window density and the
-``core_clk`` skew, open at run 006, are met in run 007 (BEIGEL-FLP Run 007
-record).
+The items below are open at release 1.0 (run 008).
 
 .. table:: Open items
 
    ===  ==================================  ====================================================================
-   No.  Item                                Status at run 007
+   No.  Item                                Status at release 1.0
    ===  ==================================  ====================================================================
    1    law delay reference and sign        The element with the longest path is the reference at delay 0
                                             (BEIGEL-FLP Specification, section 3.6, and BEIGEL-FLP Design
@@ -470,5 +481,4 @@ record).
                                             trigger (BEIGEL-FLP Hand-off Views). Take those ports from the
                                             netlist, SPEF and SDC views.
    3    kit's extra DRC rules               Not run.
-   4    release                             The release run of the sign-off command has not been made.
    ===  ==================================  ====================================================================

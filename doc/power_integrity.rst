@@ -14,8 +14,11 @@ on TopMetal1 and TopMetal2, a mesh of TopMetal1 and TopMetal2 straps, Metal1
 rails and Metal5 straps over the SRAMs (BEIGEL-FLP Specification, section
 11). This sheet gives the static drop of each rail and the DC current density
 of every ring, strap, via and pad connection in the peak window of the
-workload. The figures come from the outputs of sign-off run 007 (sign-off
-version 1.6d) and the final layout of that run.
+workload. The figures come from the outputs of sign-off run 008, the
+release run of version 1.0 (sign-off version 1.6d), and the final layout of
+that run. They are equal to those of run 007, whose layout run 008 rebuilt.
+The current of each supply pad is given in the BEIGEL-FLP Integration
+Notes, section 2.2.
 
 2. Workload
 ===========
@@ -27,7 +30,7 @@ capture of the frame after all run. Its bounds are the testbench's
 typical corner (1.20 V, 25 C) in the functional mode with extracted
 parasitics. The figures of the window are listed below.
 
-.. table:: Peak window of run 007
+.. table:: Peak window of run 008
 
    ==================================  ==============
    Figure                              Value

@@ -422,7 +422,7 @@ pipelines. The derivation from the measured area is given in the table below.
    bond pad, seal-ring offset, pad depth, ring margin     355 um per side
    die                                                    2,940 um square
    pad row per edge                                       2,300 um (28 pad widths)
-   utilization after the swap / on the placed design      52.99% / 53.8%
+   utilization after the swap / placed, run 008           52.99% / 53.6%
    =====================================================  ================
 
 The RTL is frozen at commit 8fee26a, the last change to ``rtl/``, and the
@@ -482,12 +482,12 @@ below.
 
 A clock gate whose registers stand in groups more than 150 um apart gets a
 copy of the gate at the centre of each group of eight or more before the
-tree is built, so that every gated branch stays local. In run 007 the
-memory BIST gate and the front end's datapath gate were copied once each.
-The measured tree of run 007 is listed below, over every sink with the
-macro clock pins.
+tree is built, so that every gated branch stays local. In run 008, the
+release run, the memory BIST gate and the front end's datapath gate were
+copied once each. The measured tree of run 008 is listed below, over every
+sink with the macro clock pins.
 
-.. table:: core_clk tree of run 007
+.. table:: core_clk tree of run 008
 
    ========  ===============  ===============  ==========
    Corner    Latest sink      Earliest sink    Skew
@@ -517,10 +517,10 @@ pad ring by abutment.
 The west and east supply pads are joined to the ring by TopMetal2 straps.
 Each north and south supply pad is joined by straps onto its own rail in the
 pad row, TopMetal2 for the outer ring's net and TopMetal1 under the outer
-ring for the inner ring's net, with TopVia2 cuts on the ring. In run 007 the
-static drop was 0.46% (5.54 mV) on VDD and 0.47% (5.70 mV) on VSS in the peak window, and the
-worst current density 21.0% of the LEF limit (BEIGEL-FLP Power
-Integrity).
+ring for the inner ring's net, with TopVia2 cuts on the ring. In run 008,
+the release run, the static drop was 0.46% (5.54 mV) on VDD and 0.47%
+(5.70 mV) on VSS in the peak window, and the worst current density 21.0% of
+the LEF limit (BEIGEL-FLP Power Integrity).
 
 Static drop scales with current, so the limit of 2% at 1.25 times the peak
 workload is 1.6% of the supply at the peak workload, 17.3 mV at 1.08 V. The

@@ -17,29 +17,31 @@ sign-off corners. The timing models are of the func mode, whose constraints
 the bist mode shares, and no model is written for the shift mode.
 
 The files of the set are listed in the table below. The run is the layout
-run whose final database the views were written from. The views of run 007
-were written and read back in the clean checkout of commit 6f21247 that run
-007 signed off.
+run whose final database the views were written from. The views of run 008,
+the release run of version 1.0, were written and read back in the clean
+checkout of the release commit d4c6652 (tag ``v1.0``) that run 008 signed
+off. They equal the views of run 007 but for the time stamps of the GDS and
+the SPEF files, and every read-back gave the same figures.
 
 .. table:: Hand-off views
 
    ===============================  ===============  ==========  ===========================================  ===
    File                             Corner           Mode        Method                                       Run
    ===============================  ===============  ==========  ===========================================  ===
-   beigel_flp.gds                   all              all         final GDS with seal ring and fill, copied    007
-   beigel_flp.lef                   all              all         abstract of the router, used layers blocked  007
-   beigel_flp.v                     all              all         netlist of the router, no supply pins        007
-   beigel_flp.pg.v                  all              all         the same netlist with supply pins            007
-   functional.sdc                   all              func, bist  clocks, port budgets and crossings, copied   007
-   func.sdc                         all              func        sources functional.sdc, copied               007
-   shift.sdc                        all              shift       copied                                       007
-   bist.sdc                         all              bist        sources functional.sdc, copied               007
-   beigel_flp_slow_1p08V_125C.spef  slow_1p08V_125C  all         one extraction, capacitance times 1.12       007
-   beigel_flp_typ_1p20V_25C.spef    typ_1p20V_25C    all         one extraction, capacitance times 1          007
-   beigel_flp_fast_1p32V_m40C.spef  fast_1p32V_m40C  all         one extraction, capacitance times 0.88       007
-   beigel_flp_slow_1p08V_125C.lib   slow_1p08V_125C  func        timing model of the router, section 3        007
-   beigel_flp_typ_1p20V_25C.lib     typ_1p20V_25C    func        timing model of the router, section 3        007
-   beigel_flp_fast_1p32V_m40C.lib   fast_1p32V_m40C  func        timing model of the router, section 3        007
+   beigel_flp.gds                   all              all         final GDS with seal ring and fill, copied    008
+   beigel_flp.lef                   all              all         abstract of the router, used layers blocked  008
+   beigel_flp.v                     all              all         netlist of the router, no supply pins        008
+   beigel_flp.pg.v                  all              all         the same netlist with supply pins            008
+   functional.sdc                   all              func, bist  clocks, port budgets and crossings, copied   008
+   func.sdc                         all              func        sources functional.sdc, copied               008
+   shift.sdc                        all              shift       copied                                       008
+   bist.sdc                         all              bist        sources functional.sdc, copied               008
+   beigel_flp_slow_1p08V_125C.spef  slow_1p08V_125C  all         one extraction, capacitance times 1.12       008
+   beigel_flp_typ_1p20V_25C.spef    typ_1p20V_25C    all         one extraction, capacitance times 1          008
+   beigel_flp_fast_1p32V_m40C.spef  fast_1p32V_m40C  all         one extraction, capacitance times 0.88       008
+   beigel_flp_slow_1p08V_125C.lib   slow_1p08V_125C  func        timing model of the router, section 3        008
+   beigel_flp_typ_1p20V_25C.lib     typ_1p20V_25C    func        timing model of the router, section 3        008
+   beigel_flp_fast_1p32V_m40C.lib   fast_1p32V_m40C  func        timing model of the router, section 3        008
    ===============================  ===============  ==========  ===========================================  ===
 
 The GDS is the file that sign-off read, and its hash is compared with the
@@ -102,7 +104,7 @@ them at 0, and neither has ``law_clk``.
 
 The models were checked by timing a board that holds the chip as one cell,
 with the chip's func constraints, against flat timing of the netlist,
-parasitics and SDC views. On run 007 flat timing gives sign-off's worst
+parasitics and SDC views. On run 008 flat timing gives sign-off's worst
 slack within 5 ps in every mode and corner, and each of 216 port figures of
 sign-off's timing within 10 ps. The worst flat slack of each port group and the move of the
 model's figure from it, in ns, are given in the table below. A negative
@@ -154,13 +156,13 @@ the typical corner and has no arc at all to ``law_data``.
 
 Every view is read back by a tool, and each read-back must fail on a broken
 copy of its view (``make views-selftest`` and ``views-eq-selftest``). The
-read-backs and their results on the views of run 007 are listed in the
+read-backs and their results on the views of run 008 are listed in the
 table below.
 
 .. table:: Read-back of the views
 
    =============  ========================  =====================  ===================================  ==============================================
-   Target         View                      Tool                   Compared with                        Result, run 007
+   Target         View                      Tool                   Compared with                        Result, run 008
    =============  ========================  =====================  ===================================  ==============================================
    views-liberty  three models              router's timer         ports of the final database          44 pins and 94 arcs at each corner
    views-lef      abstract                  router                 die and ports of the final database  2940.00 x 2940.00 um, 48 pins
