@@ -91,11 +91,27 @@ $(VIEW_WORK)/model/%.sdc: constraints/%.sdc
 
 VIEW_MODEL_SDCS := $(VIEW_WORK)/model/func.sdc $(VIEW_WORK)/model/functional.sdc
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_MODEL_SDCS) $(VIEW_WORK)/final.sha256 flow/views.tcl
+# The router writes a model and the flat figures of its clock-to-output
+# arcs in one session a corner. The hand-off model is generated from both
+# by scripts/model_arcs.py, which takes the clock-to-output arcs from the
+# figures and leaves out the arcs that a board would read as optimistic
+# (section 3 of the BEIGEL-FLP Hand-off Views). Every arc carries the
+# margin, for the interpolation between the table points.
+VIEW_MARGIN   := 0.010
+
+$(VIEW_WORK)/model/$(TOP)_%.lib $(VIEW_WORK)/model/figures_%.tsv: $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_MODEL_SDCS) \
+        $(VIEW_WORK)/final.sha256 flow/views.tcl scripts/model_figures.tcl scripts/port_figures.tcl
 	VIEW_STEP=corner VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(VIEW_LIBS_$*)" \
-	    VIEW_MODEL_SDC=$(VIEW_WORK)/model/func.sdc \
+	    VIEW_MODEL_SDC=$(VIEW_WORK)/model/func.sdc VIEW_RAW_MODEL=$(VIEW_WORK)/model/$(TOP)_$*.lib \
+	    VIEW_FIGURES=$(VIEW_WORK)/model/figures_$*.tsv \
 	    $(PNR) flow/views.tcl > $(VIEW_WORK)/model_$*.log 2>&1 \
-	    || { tail -20 $(VIEW_WORK)/model_$*.log; rm -f $@; exit 1; }
+	    || { tail -20 $(VIEW_WORK)/model_$*.log; rm -f $(VIEW_WORK)/model/$(TOP)_$*.lib; exit 1; }
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/model/$(TOP)_$(corner).lib $(VIEW_WORK)/model/figures_$(corner).tsv)
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_WORK)/model/$(TOP)_%.lib $(VIEW_WORK)/model/figures_%.tsv scripts/model_arcs.py flow/views.mk
+	$(PYTHON) scripts/model_arcs.py $< --figures $(word 2,$^) --margin $(VIEW_MARGIN) -o $@ \
+	    > $(VIEW_WORK)/arcs_$*.log || { cat $(VIEW_WORK)/arcs_$*.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Abstract and netlists
@@ -192,16 +208,9 @@ views-timing: $(VIEW_NETLIST) $(call view_corner_files,$(VIEW_SPEF)) $(foreach s
 	    --modes $(VIEW_MODES) --corners $(VIEW_CHECK_CORNERS) > $(VIEW_CHECK)/timing.txt; \
 	    status=$$?; cat $(VIEW_CHECK)/timing.txt; exit $$status
 
-# Port slack of a board that holds the chip as its model, with the func
-# constraints, against each port's flat figures, which views-timing writes.
-# A model folds the clock latency into its arcs and knows no divided clock,
-# so the figures of these ports move, by the amounts that section 3 of the
-# BEIGEL-FLP Hand-off Views gives. The law port is launched by core_clk in place of law_div_clk, and the
-# forwarded law_clk has no arc. The bounds on irq and busy leave out the
-# latency that the model's arcs hold, and the arcs of rst_n and trigger
-# take it off a path that their bound counts in full.
-VIEW_PORTS_MOVED := law_data* law_valid irq busy rst_n trigger
-
+# Port figures of a board that holds the chip as its model, with the func
+# constraints, against the flat figures that views-timing writes. Every
+# figure through a model must be as flat timing gives it or worse.
 views-ports: views-timing $(call view_corner_files,$(VIEW_LIB)) $(VIEW_DIR)/func.sdc $(VIEW_DIR)/functional.sdc
 	@mkdir -p $(VIEW_CHECK)
 	@rm -f $(VIEW_CHECK)/ports.tsv
@@ -209,7 +218,7 @@ views-ports: views-timing $(call view_corner_files,$(VIEW_LIB)) $(VIEW_DIR)/func
 	    VIEW_CORNER=$(corner) VIEW_TOP=$(TOP) VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_MODEL=$(subst %,$(corner),$(VIEW_LIB)) \
 	    VIEW_SDC=$(VIEW_DIR)/func.sdc VIEW_WORK=$(VIEW_CHECK) VIEW_RESULT=$(VIEW_CHECK)/ports.tsv $(PNR) scripts/view_ports.tcl))
 	$(PYTHON) scripts/compare_view_ports.py $(VIEW_CHECK)/ports.tsv --flat $(VIEW_CHECK)/flat_ports.tsv \
-	    --signoff $(VIEW_SIGNOFF)/timing/func --corners $(VIEW_CHECK_CORNERS) --moved $(foreach port,$(VIEW_PORTS_MOVED),'$(port)') > $(VIEW_CHECK)/ports.txt; \
+	    --signoff $(VIEW_SIGNOFF)/timing/func --corners $(VIEW_CHECK_CORNERS) > $(VIEW_CHECK)/ports.txt; \
 	    status=$$?; cat $(VIEW_CHECK)/ports.txt; exit $$status
 
 # The equivalence rule runs in BUILD/eq and needs BUILD's synthesis stages,
@@ -222,8 +231,9 @@ views-eq: $(VIEW_NETLIST)
 # Self-test
 # ---------------------------------------------------------------------------
 # Each read-back must fail on a broken copy of its view: truncated Liberty,
-# LEF, GDS, supply netlist and parasitics, and for the port timing the slow
-# model in place of the typical one. The equivalence check gets a truncated
+# LEF, GDS, supply netlist and parasitics, and for the port figures the slow
+# model in place of the typical one and a typical model whose late irq arc
+# is 50 ps short of flat timing. The equivalence check gets a truncated
 # netlist in views-eq-selftest, which needs BUILD's synthesis stages.
 VIEW_BROKEN   := $(VIEW_DIR)/broken
 VIEW_TYP      := typ_1p20V_25C
@@ -248,12 +258,16 @@ views-selftest: views-files
 	head -c 4000000 $(VIEW_DIR)/$(TOP).pg.v > $(VIEW_BROKEN)/$(TOP).pg.v
 	head -c 40000000 $(VIEW_DIR)/$(TOP)_$(VIEW_TYP).spef > $(VIEW_BROKEN)/$(TOP)_$(VIEW_TYP).spef
 	cp $(VIEW_DIR)/$(TOP)_slow_1p08V_125C.lib $(VIEW_BROKEN)/ports/$(TOP)_$(VIEW_TYP).lib
+	@mkdir -p $(VIEW_BROKEN)/arc
+	$(PYTHON) scripts/model_arcs.py $(VIEW_WORK)/model/$(TOP)_$(VIEW_TYP).lib --figures $(VIEW_WORK)/model/figures_$(VIEW_TYP).tsv \
+	    --margin $(VIEW_MARGIN) --lower irq 0.050 -o $(VIEW_BROKEN)/arc/$(TOP)_$(VIEW_TYP).lib > /dev/null
 	$(call view_selftest,views-liberty,VIEW_CHECK_CORNERS=$(VIEW_TYP) VIEW_LIB=$(VIEW_BROKEN)/$(TOP)_%.lib,views-liberty: FAIL)
 	$(call view_selftest,views-lef,VIEW_LEF=$(VIEW_BROKEN)/$(TOP).lef,views-lef: FAIL)
 	$(call view_selftest,views-gds,VIEW_GDS=$(VIEW_BROKEN)/$(TOP).gds,views-gds: FAIL)
 	$(call view_selftest,views-netlist,VIEW_PG=$(VIEW_BROKEN)/$(TOP).pg.v,views-netlist: FAIL)
 	$(call view_selftest,views-timing,VIEW_CHECK_CORNERS=$(VIEW_TYP) VIEW_SPEF=$(VIEW_BROKEN)/$(TOP)_%.spef,views-timing: FAIL)
-	$(call view_selftest,views-ports,VIEW_CHECK_CORNERS=$(VIEW_TYP) VIEW_LIB=$(VIEW_BROKEN)/ports/$(TOP)_%.lib,$(VIEW_TYP) echo_)
+	$(call view_selftest,views-ports,VIEW_CHECK_CORNERS=$(VIEW_TYP) VIEW_LIB=$(VIEW_BROKEN)/ports/$(TOP)_%.lib,$(VIEW_TYP) arrival)
+	$(call view_selftest,views-ports,VIEW_CHECK_CORNERS=$(VIEW_TYP) VIEW_LIB=$(VIEW_BROKEN)/arc/$(TOP)_%.lib,$(VIEW_TYP) arrival irq)
 	@echo "views-selftest: pass, every read-back failed on its broken view"
 
 views-eq-selftest: $(VIEW_NETLIST)

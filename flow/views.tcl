@@ -59,8 +59,14 @@ if {$step eq "corner"} {
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
 
-    write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
-    puts "views: $corner model written to $view_dir"
+    write_timing_model -library_name ${design}_$corner $::env(VIEW_RAW_MODEL)
+
+    # Flat figures for the model's clock-to-output arcs, which
+    # scripts/model_arcs.py rewrites, at these clock transitions (ns) and
+    # output loads (pF). The loads take in the 10 pF of the port budgets.
+    source scripts/model_figures.tcl
+    write_model_figures $::env(VIEW_FIGURES) {0 0.12 0.24 0.48 1.2 2.333} {0 3 7 10 12 15}
+    puts "views: $corner model and its figures written to [file dirname $::env(VIEW_RAW_MODEL)]"
     exit
 }
 

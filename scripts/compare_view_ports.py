@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# compare_view_ports.py   Port slack through the models against flat timing
+# compare_view_ports.py   Port figures of the models against flat timing
 # ---------------------------------------------------------------------------
 import argparse
-import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -31,43 +30,70 @@ def group(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def read_results(path):
-    results = defaultdict(dict)
+def read_figures(path):
+    figures = defaultdict(dict)
     with open(path) as handle:
-        for line in handle:
-            corner, port, side, slack = line.split()
-            results[corner][port, side] = None if slack == "none" else float(slack)
-    return results
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                sys.exit(f"views-ports: FAIL, {path} line {number} is no figure: {line.strip()}")
+            corner, kind, port, reference, side, value = fields
+            figures[corner][kind, port, reference, side] = float(value)
+    return figures
+
+
+def margin(kind, side, model, flat):
+    """How much the model's figure is worse than flat timing's, in ns"""
+    if kind == "arrival":
+        return model - flat if side.endswith("max") else flat - model
+    return flat - model
+
+
+def row_key(key):
+    kind, port, reference, side = key
+    if kind == "arrival":
+        return group(port), kind, reference.split("/")[0], side.split("_")[1]
+    return group(port), kind, reference, side
+
+
+def row_side(kind, side):
+    if kind in ("slack", "bound"):
+        return SIDES[side]
+    return side
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("results", help="corner, port, side and slack in ns through the models, one line each")
+    parser.add_argument("results", help="corner, kind, port, reference, side and value in ns through the models")
     parser.add_argument("--flat", required=True, help="the same, timed flat on the netlist and parasitics views")
     parser.add_argument("--signoff", required=True, help="sign-off's timing folder of the mode")
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--moved", nargs="*", default=[], help="ports whose figures the models are known to move")
-    parser.add_argument("--tolerance", type=float, default=0.02, help="ns")
+    parser.add_argument("--tolerance", type=float, default=0.02, help="ns between flat and sign-off figures")
     arguments = parser.parse_args()
 
-    model = read_results(arguments.results)
-    flat = read_results(arguments.flat)
+    model = read_figures(arguments.results)
+    flat = read_figures(arguments.flat)
     failed = []
-    moved_used = set()
     agreed = []
     below = []
-    rows = defaultdict(lambda: defaultdict(list))
+    unbounded = set()
+    compared = 0
+    rows = defaultdict(dict)
     for corner in arguments.corners:
         if corner not in model or corner not in flat:
             failed.append(f"{corner}: not timed")
             continue
-        ports = {port for port, _ in flat[corner]}
-        signoff = signoff_ports(Path(arguments.signoff) / corner / "sta.tsv", ports)
+        outputs = {port for kind, port, _, _ in flat[corner] if kind == "arrival"}
 
         # Sign-off lists the worst path at each endpoint, so a port's figure
         # there can lie above its own worst path's, never below.
+        ports = defaultdict(list)
+        for (kind, port, _, side), value in flat[corner].items():
+            if kind in ("slack", "bound"):
+                ports[port, side].append(value)
+        signoff = signoff_ports(Path(arguments.signoff) / corner / "sta.tsv", {port for port, _ in ports})
         for key, reference in signoff.items():
-            slack = flat[corner].get(key)
+            slack = min(ports[key]) if key in ports else None
             if slack is None or slack > reference + arguments.tolerance:
                 failed.append(f"{corner} {key[0]} {SIDES[key[1]]}: flat {slack}, sign-off {reference:.3f} ns")
             elif slack >= reference - arguments.tolerance:
@@ -75,54 +101,76 @@ def main():
             else:
                 below.append((corner, key))
 
+        # Each model figure against flat timing's. An output's set_max_delay
+        # leaves out the clock latency that the model's arcs hold, so its
+        # figure there is listed and the arrival judged instead. An input
+        # bounded by a set_max_delay alone may have no arc.
         for key in sorted(set(model[corner]) | set(flat[corner])):
-            port, side = key
-            slack, reference = model[corner].get(key), flat[corner].get(key)
-            if slack is None and reference is None:
+            kind, port, reference, side = key
+            value, reference_value = model[corner].get(key), flat[corner].get(key)
+            name = f"{corner} {kind} {port} {reference} {row_side(kind, side)}"
+            if reference_value is None:
+                failed.append(f"{name}: {value:.3f} ns through the model and no such figure in flat timing")
                 continue
-            rows[group(port), side][corner].append((slack, reference, signoff.get(key)))
-            if slack is None or reference is None:
-                message = f"{corner} {port} {SIDES[side]}: " + \
-                    ("no path through the model" if slack is None else "no path in flat timing")
-            elif abs(slack - reference) > arguments.tolerance:
-                message = f"{corner} {port} {SIDES[side]}: {slack:.3f} ns through the model, {reference:.3f} ns flat"
-            else:
+            cell = rows[row_key(key)].setdefault(corner, [])
+            if kind == "bound" and port in outputs:
+                cell.append((None, reference_value, value))
                 continue
-            listed = [pattern for pattern in arguments.moved if fnmatch.fnmatchcase(port, pattern)]
-            if listed:
-                moved_used.update(listed)
-            else:
-                failed.append(message)
+            if value is None:
+                if kind == "bound":
+                    unbounded.add(port)
+                    cell.append((None, reference_value, None))
+                else:
+                    failed.append(f"{name}: no figure through the model, {reference_value:.3f} ns flat")
+                continue
+            compared += 1
+            worse = margin(kind, side, value, reference_value)
+            cell.append((worse, reference_value, value))
+            if worse < 0:
+                failed.append(f"{name}: {value:.3f} ns through the model, {reference_value:.3f} ns flat, "
+                              f"optimistic by {-worse:.3f} ns")
 
-    # Worst slack of each port group and the largest move of one of its ports
-    print(f"{'ports':10s} {'side':5s} " + " ".join(f"{corner:>38s}" for corner in arguments.corners))
-    print(f"{'':10s} {'':5s} " + " ".join(f"{'sign-off':>9s} {'flat':>9s} {'model':>9s} {'move':>8s}"
-                                          for _ in arguments.corners))
-    for (name, side), by_corner in sorted(rows.items()):
+    # The worst flat and model figures of each row and corner, and the
+    # least margin among its ports
+    print(f"{'ports':10s} {'figure':8s} {'reference':11s} {'side':6s} "
+          + " ".join(f"{corner:>26s}" for corner in arguments.corners))
+    print(f"{'':10s} {'':8s} {'':11s} {'':6s} "
+          + " ".join(f"{'flat':>8s} {'model':>8s} {'margin':>8s}" for _ in arguments.corners))
+    for key in sorted(rows):
+        name, kind, reference, side = key
         cells = []
         for corner in arguments.corners:
-            triples = by_corner.get(corner, [])
-            columns = [[value[index] for value in triples if value[index] is not None] for index in (2, 1, 0)]
-            moves = [slack - reference for slack, reference, _ in triples if slack is not None and reference is not None]
-            cells.append(" ".join([f"{min(values):9.3f}" if values else f"{'-':>9s}" for values in columns] +
-                                  [f"{max(moves, key=abs):+8.3f}" if moves else f"{'-':>8s}"]))
-        print(f"{name:10s} {SIDES[side]:5s} " + " ".join(cells))
+            entries = rows[key].get(corner, [])
+            worst = max if kind == "arrival" and side == "max" else min
+            if entries:
+                flat_value = worst(entry[1] for entry in entries)
+                models = [entry[2] for entry in entries if entry[2] is not None]
+                judged = [entry[0] for entry in entries if entry[0] is not None]
+                cells.append(f"{flat_value:8.3f} " + (f"{worst(models):8.3f}" if models else f"{'no arc':>8s}")
+                             + (f" {min(judged):+8.3f}" if judged else f" {'-':>8s}"))
+            else:
+                cells.append(f"{'-':>8s} {'-':>8s} {'-':>8s}")
+        print(f"{name:10s} {kind:8s} {reference:11s} {row_side(kind, side):6s} " + " ".join(cells))
+
     if agreed:
         largest = max(agreed)
         print(f"{len(agreed)} port figures of sign-off's timing equal the flat ones, the largest difference "
               f"{largest[0]:.4f} ns at {largest[1]} {largest[2][0]} {SIDES[largest[2][1]]}")
     for corner, (port, side) in below:
         print(f"{corner} {port} {SIDES[side]}: sign-off names the port only at endpoints other than its worst path's")
+    if unbounded:
+        print(f"inputs bounded by a set_max_delay alone, without an arc to that clock: {' '.join(sorted(unbounded))}")
 
-    for pattern in arguments.moved:
-        if pattern not in moved_used:
-            failed.append(f"{pattern} is listed as moved, and its figures agree with flat timing: remove it")
     for line in failed:
         print(f"views-ports: FAIL, {line}")
     if failed:
         sys.exit(1)
-    print(f"views-ports: pass, every port figure within {arguments.tolerance} ns of flat timing "
-          f"but those of {' '.join(arguments.moved) or 'no port'}")
+    least = min((entry for row in rows.values() for cell in row.values() for entry in cell if entry[0] is not None),
+                default=None)
+    if least is None:
+        sys.exit("views-ports: FAIL, no figure was compared")
+    print(f"views-ports: pass, {compared} figures through the models are true of the pins or pessimistic, "
+          f"the least margin {least[0]:.3f} ns")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# view_ports.tcl   Port slack of the chip timed through its model
+# view_ports.tcl   Port figures of the chip timed through its model
 # ---------------------------------------------------------------------------
 
 set corner $::env(VIEW_CORNER)
@@ -71,9 +71,13 @@ foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
 
+# The model's arcs hold the chip's derates already, so the SDC's derates
+# stay on the board's driving cells only.
+foreach side {early late} { set_timing_derate -$side -cell_delay 1.0 [get_cells u_chip] }
+
 # ---------------------------------------------------------------------------
-# Port slack
+# Port figures
 # ---------------------------------------------------------------------------
-source [file join [file dirname [info script]] port_slack.tcl]
-set timed [write_port_slack $::env(VIEW_RESULT) $corner]
+source [file join [file dirname [info script]] port_figures.tcl]
+set timed [write_port_figures $::env(VIEW_RESULT) $corner]
 puts "views-ports: $corner, $timed port figures timed through $model"

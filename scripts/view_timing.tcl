@@ -52,8 +52,8 @@ close $result
 
 # Each port's own figures, for the comparison with the timing models
 if {[info exists ::env(VIEW_PORT_RESULT)]} {
-    source [file join [file dirname [info script]] port_slack.tcl]
-    write_port_slack $::env(VIEW_PORT_RESULT) $corner
+    source [file join [file dirname [info script]] port_figures.tcl]
+    write_port_figures $::env(VIEW_PORT_RESULT) $corner
 }
 
 puts [format "views-timing: %s %s setup %.6f ns, hold %.6f ns, %d of %d ports unannotated" \
