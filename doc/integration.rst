@@ -295,6 +295,32 @@ be high for at least 20 ns and low for at least 20 ns (BEIGEL-FLP Interface
 Specification, section 4). ``irq`` and ``busy`` are registered in
 ``core_clk`` and must be synchronized by the receiver.
 
+The outputs that follow ``core_clk`` change at the times below after its
+rising edge at the pin, clock latency included, with the constraints'
+driver on ``core_clk`` and 10 pF on each output. The times are flat timing
+of run 008's final database. ``law_clk`` falls after the rising edge of
+``core_clk`` that ends its high phase.
+
+.. table:: Times after the rising edge of core_clk at the pins
+
+   ===================  ===============================  ===============================
+   Ports                Earliest, fast corner            Latest, slow corner
+   ===================  ===============================  ===============================
+   law_clk              3.61 ns rising, 3.26 ns falling  9.64 ns rising, 9.30 ns falling
+   irq, busy            2.76 ns                          8.97 ns
+   ===================  ===============================  ===============================
+
+The hand-off timing models hold every port figure of this section as flat
+timing gives it or worse (BEIGEL-FLP Hand-off Views, section 3). The law
+data have arcs from the ``law_clk`` pin and give the requirements above,
+10 ps wider. A board that times the models must put a clock divided by two
+from ``core_clk`` on the model's ``law_clk`` pin, as the func constraints
+put ``law_div_clk`` on the clock mux output, and should not derate the
+model, whose delays hold the chip's derates. ``irq`` and ``busy`` have arcs
+from ``core_clk`` with its latency in them, so the 8.51 ns bound of the table
+above, which leaves the latency out, reads about one latency short through
+the models. ``rst_n`` and ``trigger`` have no arc.
+
 6. Test Mode and Scan
 =====================
 
@@ -482,3 +508,7 @@ The items below are open at release 1.0 (run 008).
                                             netlist, SPEF and SDC views.
    3    kit's extra DRC rules               Not run.
    ===  ==================================  ====================================================================
+
+Item 2 is closed by the timing models generated since from the final
+database of run 008, whose port figures are true of the pins or pessimistic
+(BEIGEL-FLP Hand-off Views, section 3).
