@@ -376,6 +376,60 @@ check-clock-selftest:
 	@echo "check-clock-selftest: pass, the missing tree was found"
 
 # ---------------------------------------------------------------------------
+# Antenna rules on the GDS
+# ---------------------------------------------------------------------------
+# The kit's antenna deck on the final GDS. Sign-off judges antennas from the
+# LEF views, which give the pad cells' and bond pads' inputs no gate area,
+# so their nets are judged here from the drawn gates. The runner takes
+# its thread count from the density option.
+CHECK_ANTENNA_DIR     ?= $(CHECK_DIR)/antenna
+CHECK_ANTENNA_GDS     ?= $(PNR_RESULTS)/final.gds
+CHECK_ANTENNA_TOP     ?= $(TOP)
+CHECK_ANTENNA_TAG     ?= final
+CHECK_ANTENNA_THREADS ?= 8
+CHECK_ANTENNA_RULES   := Ant.a Ant.c \
+    $(foreach metal,Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2,Ant.b_$(metal) Ant.e_$(metal)) \
+    $(foreach via,Via1 Via2 Via3 Via4 TopVia1 TopVia2,Ant.d_$(via) Ant.f_$(via)) Ant.g Ant.h Ant.i
+
+.PHONY: check-antenna check-antenna-selftest
+check-antenna:
+	@test -s $(CHECK_ANTENNA_GDS) || { echo "check-antenna: FAIL, $(CHECK_ANTENNA_GDS) is missing"; exit 1; }
+	@rm -rf $(CHECK_ANTENNA_DIR)/$(CHECK_ANTENNA_TAG)
+	@mkdir -p $(CHECK_ANTENNA_DIR)/$(CHECK_ANTENNA_TAG)
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) $(KIT_TECH)/tech/drc/run_drc.py --path=$(abspath $(CHECK_ANTENNA_GDS)) --topcell=$(CHECK_ANTENNA_TOP) \
+	    --run_dir=$(abspath $(CHECK_ANTENNA_DIR)/$(CHECK_ANTENNA_TAG)) --antenna_only --density_thr=$(CHECK_ANTENNA_THREADS) \
+	    > $(CHECK_ANTENNA_DIR)/$(CHECK_ANTENNA_TAG).log 2>&1; \
+	echo "check-antenna: deck ran $$(( $$(date +%s) - start )) s on $(CHECK_ANTENNA_GDS)"
+	$(PYTHON) scripts/antenna_report.py $(CHECK_ANTENNA_DIR)/$(CHECK_ANTENNA_TAG)/$(basename $(notdir $(CHECK_ANTENNA_GDS)))_$(CHECK_ANTENNA_TOP)_antenna.lyrdb \
+	    --log $(CHECK_ANTENNA_DIR)/$(CHECK_ANTENNA_TAG).log --done 'Completed running Antenna checks' \
+	    --rules $(CHECK_ANTENNA_RULES) > $(CHECK_ANTENNA_DIR)/$(CHECK_ANTENNA_TAG).txt; \
+	    status=$$?; cat $(CHECK_ANTENNA_DIR)/$(CHECK_ANTENNA_TAG).txt; exit $$status
+
+# A window of the final GDS over west pads must pass alone and fail with a
+# 1 mm Metal1 wire on a lone gate added. Windows over the core have nets cut
+# at their edge from their drivers, which the deck counts as unprotected.
+CHECK_ANTENNA_WINDOW ?= 0 1000 330 1400
+
+check-antenna-selftest:
+	@mkdir -p $(CHECK_ANTENNA_DIR)
+	$(PYTHON_EXE) scripts/antenna_wire.py --gds $(CHECK_ANTENNA_GDS) --top $(CHECK_ANTENNA_TOP) \
+	    --window $(CHECK_ANTENNA_WINDOW) --length 0 --output $(CHECK_ANTENNA_DIR)/window.gds
+	$(PYTHON_EXE) scripts/antenna_wire.py --gds $(CHECK_ANTENNA_GDS) --top $(CHECK_ANTENNA_TOP) \
+	    --window $(CHECK_ANTENNA_WINDOW) --length 1000 --output $(CHECK_ANTENNA_DIR)/probe.gds
+	@$(CHECK_MAKE) check-antenna CHECK_ANTENNA_GDS=$(CHECK_ANTENNA_DIR)/window.gds \
+	    CHECK_ANTENNA_TOP=$(CHECK_ANTENNA_TOP)_antenna_probe CHECK_ANTENNA_TAG=window \
+	    > $(CHECK_ANTENNA_DIR)/window_make.log 2>&1 \
+	    || { tail -5 $(CHECK_ANTENNA_DIR)/window_make.log; echo "check-antenna-selftest: FAIL, the window alone failed"; exit 1; }
+	@if $(CHECK_MAKE) check-antenna CHECK_ANTENNA_GDS=$(CHECK_ANTENNA_DIR)/probe.gds \
+	        CHECK_ANTENNA_TOP=$(CHECK_ANTENNA_TOP)_antenna_probe CHECK_ANTENNA_TAG=selftest \
+	        > $(CHECK_ANTENNA_DIR)/selftest_make.log 2>&1; then \
+	    echo "check-antenna-selftest: FAIL, the long wire passed"; exit 1; fi
+	@grep -E '^Ant\.b_Metal1 +[1-9]' $(CHECK_ANTENNA_DIR)/selftest.txt \
+	    || { tail -5 $(CHECK_ANTENNA_DIR)/selftest_make.log; echo "check-antenna-selftest: FAIL, it failed for another reason"; exit 1; }
+	@echo "check-antenna-selftest: pass, the long wire was found"
+
+# ---------------------------------------------------------------------------
 # Groups
 # ---------------------------------------------------------------------------
 .PHONY: checks checks-selftest
@@ -384,4 +438,4 @@ checks: check-lanes check-xprop check-xprop-netlist check-scan check-bist-netlis
 
 checks-selftest: check-lanes-selftest check-xprop-selftest check-scan-selftest check-bist-selftest \
                  check-em-selftest check-clock-selftest power-report-selftest \
-                 integration-figures-selftest eq-fold-selftest
+                 integration-figures-selftest eq-fold-selftest check-antenna-selftest
