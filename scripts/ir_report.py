@@ -67,6 +67,19 @@ class InputError(Exception):
 # ---------------------------------------------------------------------------
 # Sign-off outputs
 # ---------------------------------------------------------------------------
+def activity_window(report):
+    """The bench's peak window, or in a run without the bench, the window
+    that the power check's note gives."""
+    figures = report["figures"]
+    if "bench_peak_start_ns" in figures:
+        return float(figures["bench_peak_start_ns"]), float(figures["bench_peak_end_ns"])
+    for note in report["checks"]["power"]["notes"]:
+        match = re.match(r"activity is counted from (\S+) to (\S+) ns", note)
+        if match:
+            return float(match.group(1)), float(match.group(2))
+    raise KeyError("bench_peak_start_ns")
+
+
 def read_signoff(folder, def_file):
     """Window, power figures and analysed nets of the sign-off report, whose
     DEF must be the one given."""
@@ -74,7 +87,7 @@ def read_signoff(folder, def_file):
     try:
         report = json.loads(path.read_text())
         figures = report["figures"]
-        window = (float(figures["bench_peak_start_ns"]), float(figures["bench_peak_end_ns"]))
+        window = activity_window(report)
         power = (float(figures["power_mw"]), float(figures["pad_power_mw"]))
         nets = [item["name"].split("/", 1)[1] for item in report["checks"]["ir"]["items"]
                 if item["name"].startswith("drop/")]
