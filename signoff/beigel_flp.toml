@@ -9,6 +9,11 @@ design  = "design.json"
 # time of a tool.
 patience = 3
 
+# The corner of the power and drop analysis. make power-corners names the
+# slow and fast ones in runs of power and ir alone.
+[vars]
+power_corner = "typ_1p20V_25C"
+
 [files]
 synth = "build/synth/beigel_flp.v"
 def   = "build/pnr/final.def"
@@ -191,6 +196,7 @@ extra_rules = false
 [power]
 workload = "test=workload"
 mode     = "func"
+corner   = "$power_corner"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
 

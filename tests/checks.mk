@@ -285,6 +285,21 @@ power-report-selftest:
 	grep -H '^FAIL drop log: .*VSS.log' $(CHECK_POWER_BROKEN)/log.log
 	@echo "power-report-selftest: pass, the short row and the missing log were found"
 
+# Power and drop of the peak window at the slow and fast corners, each from
+# a sign-off run of the power and ir checks alone, with its drop and current
+# density report. The two runs may go side by side (make -j2).
+POWER_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+
+.PHONY: power-corners
+power-corners: $(addprefix power-corner-,$(POWER_CORNERS))
+
+power-corner-%:
+	@mkdir -p $(CHECK_DIR)
+	signoff run $(SIGNOFF_CFG) --only power,ir -D power_corner=$* --out $(BUILD)/signoff/power_$* \
+	    > $(CHECK_DIR)/power_$*.log 2>&1 || { tail -20 $(CHECK_DIR)/power_$*.log; exit 1; }
+	@grep -E '^(PASS|FAIL)|figures:' $(CHECK_DIR)/power_$*.log
+	$(CHECK_MAKE) power-report CHECK_SIGNOFF_DIR=$(BUILD)/signoff/power_$* CHECK_POWER_DIR=$(CHECK_DIR)/power_$*
+
 # ---------------------------------------------------------------------------
 # Figures for the integration notes
 # ---------------------------------------------------------------------------
