@@ -85,6 +85,7 @@ if {$setup_wns < 0 || $hold_wns < 0 || [netlist_signature] ne $before} {
     if {$changed} {
         detailed_route -output_drc $result_dir/${eco_to}_drc.rpt \
             -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+        replace_decaps $filler_masters
         check_antennas -report_file $result_dir/${eco_to}_antennas.rpt
         global_connect
     } else {

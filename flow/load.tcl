@@ -65,6 +65,22 @@ proc load_checkpoint {name} {
     set_layers
 }
 
+# The router's antenna cure fills the gaps beside its new diodes with decap
+# cells, whose gates lie on the supply rails and break the kit's antenna
+# rules with diode (Ant.e) in the GDS. They are replaced by plain fill.
+proc replace_decaps {fill_masters} {
+    set decaps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_decap* [[$inst getMaster] getName]]} { lappend decaps $inst }
+    }
+    foreach inst $decaps { odb::dbInst_destroy $inst }
+    if {[llength $decaps] > 0} {
+        filler_placement $fill_masters
+        global_connect
+    }
+    puts "flow: [llength $decaps] decap cells of the router replaced by fill"
+}
+
 proc save_checkpoint {name} {
     global result_dir
     write_db $result_dir/$name.odb

@@ -57,6 +57,7 @@ set top_metal2 [$tech findLayer TopMetal2]
 set strap_via  [$tech findVia TopVia2EWNS]
 set strap_clearance [expr {round(3.0 * $dbu)}]
 set strap_min_width [expr {round(5.0 * $dbu)}]
+set strap_max_width [expr {round(25.0 * $dbu)}]
 set pad_inset       [expr {round(5.0 * $dbu)}]
 set cut_pitch       [expr {round(2.5 * $dbu)}]
 set cut_margin      [expr {round(1.5 * $dbu)}]
@@ -174,13 +175,21 @@ foreach inst [$block getInsts] {
     set spans [free_spans [expr {max($pin_x1, [$box xMin] + $pad_inset)}] \
         [expr {min($pin_x2, [$box xMax] - $pad_inset)}] $y1 $y2 $blockers]
 
+    # Top metal wider than 30 um needs slits (Slt.c), so a wide span is
+    # drawn as parallel straps of at most 25 um, a clearance apart.
     set swire [odb::dbSWire_create $net ROUTED]
     foreach span $spans {
         lassign $span x1 x2
         if {$x2 - $x1 < $strap_min_width} { continue }
-        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
-        if {!$outer} { add_cuts $swire $x1 $ring_y1 $x2 $ring_y2 }
-        incr pad_straps
+        set count [expr {int(ceil(double($x2 - $x1 + $strap_clearance) / ($strap_max_width + $strap_clearance)))}]
+        set width [expr {($x2 - $x1 - ($count - 1) * $strap_clearance) / $count / 10 * 10}]
+        for {set piece 0} {$piece < $count} {incr piece} {
+            set left  [expr {$x1 + $piece * ($width + $strap_clearance)}]
+            set right [expr {$piece == $count - 1 ? $x2 : $left + $width}]
+            odb::dbSBox_create $swire $layer $left $y1 $right $y2 STRIPE
+            if {!$outer} { add_cuts $swire $left $ring_y1 $right $ring_y2 }
+            incr pad_straps
+        }
     }
 }
 puts "pdn: $pad_straps straps to north and south pads"

@@ -79,6 +79,7 @@ save_checkpoint 6_1_global_route
 set_load 0 [pad_nets]
 detailed_route -output_drc $result_dir/6_route_drc.rpt \
     -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+replace_decaps $filler_masters
 check_antennas -report_file $result_dir/6_route_antennas.rpt
 global_connect
 save_checkpoint 6_route

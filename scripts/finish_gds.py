@@ -247,6 +247,27 @@ def packed_squares(region):
     return packed
 
 
+def spaced(packed):
+    """Packed squares without those that stand closer than the fill space"""
+    # Each gap has a grid of its own, so squares of two gaps that meet at a
+    # corner can stand closer than the kit's 0.42 um fill space (MxFil.b).
+    # The smaller squares of such pairs are dropped first.
+    kept = {size: boxes.dup() for size, boxes in packed.items()}
+    for _ in range(2 * len(kept) + 1):
+        everything = db.Region()
+        for boxes in kept.values():
+            everything += boxes
+        close = everything.space_check(micron(DENSE_SPACE)).polygons(1)
+        if close.is_empty():
+            return kept
+        for size in sorted(kept):
+            hit = kept[size].interacting(close)
+            if not hit.is_empty():
+                kept[size] = kept[size].not_interacting(close)
+                break
+    raise RuntimeError("fill squares still closer than the fill space")
+
+
 def cell_areas(tile, covered):
     """Covered area in each density cell of the tile, by lower left corner"""
     step = micron(DENSITY_CELL)
@@ -298,7 +319,7 @@ def fill_tile(tile_box):
                     # Busy logic leaves only narrow gaps between routed
                     # wires. Each gap gets squares on a grid of its own, so
                     # that they fit wherever the gap is wide enough.
-                    packed = packed_squares(free_small)
+                    packed = spaced(packed_squares(free_small))
                     for size, boxes in packed.items():
                         dense_squares[size] = boxes
                 else:
