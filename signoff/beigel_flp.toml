@@ -180,11 +180,11 @@ reason = "test_mode is held by case analysis in every mode and changes only with
 # ---------------------------------------------------------------------------
 
 # The fill is the project's own, so the kit's density rules are run on it.
-# The extra rules take over an hour on this die and a release over 10,000
-# cells leaves them out too, so working runs leave them out as well.
+# The extra rules (the kit's maximal deck) are run too, at the release as
+# well, and take over an hour on this die.
 [decks]
 density     = true
-extra_rules = false
+extra_rules = true
 
 # ---------------------------------------------------------------------------
 # Power
