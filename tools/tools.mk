@@ -24,6 +24,20 @@ SIM_BENCH    := poppy sim --top beigel_flp_tb --seed $(SIM_SEED) +notimingchecks
 SIM_CHECK    := poppy sim --seed $(SIM_SEED) +notimingchecks --top
 SIM_GATES    := poppy sim --seed $(SIM_SEED) -nospecify +notimingchecks --top
 
+# Timing simulation of the layout netlist: SDF delays, negative limits
+# acting, a notifier that turns its cell unknown, and every violation
+# written to a table. A run takes one thread. SIM_SDF takes the column (min
+# or max), the instance and the file. The table stops the run behind its
+# hundredth row.
+SIM_TIMING       := poppy sim --seed $(SIM_SEED) +neg_tchk -tchk_xgen --threads 1 --top
+SIM_SDF           = -sdf $(1):$(2)=$(3)
+SIM_TCHK_TABLE    = -tchk_report $(1) -tchk_report_limit 100
+
+# Log lines of a complete annotation, with every negative limit placed,
+# and of a run without violations
+SIM_SDF_COMPLETE := ^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\); INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, 0 unresolved\); TIMINGCHECK ([0-9]+) \(\3 applied\);.* parse errors 0;.* 0 infeasible$$
+SIM_TCHK_CLEAN   := ^\[tchk\] timing checks \(notifier x-injection ON, unit 1ps\): 0 violation\(s\)
+
 # Messages of the router for a constraint that matches no object
 PNR_UNMATCHED := \[WARNING STA-0(36[0-9]|47[0-9])\]
 
