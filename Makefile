@@ -22,6 +22,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include flow/flow.mk
 -include tests/checks.mk
+-include tests/timing.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis

@@ -1,0 +1,54 @@
+# ---------------------------------------------------------------------------
+# write_sdf.tcl   Cell and wire delays of one corner
+# ---------------------------------------------------------------------------
+
+set corner $::env(SDF_CORNER)
+set output $::env(SDF_FILE)
+
+proc fail {message} {
+    puts "timing-sdf: FAIL, $message"
+    exit 1
+}
+
+# ---------------------------------------------------------------------------
+# Netlist, parasitics and constraints
+# ---------------------------------------------------------------------------
+foreach lib $::env(SDF_LIBS) { read_liberty $lib }
+if {[catch {read_verilog $::env(SDF_NETLIST); link_design $::env(SDF_TOP)} message]} {
+    fail "$::env(SDF_NETLIST) does not link: $message"
+}
+if {[catch {read_spef $::env(SDF_SPEF)} message]} { fail "$::env(SDF_SPEF) does not read: $message" }
+
+# The at-speed constraints carry no case analysis, so the scan enable and
+# test mode nets, which switch in the scan run, keep delays of their own.
+# The clocks are propagated because an ideal clock has no slew, which would
+# change the delay of every cell that a clock drives.
+if {[catch {read_sdc $::env(SDF_SDC)} message]} { fail "$::env(SDF_SDC) does not read: $message" }
+foreach clock [all_clocks] {
+    if {![$clock is_virtual]} { set_propagated_clock $clock }
+}
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+# As in the timing views, the nets between the ports, the bond pads and the
+# pad cells are the only ones without parasitics.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail "no annotation count in: $annotation"
+}
+set ports [llength [concat [all_inputs] [all_outputs]]]
+if {$unannotated > $ports || $partial > 0} {
+    fail "$unannotated unannotated and $partial partially annotated drivers, $ports ports"
+}
+
+# ---------------------------------------------------------------------------
+# Delays
+# ---------------------------------------------------------------------------
+# Reset and set arcs are left out of timing, and would be written as 0
+# without -compute_unused_arcs.
+write_sdf -no_timestamp -compute_unused_arcs -digits 4 $output
+puts [format "timing-sdf: %s written for %s, %d of %d ports unannotated" $output $corner $unannotated $ports]

@@ -1,0 +1,144 @@
+# ---------------------------------------------------------------------------
+# timing.mk   Timing simulation of the layout netlist
+# ---------------------------------------------------------------------------
+# Included by the top Makefile after tests/checks.mk. Needs SIM_TIMING,
+# SIM_SDF, SIM_TCHK_TABLE, SIM_SDF_COMPLETE and SIM_TCHK_CLEAN from the tools
+# include, VIEW_LIBS_* from flow/views.mk, and the netlist rule, CHECK_*
+# settings and TB_* file lists of tests/checks.mk and tb/tb.mk.
+
+TIMING_DIR      := $(CHECK_DIR)/timing
+TIMING_NETLIST  ?= $(CHECK_NETLIST)
+TIMING_SIGNOFF  ?= $(CHECK_SIGNOFF_DIR)
+TIMING_SDC      := constraints/functional.sdc
+TIMING_CORNERS  ?= slow_1p08V_125C fast_1p32V_m40C
+TIMING_RUNS     ?= frame bist scan
+TIMING_JOBS     ?= 4
+TIMING_TAG      ?=
+
+# The slow corner takes the maximum delays, drives every input at the end
+# of its budget and strobes every output at the end of its own, for setup.
+# The fast corner takes the minimum delays, drives inputs at the start of
+# their budget and strobes outputs at the next capture edge, for hold.
+TIMING_BUDGET_slow_1p08V_125C := late
+TIMING_BUDGET_fast_1p32V_m40C := early
+TIMING_DELAYS_slow_1p08V_125C := max
+TIMING_DELAYS_fast_1p32V_m40C := min
+
+# First stages of the two-stage synchronizers, and both stages of the reset
+# synchronizers, which see rst_n rise at any point of their clock
+TIMING_QUIET    := */stage1$$_DFF_* *_rst_sync/u_sync/q$$_DFF_*
+
+# ---------------------------------------------------------------------------
+# Delays
+# ---------------------------------------------------------------------------
+# One corner a session of the router, from sign-off's parasitics of that
+# corner and the libraries that sign-off reads for it
+$(TIMING_DIR)/%.raw.sdf: $(TIMING_NETLIST) scripts/write_sdf.tcl $(TIMING_SDC) | check-commands
+	@test -s $(TIMING_SIGNOFF)/parasitics/$*.spef || { echo "FAIL: $(TIMING_SIGNOFF)/parasitics/$*.spef is missing"; exit 1; }
+	@test -n "$(VIEW_LIBS_$*)" || { echo "FAIL: no libraries listed for corner $*"; exit 1; }
+	@mkdir -p $(@D)
+	SDF_CORNER=$* SDF_FILE=$@ SDF_LIBS="$(VIEW_LIBS_$*)" SDF_NETLIST=$(TIMING_NETLIST) SDF_TOP=$(TOP) \
+	    SDF_SPEF=$(TIMING_SIGNOFF)/parasitics/$*.spef SDF_SDC=$(TIMING_SDC) \
+	    $(PNR) scripts/write_sdf.tcl > $(TIMING_DIR)/sdf_$*.log 2>&1 \
+	    || { tail -5 $(TIMING_DIR)/sdf_$*.log; rm -f $@; exit 1; }
+	@grep '^timing-sdf:' $(TIMING_DIR)/sdf_$*.log
+
+$(TIMING_DIR)/%.sdf: $(TIMING_DIR)/%.raw.sdf scripts/simulation_sdf.py tests/timing.mk
+	$(PYTHON) scripts/simulation_sdf.py $< $@ --quiet $(foreach pattern,$(TIMING_QUIET),'$(pattern)') \
+	    > $(TIMING_DIR)/sdf_$*_adjust.log || { cat $(TIMING_DIR)/sdf_$*_adjust.log; rm -f $@; exit 1; }
+	@tail -1 $(TIMING_DIR)/sdf_$*_adjust.log
+
+.SECONDARY: $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(corner).raw.sdf)
+
+.PHONY: timing-sdf
+timing-sdf: $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(corner).sdf)
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+# The kit models are read without FUNCTIONAL, so that the SRAMs keep their
+# timing checks and delayed pins. The harness takes the bench's package and
+# board models, and not the bench itself.
+TIMING_TB_FILES := $(filter-out %/beigel_flp_tb.sv,$(TB_FILES)) tests/timing_tb.sv
+
+$(TIMING_DIR)/files.f: design.json tb/tb.mk tests/timing.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CHECK_MODELS) $(TIMING_NETLIST) $(TIMING_TB_FILES) > $@
+
+$(TIMING_DIR)/chains.f: $(TIMING_NETLIST) | check-commands
+	@test -s $(CHECK_CHAINS) || { echo "FAIL: $(CHECK_CHAINS) is missing"; exit 1; }
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/scan_chain_lengths.py --chains $(CHECK_CHAINS) --count 4 --netlist $(TIMING_NETLIST) \
+	    --output $@ > $(TIMING_DIR)/chains.log || { cat $(TIMING_DIR)/chains.log; rm -f $@; exit 1; }
+
+# A run passes on exit status 0, BENCH PASS and no error line, an SDF that
+# every cell, path and check took, and no timing violation. $(1) is the
+# run, $(2) the corner and $(3) the SDF.
+define timing_run
+	@log=$(TIMING_DIR)/$(TIMING_TAG)$(1)_$(2).log; table=$(TIMING_DIR)/$(TIMING_TAG)$(1)_$(2).tsv; \
+	rm -f $$log $$table; start=$$(date +%s); \
+	$(SIM_TIMING) timing_tb -f $(TIMING_DIR)/files.f $(if $(filter scan,$(1)),-f $(TIMING_DIR)/chains.f) \
+	    $(call SIM_SDF,$(TIMING_DELAYS_$(2)),timing_tb.dut,$(3)) $(call SIM_TCHK_TABLE,$$table) \
+	    +run=$(1) +budget=$(TIMING_BUDGET_$(2)) $(CHECK_PERIOD) > $$log 2>&1; rc=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	violations=$$(( $$(cat $$table 2>/dev/null | wc -l) - 1 )); \
+	if $(call CHECK_JUDGE,$$rc,$$log) && grep -qE '$(SIM_SDF_COMPLETE)' $$log \
+	    && grep -qE '$(SIM_TCHK_CLEAN)' $$log && [ $$violations -eq 0 ]; then \
+	    echo "timing-sim: $(1) $(2) pass, $(TIMING_DELAYS_$(2)) delays, $(TIMING_BUDGET_$(2)) budgets, simulated in $$seconds s"; \
+	else \
+	    grep -hE '^(ERROR|BENCH)' $$log | head -5; head -6 $$table 2>/dev/null; \
+	    echo "timing-sim: $(1) $(2) FAIL, $$violations timing violations, simulated in $$seconds s ($$log)"; exit 1; \
+	fi
+endef
+
+TIMING_TARGETS := $(foreach corner,$(TIMING_CORNERS),$(foreach run,$(TIMING_RUNS),timing-$(run)-$(corner)))
+
+define timing_target
+.PHONY: timing-$(1)-$(2)
+timing-$(1)-$(2): $(TIMING_DIR)/$(2).sdf $(TIMING_DIR)/files.f $(if $(filter scan,$(1)),$(TIMING_DIR)/chains.f) | check-commands
+	$$(call timing_run,$(1),$(2),$(TIMING_DIR)/$(2).sdf)
+
+endef
+$(foreach corner,$(TIMING_CORNERS),$(foreach run,$(TIMING_RUNS),$(eval $(call timing_target,$(run),$(corner)))))
+
+# The SDFs are written first, one corner at a time, and the runs then go
+# side by side. Every run goes to its end when another fails.
+.PHONY: timing-sim timing-sim-runs
+timing-sim: timing-sdf $(TIMING_DIR)/files.f $(TIMING_DIR)/chains.f
+	@$(MAKE) --no-print-directory -j$(TIMING_JOBS) -k -O timing-sim-runs
+
+timing-sim-runs: $(TIMING_TARGETS)
+
+# ---------------------------------------------------------------------------
+# Self-tests
+# ---------------------------------------------------------------------------
+# The SDF adjustments on a small file: the copied read rows, the merged
+# windows, the synchronizer checks left out, and a failure on a cut file
+.PHONY: timing-sdf-selftest
+timing-sdf-selftest:
+	$(PYTHON) -B -m pytest -q -p no:cacheprovider tests/test_simulation_sdf.py
+
+# The slow SDF with the setup limit of one scan flop's scan input raised
+# to just below the shift period must fail the scan run on that flop. The
+# shift data reaches it a few tenths of a nanosecond after the previous
+# edge, inside the raised window, where the true window is under 0.1 ns.
+# The flop is chain 1's at position 1000, as in the scan check's self-test.
+TIMING_BROKEN_SDF := $(TIMING_DIR)/broken_setup.sdf
+TIMING_BROKEN_NS  := 49.9
+
+.PHONY: timing-sim-selftest
+timing-sim-selftest: $(TIMING_DIR)/slow_1p08V_125C.sdf $(TIMING_DIR)/files.f $(TIMING_DIR)/chains.f | check-commands
+	@rm -f $(TIMING_DIR)/selftest_*
+	$(PYTHON) tests/break_sdf.py $(TIMING_DIR)/slow_1p08V_125C.sdf $(TIMING_BROKEN_SDF) \
+	    --setup $(CHECK_CHAINS) 1 1000 SCD $(TIMING_BROKEN_NS)
+	@if $(MAKE) --no-print-directory timing-selftest-run TIMING_TAG=selftest_; then \
+	    echo "timing-sim-selftest: FAIL, the raised setup limit passed"; exit 1; fi
+	@flop=$$($(PYTHON) tests/break_sdf.py --name $(CHECK_CHAINS) 1 1000); \
+	grep -F "$$flop" $(TIMING_DIR)/selftest_scan_slow_1p08V_125C.tsv | head -2; \
+	grep -qF "$$flop" $(TIMING_DIR)/selftest_scan_slow_1p08V_125C.tsv \
+	    || { echo "timing-sim-selftest: FAIL, no violation on $$flop"; exit 1; }
+	@echo "timing-sim-selftest: pass, the setup violation on chain 1 was found"
+
+.PHONY: timing-selftest-run
+timing-selftest-run:
+	$(call timing_run,scan,slow_1p08V_125C,$(TIMING_BROKEN_SDF))
