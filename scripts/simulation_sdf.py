@@ -55,11 +55,15 @@ def disjoint_pins(lines):
 # checks are left out, so that the models keep zero limits, because a
 # violation would turn the stage unknown where silicon settles to 0 or 1.
 #
+# The kit's scan flop model checks its scan input whatever its scan enable.
+# With scan_en low the mux ignores that pin, so for the mission runs the
+# checks of the pins given by --quiet-pins are left out of every cell.
+#
 # The kit's SRAM models hold a second read path from A_BIST_CLK at a fixed
 # 1 ns, which the Liberty lacks. Both clock pins share one net here, and a
 # simulator takes the shorter of two paths that start on one edge, so every
 # A_CLK to A_DOUT row is repeated for A_BIST_CLK.
-def adjust_cell(lines, quiet, counts):
+def adjust_cell(lines, quiet, quiet_pins, counts):
     instance = next((line.strip()[len("(INSTANCE"):-1].strip() for line in lines
                      if line.strip().startswith("(INSTANCE")), None)
     celltype = next((line for line in lines if line.strip().startswith("(CELLTYPE")), "")
@@ -80,6 +84,16 @@ def adjust_cell(lines, quiet, counts):
         if len(kept) < len(lines):
             counts["quiet"] += 1
             counts["quiet_names"].append(plain(instance))
+        lines = kept
+
+    if quiet_pins:
+        kept = []
+        for line in lines:
+            match = CHECK.match(line)
+            if match and bus(match.group(4)) in quiet_pins:
+                counts["quiet_rows"] += 1
+                continue
+            kept.append(line)
         lines = kept
 
     merged = disjoint_pins(lines)
@@ -107,9 +121,11 @@ def main():
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--quiet", nargs="*", default=[], metavar="PATTERN")
+    parser.add_argument("--quiet-pins", nargs="*", default=[], metavar="PIN")
     args = parser.parse_args()
 
-    counts = {"cells": 0, "macros": 0, "read_rows": 0, "merged": 0, "quiet": 0, "quiet_names": []}
+    counts = {"cells": 0, "macros": 0, "read_rows": 0, "merged": 0, "quiet": 0, "quiet_names": [],
+              "quiet_rows": 0}
     output = []
     block = None
     with open(args.input) as handle:
@@ -124,7 +140,7 @@ def main():
                 block.append(line)
                 if line == " )":
                     try:
-                        output.extend(adjust_cell(block, args.quiet, counts))
+                        output.extend(adjust_cell(block, args.quiet, set(args.quiet_pins), counts))
                     except ValueError as error:
                         print(f"FAIL {args.input}:{number}: {error}")
                         return 1
@@ -143,15 +159,21 @@ def main():
         problems.append("no SRAM read rows")
     if args.quiet and counts["quiet"] == 0:
         problems.append("no instance matches the quiet patterns")
+    if args.quiet_pins and counts["quiet_rows"] == 0:
+        problems.append("no check row of the quiet pins")
     if problems:
         print(f"FAIL {args.input}: {', '.join(problems)}")
         return 1
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(output) + "\n")
+    if args.quiet or args.quiet_pins:
+        left_out = (f"checks of {counts['quiet']} synchronizer stages and {counts['quiet_rows']} rows of "
+                    f"{' '.join(args.quiet_pins) or 'no'} pins left out")
+    else:
+        left_out = "every check kept"
     print(f"{args.output}: {counts['cells']} cells, {counts['read_rows']} read rows of {counts['macros']} SRAMs "
-          f"copied to A_BIST_CLK, {counts['merged']} check rows merged over disjoint windows, "
-          f"checks of {counts['quiet']} synchronizer stages left out")
+          f"copied to A_BIST_CLK, {counts['merged']} check rows merged over disjoint windows, {left_out}")
     return 0
 
 

@@ -54,11 +54,12 @@ SDF = """(DELAYFILE
 """
 
 
-def run(tmp_path, text, quiet=("*/stage1$_DFF_*",)):
+def run(tmp_path, text, quiet=("*/stage1$_DFF_*",), pins=()):
     source = tmp_path / "in.sdf"
     target = tmp_path / "out.sdf"
     source.write_text(text)
-    result = subprocess.run([sys.executable, str(SCRIPT), str(source), str(target), "--quiet", *quiet],
+    options = ["--quiet", *quiet] + (["--quiet-pins", *pins] if pins else [])
+    result = subprocess.run([sys.executable, str(SCRIPT), str(source), str(target), *options],
                             capture_output=True, text=True)
     return result, target
 
@@ -88,6 +89,17 @@ def test_synchronizer_checks_are_left_out(tmp_path):
     assert "(SETUP (posedge D)" not in text
     assert "(IOPATH CLK Q (0.2750::0.2750)" in text
     assert "quiet: u_sync/stage1$_DFF_PN0_" in result.stdout
+
+
+def test_scan_input_checks_are_left_out_on_request(tmp_path):
+    text = SDF.replace("INSTANCE u_sync\\/stage1", "INSTANCE u_reg\\/value").replace("(posedge D)", "(posedge SCD)")
+    result, target = run(tmp_path, text, quiet=(), pins=("SCD",))
+    assert result.returncode == 0, result.stdout
+    assert "(posedge SCD)" not in target.read_text()
+    assert "2 rows of SCD pins left out" in result.stdout
+    result, target = run(tmp_path, text, quiet=())
+    assert result.returncode == 0, result.stdout
+    assert "(SETUP (posedge SCD) (posedge CLK) (0.3180::0.3180))" in target.read_text()
 
 
 def test_pattern_without_match_fails(tmp_path):

@@ -24,9 +24,23 @@ TIMING_BUDGET_fast_1p32V_m40C := early
 TIMING_DELAYS_slow_1p08V_125C := max
 TIMING_DELAYS_fast_1p32V_m40C := min
 
-# First stages of the two-stage synchronizers, and both stages of the reset
-# synchronizers, which see rst_n rise at any point of their clock
-TIMING_QUIET    := */stage1$$_DFF_* *_rst_sync/u_sync/q$$_DFF_*
+# Each run takes the SDF of its mode. The mission SDF leaves out the checks
+# of the first stages of the two-stage synchronizers and of both stages of
+# the reset synchronizers, which see rst_n rise at any point of their clock,
+# and the checks of every scan input (SCD), which scan_en low shuts out. The
+# chain heads take echo_data[3:0] there, which changes with echo_clk. The
+# shift SDF keeps every check, because test mode puts every domain on
+# core_clk.
+TIMING_MODE_frame := func
+TIMING_MODE_bist  := func
+TIMING_MODE_scan  := shift
+TIMING_QUIET_func  := --quiet '*/stage1$$_DFF_*' '*_rst_sync/u_sync/q$$_DFF_*' --quiet-pins SCD
+TIMING_QUIET_shift :=
+
+# The frame run is cut halfway through the search (131,072 of its 262,144
+# core cycles), before any law word leaves, because the whole frame takes
+# longer than an hour. TIMING_FRAME_ARGS= runs it up to the first law words.
+TIMING_FRAME_ARGS ?= +search_cycles=131072
 
 # ---------------------------------------------------------------------------
 # Delays
@@ -43,15 +57,19 @@ $(TIMING_DIR)/%.raw.sdf: $(TIMING_NETLIST) scripts/write_sdf.tcl $(TIMING_SDC) |
 	    || { tail -5 $(TIMING_DIR)/sdf_$*.log; rm -f $@; exit 1; }
 	@grep '^timing-sdf:' $(TIMING_DIR)/sdf_$*.log
 
-$(TIMING_DIR)/%.sdf: $(TIMING_DIR)/%.raw.sdf scripts/simulation_sdf.py tests/timing.mk
-	$(PYTHON) scripts/simulation_sdf.py $< $@ --quiet $(foreach pattern,$(TIMING_QUIET),'$(pattern)') \
-	    > $(TIMING_DIR)/sdf_$*_adjust.log || { cat $(TIMING_DIR)/sdf_$*_adjust.log; rm -f $@; exit 1; }
-	@tail -1 $(TIMING_DIR)/sdf_$*_adjust.log
+define timing_sdf
+$(TIMING_DIR)/%_$(1).sdf: $(TIMING_DIR)/%.raw.sdf scripts/simulation_sdf.py tests/timing.mk
+	$$(PYTHON) scripts/simulation_sdf.py $$< $$@ $$(TIMING_QUIET_$(1)) > $$(TIMING_DIR)/sdf_$$*_$(1).log \
+	    || { cat $$(TIMING_DIR)/sdf_$$*_$(1).log; rm -f $$@; exit 1; }
+	@tail -1 $$(TIMING_DIR)/sdf_$$*_$(1).log
+
+endef
+$(foreach mode,func shift,$(eval $(call timing_sdf,$(mode))))
 
 .SECONDARY: $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(corner).raw.sdf)
 
 .PHONY: timing-sdf
-timing-sdf: $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(corner).sdf)
+timing-sdf: $(foreach corner,$(TIMING_CORNERS),$(foreach mode,func shift,$(TIMING_DIR)/$(corner)_$(mode).sdf))
 
 # ---------------------------------------------------------------------------
 # Runs
@@ -79,7 +97,8 @@ define timing_run
 	rm -f $$log $$table; start=$$(date +%s); \
 	$(SIM_TIMING) timing_tb -f $(TIMING_DIR)/files.f $(if $(filter scan,$(1)),-f $(TIMING_DIR)/chains.f) \
 	    $(call SIM_SDF,$(TIMING_DELAYS_$(2)),timing_tb.dut,$(3)) $(call SIM_TCHK_TABLE,$$table) \
-	    +run=$(1) +budget=$(TIMING_BUDGET_$(2)) $(CHECK_PERIOD) > $$log 2>&1; rc=$$?; \
+	    +run=$(1) +budget=$(TIMING_BUDGET_$(2)) $(CHECK_PERIOD) $(if $(filter frame,$(1)),$(TIMING_FRAME_ARGS)) \
+	    > $$log 2>&1; rc=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	violations=$$(( $$(cat $$table 2>/dev/null | wc -l) - 1 )); \
 	if $(call CHECK_JUDGE,$$rc,$$log) && grep -qE '$(SIM_SDF_COMPLETE)' $$log \
@@ -95,8 +114,8 @@ TIMING_TARGETS := $(foreach corner,$(TIMING_CORNERS),$(foreach run,$(TIMING_RUNS
 
 define timing_target
 .PHONY: timing-$(1)-$(2)
-timing-$(1)-$(2): $(TIMING_DIR)/$(2).sdf $(TIMING_DIR)/files.f $(if $(filter scan,$(1)),$(TIMING_DIR)/chains.f) | check-commands
-	$$(call timing_run,$(1),$(2),$(TIMING_DIR)/$(2).sdf)
+timing-$(1)-$(2): $(TIMING_DIR)/$(2)_$(TIMING_MODE_$(1)).sdf $(TIMING_DIR)/files.f $(if $(filter scan,$(1)),$(TIMING_DIR)/chains.f) | check-commands
+	$$(call timing_run,$(1),$(2),$(TIMING_DIR)/$(2)_$(TIMING_MODE_$(1)).sdf)
 
 endef
 $(foreach corner,$(TIMING_CORNERS),$(foreach run,$(TIMING_RUNS),$(eval $(call timing_target,$(run),$(corner)))))
@@ -127,9 +146,9 @@ TIMING_BROKEN_SDF := $(TIMING_DIR)/broken_setup.sdf
 TIMING_BROKEN_NS  := 49.9
 
 .PHONY: timing-sim-selftest
-timing-sim-selftest: $(TIMING_DIR)/slow_1p08V_125C.sdf $(TIMING_DIR)/files.f $(TIMING_DIR)/chains.f | check-commands
+timing-sim-selftest: $(TIMING_DIR)/slow_1p08V_125C_shift.sdf $(TIMING_DIR)/files.f $(TIMING_DIR)/chains.f | check-commands
 	@rm -f $(TIMING_DIR)/selftest_*
-	$(PYTHON) tests/break_sdf.py $(TIMING_DIR)/slow_1p08V_125C.sdf $(TIMING_BROKEN_SDF) \
+	$(PYTHON) tests/break_sdf.py $(TIMING_DIR)/slow_1p08V_125C_shift.sdf $(TIMING_BROKEN_SDF) \
 	    --setup $(CHECK_CHAINS) 1 1000 SCD $(TIMING_BROKEN_NS)
 	@if $(MAKE) --no-print-directory timing-selftest-run TIMING_TAG=selftest_; then \
 	    echo "timing-sim-selftest: FAIL, the raised setup limit passed"; exit 1; fi

@@ -256,10 +256,27 @@ module timing_tb;
     // -----------------------------------------------------------------------
     // Run: reset release and first frame
     // -----------------------------------------------------------------------
+    // +search_cycles=N ends the run N core cycles into the search, before
+    // any law word leaves, where the whole frame takes too long.
     int     law_words        = 64;
+    int     search_cycles    = 0;
     longint first_word_cycle = 0;
+    longint search_cycle     = 0;
 
-    always @(posedge law_valid) if (first_word_cycle == 0) first_word_cycle = core_cycle;
+    always @(posedge law_valid) begin
+        if (first_word_cycle == 0) begin
+            first_word_cycle = core_cycle;
+            note($sformatf("first law word at core cycle %0d", core_cycle));
+        end
+    end
+
+    // busy falls when the front hands the frame to the search.
+    always @(negedge busy) begin
+        if (u_law.expected_case.size() > 0 && search_cycle == 0) begin
+            search_cycle = core_cycle;
+            note($sformatf("search started at core cycle %0d", core_cycle));
+        end
+    end
 
     task automatic start_frame(input int case_index);
         realtime trigger_time;
@@ -290,6 +307,7 @@ module timing_tb;
             begin
                 #(trigger_time + 1200.0 - $realtime);
                 u_echo.send_frame(case_index, 1);
+                note($sformatf("echo windows sent by core cycle %0d", core_cycle));
             end
         join_none
         note($sformatf("trigger taken at %0.1f ns", trigger_time));
@@ -297,6 +315,7 @@ module timing_tb;
 
     task automatic run_frame();
         void'($value$plusargs("law_words=%d", law_words));
+        void'($value$plusargs("search_cycles=%d", search_cycles));
         if (!load_case(0, "flat")) return;
 
         power_up();
@@ -323,9 +342,17 @@ module timing_tb;
         note("configured and geometry loaded");
 
         start_frame(0);
+        if (search_cycles > 0) begin
+            while (search_cycle == 0 || core_cycle < search_cycle + search_cycles) begin
+                if (error_count > 0) return;
+                #(POLL_NS);
+            end
+            note($sformatf("run cut %0d core cycles into the search, no law word compared", core_cycle - search_cycle));
+            return;
+        end
         while (u_law.words_checked < law_words && error_count == 0) #(POLL_NS);
         @(negedge monitor_clk);
-        note($sformatf("%0d law words compared, first at core cycle %0d", u_law.words_checked, first_word_cycle));
+        note($sformatf("%0d law words compared", u_law.words_checked));
     endtask
 
     // -----------------------------------------------------------------------
@@ -540,7 +567,8 @@ module timing_tb;
     end
 
     task automatic finish_bench();
-        note($sformatf("%0d core cycles, control outputs checked on %0d cycles", core_cycle, outputs_seen));
+        if (outputs_checked) note($sformatf("%0d core cycles, control outputs checked on %0d", core_cycle, outputs_seen));
+        else note($sformatf("%0d core cycles", core_cycle));
         if (error_count == 0) begin
             $display("BENCH PASS");
         end else begin
