@@ -264,7 +264,7 @@ module timing_tb;
     longint search_cycle     = 0;
 
     always @(posedge law_valid) begin
-        if (first_word_cycle == 0) begin
+        if (monitor_on && first_word_cycle == 0) begin
             first_word_cycle = core_cycle;
             note($sformatf("first law word at core cycle %0d", core_cycle));
         end
