@@ -38,6 +38,10 @@ SIM_TCHK_TABLE    = -tchk_report $(1) -tchk_report_limit 100
 SIM_SDF_COMPLETE := ^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\); INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, 0 unresolved\); TIMINGCHECK ([0-9]+) \(\3 applied\);.* parse errors 0;.* 0 infeasible$$
 SIM_TCHK_CLEAN   := ^\[tchk\] timing checks \(notifier x-injection ON, unit 1ps\): 0 violation\(s\)
 
+# Delays for simulation: the router writes the reset and set arcs, which
+# its timing leaves out, as 0 unless it is asked to work them out.
+PNR_SDF_FLAGS    := -compute_unused_arcs
+
 # Messages of the router for a constraint that matches no object
 PNR_UNMATCHED := \[WARNING STA-0(36[0-9]|47[0-9])\]
 
