@@ -48,7 +48,7 @@ if {$unannotated > $ports || $partial > 0} {
 # ---------------------------------------------------------------------------
 # Delays
 # ---------------------------------------------------------------------------
-# Reset and set arcs are left out of timing, and would be written as 0
-# without -compute_unused_arcs.
-write_sdf -no_timestamp -compute_unused_arcs -digits 4 $output
+# SDF_FLAGS holds what the router needs to write the reset and set arcs,
+# which timing leaves out.
+write_sdf -no_timestamp -digits 4 {*}$::env(SDF_FLAGS) $output
 puts [format "timing-sdf: %s written for %s, %d of %d ports unannotated" $output $corner $unannotated $ports]

@@ -2,9 +2,10 @@
 # timing.mk   Timing simulation of the layout netlist
 # ---------------------------------------------------------------------------
 # Included by the top Makefile after tests/checks.mk. Needs SIM_TIMING,
-# SIM_SDF, SIM_TCHK_TABLE, SIM_SDF_COMPLETE and SIM_TCHK_CLEAN from the tools
-# include, VIEW_LIBS_* from flow/views.mk, and the netlist rule, CHECK_*
-# settings and TB_* file lists of tests/checks.mk and tb/tb.mk.
+# SIM_SDF, SIM_TCHK_TABLE, SIM_SDF_COMPLETE, SIM_TCHK_CLEAN and
+# PNR_SDF_FLAGS from the tools include, VIEW_LIBS_* from flow/views.mk, and
+# the netlist rule, CHECK_* settings and TB_* file lists of tests/checks.mk
+# and tb/tb.mk.
 
 TIMING_DIR      := $(CHECK_DIR)/timing
 TIMING_NETLIST  ?= $(CHECK_NETLIST)
@@ -51,7 +52,7 @@ $(TIMING_DIR)/%.raw.sdf: $(TIMING_NETLIST) scripts/write_sdf.tcl $(TIMING_SDC) |
 	@test -s $(TIMING_SIGNOFF)/parasitics/$*.spef || { echo "FAIL: $(TIMING_SIGNOFF)/parasitics/$*.spef is missing"; exit 1; }
 	@test -n "$(VIEW_LIBS_$*)" || { echo "FAIL: no libraries listed for corner $*"; exit 1; }
 	@mkdir -p $(@D)
-	SDF_CORNER=$* SDF_FILE=$@ SDF_LIBS="$(VIEW_LIBS_$*)" SDF_NETLIST=$(TIMING_NETLIST) SDF_TOP=$(TOP) \
+	SDF_CORNER=$* SDF_FILE=$@ SDF_LIBS="$(VIEW_LIBS_$*)" SDF_NETLIST=$(TIMING_NETLIST) SDF_TOP=$(TOP) SDF_FLAGS="$(PNR_SDF_FLAGS)" \
 	    SDF_SPEF=$(TIMING_SIGNOFF)/parasitics/$*.spef SDF_SDC=$(TIMING_SDC) \
 	    $(PNR) scripts/write_sdf.tcl > $(TIMING_DIR)/sdf_$*.log 2>&1 \
 	    || { tail -5 $(TIMING_DIR)/sdf_$*.log; rm -f $@; exit 1; }
