@@ -40,7 +40,8 @@ TIMING_QUIET_shift :=
 
 # The frame run is cut halfway through the search (131,072 of its 262,144
 # core cycles), before any law word leaves, because the whole frame takes
-# longer than an hour. TIMING_FRAME_ARGS= runs it up to the first law words.
+# about an hour or more, with the machine's load. TIMING_FRAME_ARGS= runs
+# it up to the first law words.
 TIMING_FRAME_ARGS ?= +search_cycles=131072
 
 # ---------------------------------------------------------------------------
