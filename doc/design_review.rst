@@ -11,7 +11,8 @@ BEIGEL-FLP Design Review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan and the
-requirements added cases S1 to S5. Each finding that held is listed in the
+requirements added cases S1 to S5, and a reading of release 1.0 as a tapeout
+hand-off added T1 to T4. Each finding that held is listed in the
 table below with its failing case, its severity, the fix and the test or run
 that covers it.
 
@@ -57,6 +58,18 @@ that covers it.
    S5   the reference and sign of the relative delays were undefined        medium    exact formula: the element with the longest path is the     reference model, workload laws against the model
                                                                                       reference at 0, the others are delayed by the difference,
                                                                                       with rounding and saturation stated
+   T1   the kit's extra rules and antenna deck were never run on the GDS:   high      pad straps drawn at most 25 um wide, close dense fill       sign-off drc with the extra rules, make
+        run 008 held 226 fill space (MxFil.b) and 6 slit (Slt.c)                      squares thinned, the router's decap cells replaced by       check-antenna on the final GDS
+        markers, and 6 antenna markers on a decap cell that the router                fill, extra rules in every sign-off run
+        placed beside a diode
+   T2   the timing models read the law port's hold 9.1 ns and the setup     high      models generated from flat figures: the law port against    views-ports fails on any figure better than
+        of rst_n and trigger 1.6 and 2.1 ns better than flat timing                   law_clk, irq and busy with the clock latency, no arc on     flat timing, views-selftest
+                                                                                      rst_n and trigger
+   T3   power and drop were taken at the typical corner only, and the       medium    power at all three corners, drop and current density at     make power-corners
+        fast corner draws 81 mA a rail against 72.5 mA                                the fast corner against the limits
+   T4   the final netlist was never simulated with cell and wire delays     medium    SDF at the slow and fast corners from sign-off's            make timing-sim
+                                                                                      parasitics, runs that fail on a timing check, an unknown
+                                                                                      or a wrong result
    ===  ==================================================================  ========  ==========================================================  ================================================
 
 The formula of S5 is the one this specification fixes. It still has to be

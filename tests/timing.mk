@@ -38,11 +38,11 @@ TIMING_MODE_scan  := shift
 TIMING_QUIET_func  := --quiet '*/stage1$$_DFF_*' '*_rst_sync/u_sync/q$$_DFF_*' --quiet-pins SCD
 TIMING_QUIET_shift :=
 
-# The frame run is cut halfway through the search (131,072 of its 262,144
-# core cycles), before any law word leaves, because the whole frame takes
-# about an hour or more, with the machine's load. TIMING_FRAME_ARGS= runs
-# it up to the first law words.
-TIMING_FRAME_ARGS ?= +search_cycles=131072
+# The frame run goes up to the first law words that leave the chip, about
+# an hour at each corner with four runs side by side. For a shorter run,
+# TIMING_FRAME_ARGS=+search_cycles=131072 cuts it halfway through the search
+# (131,072 of its 262,144 core cycles), before any law word leaves.
+TIMING_FRAME_ARGS ?=
 
 # ---------------------------------------------------------------------------
 # Delays
