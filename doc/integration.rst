@@ -54,52 +54,72 @@ power-up was specified or checked.
 2.2 Core supply current
 -----------------------
 
-Sign-off measured 106.85 mW in the peak window of the sustained workload,
-the 40 us after its third trigger, in which a search, the readout of the frame
-before it and the capture of the frame after it all run. The core logic and
-macros draw 86.96 mW of it (21.55 mW in the clock network and 4.34 mW in
-the macros), and the pads 19.88 mW. At 1.20 V the core draws 72.50 mA, an
-average of 14.5 mA for each of the five VDD and five VSS pads.
+The figures of this section come from run 009, the working run of release
+1.0.1 (BEIGEL-FLP Run 009 record), whose layout differs from run 008's in
+its pad straps and fill. Sign-off measured 106.83 mW in the peak window of
+the sustained workload, the 40 us after its third trigger, in which a
+search, the readout of the frame before it and the capture of the frame
+after it all run. The core logic and macros draw 86.95 mW of it, and the
+pads 19.88 mW. The same window was analysed at the slow and fast corners by
+``make power-corners``, each in a run of the sign-off command's power and
+grid checks alone, with the same activity. The supply currents of the three
+corners are listed below.
 
-The static grid analysis of sign-off feeds the core grid at the ten pads. The
-current that it finds at each pad connection is listed below.
+.. table:: Core supply in the peak window by corner
+
+   ================================  ===============  ===============  ===============
+   Figure                            slow, 1.08 V     typ, 1.20 V      fast, 1.32 V
+   ================================  ===============  ===============  ===============
+   power, whole chip                 87.17 mW         106.83 mW        130.84 mW
+   core cells and macros             70.82 mW         86.95 mW         106.98 mW
+   of it in the SRAM macros          3.63 mW          4.34 mW          6.13 mW
+   of it in the clock network        17.24 mW         21.54 mW         26.72 mW
+   pads                              16.35 mW         19.88 mW         23.86 mW
+   current of each core rail         65.6 mA          72.5 mA          81.0 mA
+   worst static drop                 0.48% (5.16 mV)  0.48% (5.71 mV)  0.48% (6.35 mV)
+   ================================  ===============  ===============  ===============
+
+The fast corner draws the most core current, 81.0 mA a rail at the peak and
+101.3 mA at 1.25 times it. The static grid analysis of sign-off feeds the
+core grid at the ten pads. The current that it finds at each pad connection
+is listed below for the three corners.
 
 .. table:: Core supply pads in the peak window
 
-   ===  =====  ===  =====================================  ============
-   Pin  Edge   Net  Pad instance                           Current (mA)
-   ===  =====  ===  =====================================  ============
-   8    south  VDD  ``g_pad_vdd[0].u_pad/g_vdd.u_cell``    29.47
-   9    south  VSS  ``g_pad_vss[0].u_pad/g_vss.u_cell``    26.96
-   36   east   VDD  ``g_pad_vdd[1].u_pad/g_vdd.u_cell``    13.51
-   37   east   VSS  ``g_pad_vss[1].u_pad/g_vss.u_cell``    14.08
-   44   north  VSS  ``g_pad_vss[2].u_pad/g_vss.u_cell``    7.79
-   45   north  VDD  ``g_pad_vdd[2].u_pad/g_vdd.u_cell``    9.86
-   46   north  VSS  ``g_pad_vss[3].u_pad/g_vss.u_cell``    8.58
-   47   north  VDD  ``g_pad_vdd[3].u_pad/g_vdd.u_cell``    9.67
-   52   west   VDD  ``g_pad_vdd[4].u_pad/g_vdd.u_cell``    9.95
-   53   west   VSS  ``g_pad_vss[4].u_pad/g_vss.u_cell``    15.05
-   ===  =====  ===  =====================================  ============
+   ===  =====  ===  =====================================  ======  ======  ======
+   Pin  Edge   Net  Pad instance                           slow    typ     fast
+                                                           (mA)    (mA)    (mA)
+   ===  =====  ===  =====================================  ======  ======  ======
+   8    south  VDD  ``g_pad_vdd[0].u_pad/g_vdd.u_cell``    26.22   28.94   32.27
+   9    south  VSS  ``g_pad_vss[0].u_pad/g_vss.u_cell``    24.38   26.92   30.01
+   36   east   VDD  ``g_pad_vdd[1].u_pad/g_vdd.u_cell``    12.47   13.77   15.39
+   37   east   VSS  ``g_pad_vss[1].u_pad/g_vss.u_cell``    12.77   14.11   15.77
+   44   north  VSS  ``g_pad_vss[2].u_pad/g_vss.u_cell``    7.07    7.81    8.74
+   45   north  VDD  ``g_pad_vdd[2].u_pad/g_vdd.u_cell``    8.96    9.91    11.09
+   46   north  VSS  ``g_pad_vss[3].u_pad/g_vss.u_cell``    7.69    8.51    9.59
+   47   north  VDD  ``g_pad_vdd[3].u_pad/g_vdd.u_cell``    8.72    9.65    10.89
+   52   west   VDD  ``g_pad_vdd[4].u_pad/g_vdd.u_cell``    9.21    10.17   11.41
+   53   west   VSS  ``g_pad_vss[4].u_pad/g_vss.u_cell``    13.66   15.09   16.93
+   ===  =====  ===  =====================================  ======  ======  ======
 
 A pad's current is the current that leaves its bond pad, summed over the
 grid resistors on every layer that cross the pad's edge. The five pads of
-each net add up to its 72.50 mA. The split is uneven: the south pads,
-nearest the geometry table and the search logic, carry 37% to 41% of their
-net's current, and each of the others 11% to 21%. The specification's
-estimate of 22 mA for each VDD pad (BEIGEL-FLP Specification, section 11)
-assumed an even split. The specification sets its grid limits at 1.25 times
-the peak workload, and at that scale the south VDD pad carries 36.8 mA. All
-pad connections stay within the specification's current density limit; the
+each net add up to its rail current. The split is uneven and the same at
+every corner: the south pads, nearest the geometry table and the search
+logic, carry 37% to 40% of their net's current, and each of the others 11%
+to 21%. The specification's estimate of 22 mA for each VDD pad
+(BEIGEL-FLP Specification, section 11) assumed an even split. The
+specification sets its grid limits at 1.25 times the peak workload, and at
+that scale the south VDD pad carries 40.3 mA at the fast corner. All pad
+connections stay within the specification's current density limit; the
 worst is a single TopVia2 cut between a VSS pad connection and the ring, at
-24.5% of the LEF limit (30.6% at 1.25 times; BEIGEL-FLP Power Integrity,
-section 4). The static drop is 0.46% (5.54 mV) on VDD and 0.47% (5.70 mV) on
-VSS, against the specification's limit of 1.6%.
+35.1% of the LEF limit at the fast corner (43.9% at 1.25 times; BEIGEL-FLP
+Power Integrity, section 4).
 
-These figures rest on the typical corner alone. Glitch power is left out,
-because the switching activity comes from a simulation without cell delays.
-The grid analysis is static, with ideal supplies at the pads, and leaves out
-the current of the pad cells. Neither the slow nor the fast corner was
-analysed, and no dynamic drop was computed.
+Glitch power is left out, because the switching activity comes from a
+simulation without cell delays. The grid analysis is static, with ideal
+supplies at the pads, and leaves out the current of the pad cells. No
+dynamic drop was computed.
 
 2.3 IO supply current
 ---------------------

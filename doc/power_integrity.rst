@@ -12,13 +12,17 @@ BEIGEL-FLP Power Integrity
 The core of BEIGEL-FLP is fed by five VDD and five VSS pads through a ring
 on TopMetal1 and TopMetal2, a mesh of TopMetal1 and TopMetal2 straps, Metal1
 rails and Metal5 straps over the SRAMs (BEIGEL-FLP Specification, section
-11). This sheet gives the static drop of each rail and the DC current density
+11). The north and south pads reach the ring over parallel straps of at
+most 25 um, because the kit wants a slit in top metal wider than 30 um.
+This sheet gives the static drop of each rail and the DC current density
 of every ring, strap, via and pad connection in the peak window of the
-workload. The figures come from the outputs of sign-off run 008, the
-release run of version 1.0 (sign-off version 1.6d), and the final layout of
-that run. They are equal to those of run 007, whose layout run 008 rebuilt.
-The current of each supply pad is given in the BEIGEL-FLP Integration
-Notes, section 2.2.
+workload, at the typical corner and at the fast corner, which draws the
+most core current. The figures come from the outputs of sign-off run 009,
+the working run of release 1.0.1 (sign-off version 1.6d), and the final
+layout of that run: the typical corner from its whole sign-off run, the
+slow and fast corners from runs of its power and grid checks alone (``make
+power-corners``). The current of each supply pad is given in the
+BEIGEL-FLP Integration Notes, section 2.2.
 
 2. Workload
 ===========
@@ -26,23 +30,29 @@ Notes, section 2.2.
 The power window is the 40 us after the third trigger of the sustained
 workload, in which the search, the law readout of the frame before and the
 capture of the frame after all run. Its bounds are the testbench's
-``peak_start_ns`` and ``peak_end_ns`` figures. Power is computed at the
-typical corner (1.20 V, 25 C) in the functional mode with extracted
-parasitics. The figures of the window are listed below.
+``peak_start_ns`` and ``peak_end_ns`` figures. Power is computed in the
+functional mode with extracted parasitics and the same switching activity
+at each corner. The figures of the window are listed below.
 
-.. table:: Peak window of run 008
+.. table:: Peak window of run 009 by corner
 
-   ==================================  ==============
-   Figure                              Value
-   ==================================  ==============
-   window start                        3,255,421 ns
-   window end                          3,295,421 ns
-   power, whole chip                   106.85 mW
-   of it in pads                       19.88 mW
-   core cells and macros               86.96 mW
-   current of each rail at 1.20 V      72.5 mA
-   current at 1.25 times the peak      90.6 mA
-   ==================================  ==============
+   ==================================  ============  ============  ============
+   Figure                              slow          typical       fast
+   ==================================  ============  ============  ============
+   supply, temperature                 1.08 V, 125C  1.20 V, 25C   1.32 V, -40C
+   power, whole chip                   87.17 mW      106.83 mW     130.84 mW
+   of it in pads                       16.35 mW      19.88 mW      23.86 mW
+   core cells and macros               70.82 mW      86.95 mW      106.98 mW
+   of it in SRAM macros                3.63 mW       4.34 mW       6.13 mW
+   of it in the clock network          17.24 mW      21.54 mW      26.72 mW
+   of it in leakage                    0.10 mW       0.02 mW       0.05 mW
+   current of each rail                65.6 mA       72.5 mA       81.0 mA
+   current at 1.25 times the peak      82.0 mA       90.6 mA       101.3 mA
+   ==================================  ============  ============  ============
+
+The window runs from 3,255,421 ns to 3,295,421 ns. The fast corner draws
+the most core current, 12% more than the typical one, and the sections below
+give its figures beside the typical ones.
 
 3. Static Drop
 ==============
@@ -51,29 +61,32 @@ The limit is 2% of the supply on each rail at 1.25 times the peak workload.
 Static drop is linear in current, so this is 1.6% at the peak, and the
 figures at 1.25 times the peak are those at the peak scaled by 1.25. The
 limit is taken on 1.08 V, the lowest supply, which gives 21.6 mV at 1.25
-times the peak and 17.3 mV at the peak. This is tighter than 2% of the
-1.20 V that the analysis runs at. Percentages in the table below are of
-1.20 V, and the core mean is taken over the supply pins of every cell and
-macro inside the core rows.
+times the peak and 17.3 mV at the peak. Percentages in the table below are
+of the corner's own supply, and the core mean is taken over the supply pins
+of every cell and macro inside the core rows.
 
 .. table:: Static drop of each rail
 
-   ====  ================  ================  ==============  ==============  ===================
-   Rail  Worst, peak       Worst, 1.25x      Mean, peak      Mean, 1.25x     Worst pin (um)
-   ====  ================  ================  ==============  ==============  ===================
-   VDD   5.54 mV (0.46%)   6.92 mV (0.58%)   3.76 mV         4.70 mV         1682.8, 903.9
-   VSS   5.70 mV (0.47%)   7.12 mV (0.59%)   3.88 mV         4.85 mV         1524.5, 929.9
-   ====  ================  ================  ==============  ==============  ===================
+   ====  =======  ================  ================  ==============  ==============  ===================
+   Rail  Corner   Worst, peak       Worst, 1.25x      Mean, peak      Mean, 1.25x     Worst pin (um)
+   ====  =======  ================  ================  ==============  ==============  ===================
+   VDD   typical  5.64 mV (0.47%)   7.05 mV (0.59%)   3.84 mV         4.80 mV         1693.4, 903.4
+   VSS   typical  5.71 mV (0.48%)   7.13 mV (0.59%)   3.88 mV         4.86 mV         1524.5, 929.9
+   VDD   fast     6.27 mV (0.47%)   7.84 mV (0.59%)   4.28 mV         5.36 mV         1693.4, 903.4
+   VSS   fast     6.35 mV (0.48%)   7.94 mV (0.60%)   4.33 mV         5.42 mV         1524.5, 929.9
+   ====  =======  ================  ================  ==============  ==============  ===================
 
-Both rails meet the limit, the worse one (VSS) at 33% of it. A cell sees the
-sum of the two drops, which is largest at (1682.8, 906.9) um with 11.01 mV
-(0.92%) at the peak. The limits are per rail, so this sum is not judged.
+Both rails meet the limit at both corners, the worse one (VSS at the fast
+corner) at 37% of it. The slow corner drops 5.16 mV on VSS at the peak. A
+cell sees the sum of the two drops, which is largest at (1679.0, 907.2) um
+with 11.12 mV (0.93%) at the typical corner and 12.37 mV (0.94%) at the fast
+corner. The limits are per rail, so this sum is not judged.
 
-The map below shows the VDD drop at the peak. Each point is the mean drop of
-the cell pins in a 10 um square. Macros are grey, and the squares under them
-take their values from their neighbours only to shade the edges. Pad cells
-are light grey with the five VDD pads dark, and the red cross marks the
-worst pin.
+The map below shows the VDD drop at the peak at the typical corner. Each
+point is the mean drop of the cell pins in a 10 um square. Macros are grey,
+and the squares under them take their values from their neighbours only to
+shade the edges. Pad cells are light grey with the five VDD pads dark, and
+the red cross marks the worst pin.
 
 .. image:: ir_drop.png
    :width: 600
@@ -103,39 +116,43 @@ record of the grid:
 
 Current through the metal of a via stack, or through a fill patch between two
 vias, is judged on the width of that metal alone. The worst shape of each
-kind over both rails is listed below, as shares of the LEF limit.
+kind over both rails is listed below, as shares of the LEF limit, at the
+typical corner and at the fast corner.
 
 .. table:: Worst current density of each kind of shape
 
-   =================  =========  ===  ===============  ==========  ===========  ===============
-   Shape              Layer      Net  Worst at peak    LEF, peak   LEF, 1.25x   Place (um)
-   =================  =========  ===  ===============  ==========  ===========  ===============
-   core ring          TopMetal1  VSS  0.264 mA/um      1.8%        2.2%         2599.8, 2086.6
-   core ring          TopMetal2  VDD  0.821 mA/um      5.1%        6.4%         1367.5, 330.3
-   straps             TopMetal1  VDD  0.758 mA/um      5.1%        6.3%         1332.8, 331.3
-   straps             TopMetal2  VSS  0.441 mA/um      2.8%        3.4%         346.2, 2088.9
-   SRAM straps        Metal5     VDD  0.114 mA/um      5.7%        7.1%         1324.7, 443.5
-   pad connections    TopMetal1  VSS  0.392 mA/um      2.6%        3.3%         1497.5, 318.0
-   pad connections    TopMetal2  VDD  0.359 mA/um      2.2%        2.8%         1335.0, 289.0
-   pad connections    TopVia2    VSS  2.451 mA/cut     24.5%       30.6%        1494.0, 343.3
-   rails              Metal1     VSS  0.210 mA/um      21.0%       26.3%        2562.7, 1050.8
-   vias               Via1       VSS  0.0099 mA/cut    2.5%        3.1%         375.2, 1383.5
-   vias               Via2       VDD  0.0054 mA/cut    1.3%        1.7%         1433.6, 1394.8
-   vias               Via3       VDD  0.0054 mA/cut    1.3%        1.7%         1433.6, 1394.8
-   vias               Via4       VDD  0.0122 mA/cut    3.0%        3.8%         1334.8, 441.3
-   vias               TopVia1    VDD  0.0478 mA/cut    3.4%        4.3%         1332.8, 441.3
-   vias               TopVia2    VSS  0.248 mA/cut     2.5%        3.1%         1484.0, 345.3
-   via stack metal    TopMetal1  VSS  0.470 mA/um      3.1%        3.9%         309.0, 2059.6
-   =================  =========  ===  ===============  ==========  ===========  ===============
+   =================  =========  ===  ===============  ========  ========  ========  ===============
+   Shape              Layer      Net  Worst, typical   typical   fast      fast      Place (um)
+                                      at peak          peak      peak      1.25x
+   =================  =========  ===  ===============  ========  ========  ========  ===============
+   core ring          TopMetal1  VSS  0.265 mA/um      1.8%      2.0%      2.5%      2599.8, 2086.6
+   core ring          TopMetal2  VDD  0.791 mA/um      4.9%      5.5%      6.9%      1367.5, 330.3
+   straps             TopMetal1  VDD  0.736 mA/um      4.9%      5.5%      6.8%      1332.8, 331.3
+   straps             TopMetal2  VSS  0.442 mA/um      2.8%      3.1%      3.9%      346.2, 2088.9
+   SRAM straps        Metal5     VDD  0.111 mA/um      5.6%      6.2%      7.7%      1324.7, 443.5
+   pad connections    TopMetal1  VSS  0.859 mA/um      5.7%      6.4%      8.0%      1469.2, 318.0
+   pad connections    TopMetal2  VDD  0.638 mA/um      4.0%      4.4%      5.6%      1335.0, 286.5
+   pad connections    TopVia2    VSS  3.148 mA/cut     31.5%     35.1%     43.9%     1469.3, 343.3
+   rails              Metal1     VSS  0.208 mA/um      20.8%     23.1%     28.9%     2562.7, 1050.8
+   vias               Via1       VDD  0.0103 mA/cut    2.6%      2.8%      3.5%      1030.4, 1848.4
+   vias               Via2       VDD  0.0055 mA/cut    1.4%      1.5%      1.9%      1937.6, 1893.8
+   vias               Via3       VDD  0.0055 mA/cut    1.4%      1.5%      1.9%      1937.6, 1893.8
+   vias               Via4       VDD  0.0119 mA/cut    3.0%      3.3%      4.1%      1334.8, 441.3
+   vias               TopVia1    VDD  0.0467 mA/cut    3.3%      3.7%      4.6%      1332.8, 441.3
+   vias               TopVia2    VSS  0.248 mA/cut     2.5%      2.8%      3.5%      1484.0, 345.3
+   via stack metal    TopMetal1  VSS  0.471 mA/um      3.1%      3.5%      4.4%      309.0, 2059.6
+   =================  =========  ===  ===============  ========  ========  ========  ===============
 
-Of 1,007,999 wire segments and vias, none is over the limit. The worst is a
-single-cut TopVia2 of the strap onto the VSS ring at the south VSS pad, at
-30.6% of the LEF limit at 1.25 times the peak; these straps use single-cut
-vias, each judged alone. A Metal1 rail beside the east side of the ring
-follows at 26.3%, and every other kind stays under 10%. The stack metal
-figure is that of a via's TopMetal1 enclosure under a pad connection, which
-lies on the pad cell's wider TopMetal1 rail, so the true density there is
-lower.
+Of 1,008,789 wire segments and vias, none is over the limit at any corner.
+The worst is a single-cut TopVia2 of a strap onto the VSS ring at the south
+VSS pad, at 43.9% of the LEF limit at 1.25 times the peak of the fast
+corner; these straps use single-cut vias, each judged alone. It carried
+24.5% at the typical peak in run 008, before the wide straps were split
+into straps of at most 25 um, which gave each of them fewer cuts. A Metal1
+rail beside the east side of the ring follows at 28.9%, and every other
+kind stays under 10%. The stack metal figure is that of a via's TopMetal1
+enclosure under a pad connection, which lies on the pad cell's wider
+TopMetal1 rail, so the true density there is lower.
 
 5. Not Covered
 ==============
@@ -144,13 +161,14 @@ The analysis leaves out the following:
 
 * Metal inside pad cells, bond pads and macros, which belongs to their own
   views. Its connections are counted but not judged. The largest currents
-  are 19.35 mA on TopMetal2 in the pad cells of VDD, 21.17 mA on TopMetal2 in
-  the bond pads of VSS and 13.63 mA on TopMetal1 in the pad cells of VDD.
-* The pads' own current (19.88 mW), which does not enter the drop.
+  are 10.12 mA on TopMetal2 in the pad cells, 22.19 mA on TopMetal2 in the
+  bond pads and 7.38 mA on TopMetal1 in the pad cells, at the fast corner.
+* The pads' own current (19.88 mW typical, 23.86 mW fast), which does not
+  enter the drop.
 * The IO supplies IOVDD and IOVSS, which feed no core cell.
 * Dynamic drop. The drop is static, at the mean current of the window, with
   ideal supplies at the bond pads and no package or bond wire.
-* The slow and fast corners. Power is that of the typical corner alone.
+* Power in the shift and bist modes, and outside the peak window.
 
 6. Reproduction
 ===============
@@ -162,4 +180,7 @@ holds, and writes ``power_integrity.txt`` and ``ir_drop.png`` to the
 ``CHECK_EM_DEF`` select another run. The target fails on a rail or a shape
 over its limit and on a missing or unreadable input.
 ``make power-report-selftest`` shows it failing on a voltage file with a
-short row and on a missing drop log.
+short row and on a missing drop log. ``make power-corners`` runs the
+sign-off command's power and grid checks alone at the slow and fast corners,
+each into a folder of its own, and the power report on each (``make -j2``
+runs the two side by side, about 25 minutes).

@@ -12,12 +12,15 @@ fast corners (hold). Slack comes from estimated parasitics up to global
 route and from extraction after detailed route. Overflow is the global
 router's count of gcell edges over their reduced capacity, all of which
 still had free tracks. Area is cells and macros over the core. Each record
-file tells what the run decided. ``signoff.csv`` holds the main figures of
+file tells what the run decided. ``signoff.csv`` held the main figures of
 run 007 as the sign-off command wrote them with ``--record`` in the whole
 run of ``make signoff`` from a clean checkout. Run 008, the release of
 version 1.0, rebuilt the layout of run 007 from a clean checkout of the
 release commit; its ``--record`` wrote the same figures, and its release
-run compared its figures with them.
+run compared its figures with them. Run 009 rebuilt the chip with the
+kit's extra DRC rules in sign-off and the fixes that they called for, and
+its ``--record`` wrote the figures that ``signoff.csv`` now holds. From
+run 009 on, the DRC column counts the extra rules too.
 
 .. table:: Runs by stage
 
@@ -47,4 +50,6 @@ run compared its figures with them.
    007  ECO, shift        +7.314      0            +0.099      n/a         0          53.6%  007
    007  sign-off          +0.428      0            +0.084      n/a         0          53.6%  007
    008  sign-off          +0.428      0            +0.084      n/a         0          53.6%  008
+   008  extra DRC rules   n/a         n/a          n/a         n/a         226        53.6%  009
+   009  sign-off          +0.416      0            +0.075      n/a         0          53.6%  009
    ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========
