@@ -24,6 +24,10 @@ off. They equal the views of run 007 but for the time stamps of the GDS and
 the SPEF files, and every read-back gave the same figures. The timing
 models were since generated again from the final database of run 008 with
 the arcs of section 3, and the other views of that build are unchanged.
+The whole set was also written and read back from the final database of
+run 009, the working run of release 1.0.1, whose layout differs in its pad
+straps and fill; every read-back passed there (BEIGEL-FLP Run 009 record,
+section 5).
 
 .. table:: Hand-off views
 
@@ -193,7 +197,10 @@ and each of 216 port figures of sign-off's timing within 10 ps.
 The figures of each port group are given in the table below, in ns. They
 were timed on the final database of run 008, which the build held, and on
 the models generated from it. Each cell gives the flat figure and the
-figure through the model, the worst of the group for both.
+figure through the model, the worst of the group for both. On run 009 the
+same check passed with a least margin of 6 ps. Its figures differ from
+those below, most by tens of picoseconds and the hold of the echo port by
+up to 1.1 ns, and are not tabulated here.
 
 .. table:: Port figures, flat and through the models
 
