@@ -517,10 +517,14 @@ pad ring by abutment.
 The west and east supply pads are joined to the ring by TopMetal2 straps.
 Each north and south supply pad is joined by straps onto its own rail in the
 pad row, TopMetal2 for the outer ring's net and TopMetal1 under the outer
-ring for the inner ring's net, with TopVia2 cuts on the ring. In run 008,
-the release run, the static drop was 0.46% (5.54 mV) on VDD and 0.47%
-(5.70 mV) on VSS in the peak window, and the worst current density 21.0% of
-the LEF limit (BEIGEL-FLP Power Integrity).
+ring for the inner ring's net, with TopVia2 cuts on the ring. A strap is at
+most 25 um wide, and a wider span is drawn as parallel straps 3 um apart,
+because the kit wants a slit in top metal wider than 30 um. In run 009 the
+static drop was 0.47% (5.64 mV) on VDD and 0.48% (5.71 mV) on VSS in the
+peak window at the typical corner, and 0.48% (6.35 mV) at the fast corner,
+which draws the most current. The worst current density was 31.5% of the
+LEF limit at the typical corner and 35.1% at the fast corner, on a
+single-cut TopVia2 at the south VSS pad (BEIGEL-FLP Power Integrity).
 
 Static drop scales with current, so the limit of 2% at 1.25 times the peak
 workload is 1.6% of the supply at the peak workload, 17.3 mV at 1.08 V. The
