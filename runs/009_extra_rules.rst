@@ -42,9 +42,9 @@ The causes were three:
   than 30 um. ``flow/pdn.tcl`` now draws such a span as parallel straps of
   at most 25 um, 3 um apart (19 straps in place of 9).
 - **MxFil.b.** Where routing is dense, the fill script packs squares of 2
-  and 1 um into each gap on a grid of the gap's own. Squares of two gaps
-  that meet at a corner, or of the two packing passes, stood 0.33 to 0.41
-  um apart, against the fill space of 0.42 um. ``scripts/finish_gds.py``
+  and 1 um into each gap on a grid of the gap's own. Squares of two such
+  grids stood 0.33 to 0.41 um apart, side by side or corner to corner,
+  against the fill space of 0.42 um. ``scripts/finish_gds.py``
   now drops the smaller squares of every pair closer than 0.45 um. In four
   tiles of 100 um tried alone, it dropped 2 to 4 squares of 100 to 690.
 - **Antenna.** All six markers (Ant.e and Ant.f on TopMetal1, TopMetal2 and
