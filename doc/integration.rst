@@ -19,13 +19,13 @@ core runs on ``core_clk`` at 117.5 MHz (8.51 ns).
 
 The ports, protocols and registers are specified in the BEIGEL-FLP Interface
 Specification, and the pad order in the BEIGEL-FLP Pinout. The figures in
-these notes come from run 008, the release run of version 1.0 (BEIGEL-FLP
-Run 008 record), at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and
+these notes come from run 010, the release run of version 1.0.1 (BEIGEL-FLP
+Run 010 record), at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and
 fast (1.32 V, -40 °C) corners, unless a section names another source. Run
-008 rebuilt the chip from a clean checkout of the release commit and ran the
-sign-off command on it, once as a sign-off and once with its release bars.
-The pad currents and the port margins were read from that run's sign-off
-outputs by ``make integration-figures``.
+010 rebuilt the chip from a clean checkout of the release commit and ran the
+sign-off command on it, once with its release bars and once as a sign-off
+with the kit's extra DRC rules. The pad currents and the port margins were
+read from that run's sign-off outputs by ``make integration-figures``.
 
 2. Supplies and Pads
 ====================
@@ -55,8 +55,8 @@ power-up was specified or checked.
 -----------------------
 
 The figures of this section come from run 009, the working run of release
-1.0.1 (BEIGEL-FLP Run 009 record), whose layout differs from run 008's in
-its pad straps and fill. Sign-off measured 106.83 mW in the peak window of
+1.0.1 (BEIGEL-FLP Run 009 record), whose layout run 010 rebuilt exactly
+and whose figures run 010 gave again at all three corners. Sign-off measured 106.83 mW in the peak window of
 the sustained workload, the 40 us after its third trigger, in which a
 search, the readout of the frame before it and the capture of the frame
 after it all run. The core logic and macros draw 86.95 mW of it, and the
@@ -138,7 +138,7 @@ edge places two IO supply pairs among the law outputs to hold them down
 ---------------
 
 The 44 signal pads are of the two kinds listed below. Their order is given in
-the BEIGEL-FLP Pinout, section 1, and matches the placed pads of run 008.
+the BEIGEL-FLP Pinout, section 1, and matches the placed pads of run 010.
 
 .. table:: Signal pads
 
@@ -254,12 +254,12 @@ of the law domain taken to its pad, and the law port registers and the pad
 see the same edge. ``spi_clk`` idles low (SPI mode 0). The constraints take
 each input clock at a 50% duty cycle, with a hold uncertainty of 50 ps.
 
-The core was signed off at 117.5 MHz only. In run 008 the setup slack is
-+0.428 ns at the slow corner. The project's clock check measured the
-``core_clk`` tree of the final database over its 9,982 sinks, the 22 macro
-clock pins included. The latest sink is 2.599 ns from the pad pin, within
-the specification's limit of 3.5 ns, and the skew over all sinks is
-0.485 ns against the limit of 0.6 ns. Sign-off timing uses the
+The core was signed off at 117.5 MHz only. In run 010, the release run
+of version 1.0.1, the setup slack is +0.416 ns at the slow corner. The
+project's clock check measured the ``core_clk`` tree of the final database
+over its 9,982 sinks, the 22 macro clock pins included. The latest sink is
+2.496 ns from the pad pin, within the specification's limit of 3.5 ns,
+and the skew over all sinks is 0.381 ns against the limit of 0.6 ns. Sign-off timing uses the
 propagated tree and meets setup and hold with it.
 
 With ``test_mode`` high, ``core_clk`` clocks all domains through the clock
@@ -270,25 +270,25 @@ muxes, and ``echo_clk`` and ``spi_clk`` are not used.
 
 Each port budget counts from the clock edge at its pin. The budgets and the
 worst margin that sign-off found on each in any corner are listed below, from
-the func mode of run 008. The bist mode gives the same figures. The echo
+the func mode of run 010. The bist mode gives the same figures. The echo
 port's setup margin is the smallest of the chip: the worst path of the whole
-sign-off runs from ``echo_data[5]`` to its capture register.
+sign-off runs from an echo port input to its capture register.
 
 .. table:: Port budgets and margins
 
    =================================  ========  =====================================  ===================  ==================
    Ports                              Clock     Budget at the pins                     Setup margin         Hold margin
    =================================  ========  =====================================  ===================  ==================
-   echo_data, echo_valid, echo_first  echo_clk  inputs change 1.0 ns to 4.5 ns after   +0.428 ns (slow)     +1.645 ns (fast)
+   echo_data, echo_valid, echo_first  echo_clk  inputs change 1.0 ns to 4.5 ns after   +0.416 ns (slow)     +2.120 ns (fast)
                                                 the rising edge
-   law_data, law_valid                law_clk   receiver setup 7.7 ns, hold 0 ns       +5.417 ns (slow)     +0.383 ns (fast)
-   spi_mosi                           spi_clk   inputs change 0 ns to 20 ns after the  +21.814 ns (slow)    +1.259 ns (fast)
+   law_data, law_valid                law_clk   receiver setup 7.7 ns, hold 0 ns       +5.378 ns (slow)     +0.378 ns (fast)
+   spi_mosi                           spi_clk   inputs change 0 ns to 20 ns after the  +21.763 ns (slow)    +1.276 ns (fast)
                                                 rising edge
-   spi_cs_n                           spi_clk   as spi_mosi                            +25.487 ns (slow),   +0.398 ns (fast),
+   spi_cs_n                           spi_clk   as spi_mosi                            +25.481 ns (slow),   +0.403 ns (fast),
                                                                                        recovery             removal
-   spi_miso                           spi_clk   host setup 20 ns, hold 0 ns            +21.291 ns (slow)    +2.240 ns (fast)
-   rst_n, trigger                     none      8.51 ns from the pin to the register   +2.956 ns (slow)     not timed
-   irq, busy                          none      8.51 ns from the register to the pin   +2.244 ns (slow)     not timed
+   spi_miso                           spi_clk   host setup 20 ns, hold 0 ns            +21.345 ns (slow)    +2.229 ns (fast)
+   rst_n, trigger                     none      8.51 ns from the pin to the register   +2.353 ns (slow)     not timed
+   irq, busy                          none      8.51 ns from the register to the pin   +2.261 ns (slow)     not timed
    =================================  ========  =====================================  ===================  ==================
 
 The margins give the requirements at the pins below. They are derived from
@@ -300,15 +300,15 @@ and were not timed separately.
    =================================  ==================================================================
    Ports                              Requirement against the rising clock edge at the pins
    =================================  ==================================================================
-   echo_data, echo_valid, echo_first  setup 5.07 ns, hold -0.65 ns
-   spi_mosi                           setup 8.19 ns, hold -1.26 ns
-   spi_cs_n                           falls at least 4.51 ns before the first rising edge of spi_clk
-   law_data, law_valid                change from 0.43 ns to 3.39 ns after law_clk rises
-   spi_miso                           changes from 2.29 ns to 7.21 ns after spi_clk rises
+   echo_data, echo_valid, echo_first  setup 5.08 ns, hold -1.12 ns
+   spi_mosi                           setup 8.24 ns, hold -1.28 ns
+   spi_cs_n                           falls at least 4.52 ns before the first rising edge of spi_clk
+   law_data, law_valid                change from 0.43 ns to 3.43 ns after law_clk rises
+   spi_miso                           changes from 2.28 ns to 7.15 ns after spi_clk rises
    =================================  ==================================================================
 
 A receiver that samples the law port on the next rising edge of ``law_clk``
-thus has 13.63 ns of setup and 0.43 ns of hold at the pins. Board skew
+thus has 13.59 ns of setup and 0.43 ns of hold at the pins. Board skew
 between ``law_clk`` and the data lines adds to these figures and was not
 analysed. ``rst_n`` and ``trigger`` pass synchronizers, and ``trigger`` must
 be high for at least 20 ns and low for at least 20 ns (BEIGEL-FLP Interface
@@ -318,16 +318,17 @@ Specification, section 4). ``irq`` and ``busy`` are registered in
 The outputs that follow ``core_clk`` change at the times below after its
 rising edge at the pin, clock latency included, with the constraints'
 driver on ``core_clk`` and 10 pF on each output. The times are flat timing
-of run 008's final database. ``law_clk`` falls after the rising edge of
-``core_clk`` that ends its high phase.
+of run 010's final database, the earliest and latest of either edge of
+each output. ``law_clk`` falls after the rising edge of ``core_clk`` that
+ends its high phase.
 
 .. table:: Times after the rising edge of core_clk at the pins
 
    ===================  ===============================  ===============================
    Ports                Earliest, fast corner            Latest, slow corner
    ===================  ===============================  ===============================
-   law_clk              3.61 ns rising, 3.26 ns falling  9.64 ns rising, 9.30 ns falling
-   irq, busy            2.76 ns                          8.97 ns
+   law_clk              3.23 ns                          9.53 ns
+   irq, busy            2.77 ns                          8.94 ns
    ===================  ===============================  ===============================
 
 The hand-off timing models hold every port figure of this section as flat
@@ -353,7 +354,7 @@ stopped. The clock gates take ``scan_en`` on their test enable, which keeps
 the gated clocks running while the chains shift.
 
 The four chains are listed below, from the chain list that the scan stage of
-run 008 wrote. A lockup latch joins chain sections on different clock trees.
+run 010 wrote. A lockup latch joins chain sections on different clock trees.
 It holds a place in the list but adds no shift cycle, and a chain of n flops
 needs n shifts.
 
@@ -384,14 +385,14 @@ The scan test enters test mode and shifts in the order below.
 
 The shift mode times every port against ``core_clk`` at the pins. Inputs
 change 0 ns to 10 ns after the rising edge, and outputs are strobed with
-10 ns of setup and 0 ns of hold. The worst margins in shift mode of run 008
-are +9.145 ns of setup (slow corner, ``rst_n`` recovery) and +0.084 ns of
-hold (fast corner, inside the core). At the ports the smallest hold margins
-are +0.231 ns on ``echo_valid``, +0.239 ns on ``trigger``, +0.289 ns on
-``scan_en`` and +0.704 ns on ``echo_data``, the scan inputs among them (fast
-corner).
+10 ns of setup and 0 ns of hold. The worst margins in shift mode of run 010
+are +9.140 ns of setup (slow corner, ``rst_n`` recovery) and +0.075 ns of
+hold (fast corner, between two scan flops of the memory BIST). At the ports
+the smallest hold margins are +0.232 ns on ``trigger``, +0.285 ns on
+``scan_en``, +0.697 ns on ``echo_data`` (the scan inputs) and +0.744 ns on
+``echo_valid`` (fast corner).
 
-The shift test of run 008 passed a walking one and a random word through
+The shift test of run 010 passed a walking one and a random word through
 each chain of the final netlist, without cell delays, and found no wrong bit
 among 7,972 for each chain. The capture cycle is timed in shift mode, but no
 capture pattern was generated or simulated. The fault coverage is not
@@ -456,7 +457,7 @@ Specification, section 5, as listed below.
    =======  ==============  =================================================  ===============================
 
 The memory models of the kit do not read back wrong data. The BIST runs of
-run 008 therefore show the sequencing and the result path, not a detected
+run 010 therefore show the sequencing and the result path, not a detected
 fault. The fail flag was shown on the final netlist with one BIST data input
 of the geometry table macro tied low, which set bit 6. The power drawn during
 the BIST was not measured.
@@ -464,31 +465,35 @@ the BIST was not measured.
 8. Verification Status
 ======================
 
-Run 008 rebuilt the chip from a clean checkout of the release commit, tagged
-``v1.0``, with an empty build folder. The sign-off command (version 1.6d)
-judged it in the func, shift and bist modes at all three corners, first as a
-sign-off and then with its release bars, and the project's own checks, the
-hand-off views and their read-back ran on the same build. Runs 001 to 007
-led up to this layout and are superseded by it. The results that concern
-integration are listed below.
+Run 010 rebuilt the chip from a clean checkout of the release commit, tagged
+``v1.0.1``, with an empty build folder. The sign-off command (version 1.6d)
+judged it in the func, shift and bist modes at all three corners, with its
+release bars and again as a sign-off with the kit's extra DRC rules, and
+the project's own checks, the antenna deck, the timing simulation, the
+corner power runs, the hand-off views and their read-back ran on the same
+build. Runs 001 to 009 led up to this layout and are superseded by it. The
+results that concern integration are listed below.
 
-.. table:: Results of run 008
+.. table:: Results of run 010
 
    =====================================  ===================================  ======================================
    Check                                  Result                               Conditions
    =====================================  ===================================  ======================================
    sign-off verdict                       SIGNOFF PASS                         sign-off and release bars
-   setup slack, all modes and corners     +0.428 ns                            func and bist, slow corner
-   hold slack, all modes and corners      +0.084 ns                            shift, fast corner
+   setup slack, all modes and corners     +0.416 ns                            func and bist, slow corner
+   hold slack, all modes and corners      +0.075 ns                            shift, fast corner
    frame period, sustained workload       2.232 ms (262,310 cycles)            specification's limit 2.5 ms
-   power in the peak window               106.85 mW                            typical corner only
-   static drop                            0.47% (5.70 mV)                      specification's limit 1.6%
-   current density, worst                 21.0% of the LEF limit               Metal1 rail, limit 56%
+   power in the peak window               87.17, 106.83, 130.84 mW             slow, typical, fast corner
+   static drop, 1.25 times the peak       0.60% (7.94 mV)                      fast corner, limit 2%
+   current density, 1.25 times the peak   43.9% of the LEF limit               fast corner, TopVia2, limit 70%
    LVS                                    clean
-   DRC, main rules and density            no marker                            extra rules not run
-   core_clk insertion and skew            2.599 ns and 0.485 ns                slow corner, limits 3.5 and 0.6 ns
+   DRC, main, extra and density rules     no marker
+   kit's antenna deck                     no marker                            final GDS, 31 rules
+   core_clk insertion and skew            2.496 ns and 0.381 ns                slow corner, limits 3.5 and 0.6 ns
    gate-level runs, 9 bench tests         pass on the synthesized and final    without cell delays, 4 start states
                                           netlists
+   timing simulation, final netlist       6 of 6 runs pass                     slow and fast SDF: reset and first
+                                                                               frame, scan shift, memory BIST
    scan shift, 4 chains                   no wrong bit                         final netlist, without cell delays
    memory BIST                            no fail flag                         final netlist, kit memory models
    final netlist against the RTL          proved equal                         equivalence checker
@@ -497,10 +502,7 @@ integration are listed below.
 
 The following were not run:
 
-- the kit's extra DRC rules,
-- gate-level simulation with cell and wire delays,
-- power at the slow and fast corners, in the bist and shift modes, and with
-  glitches,
+- power in the bist and shift modes, and with glitches,
 - a dynamic drop analysis and the current peaks of outputs switching
   together,
 - any analysis of the IO supply,
@@ -512,23 +514,23 @@ measured.
 9. Open Items
 =============
 
-The items below are open at release 1.0 (run 008).
+The items below are open at release 1.0.1 (run 010).
 
 .. table:: Open items
 
    ===  ==================================  ====================================================================
-   No.  Item                                Status at release 1.0
+   No.  Item                                Status at release 1.0.1
    ===  ==================================  ====================================================================
    1    law delay reference and sign        The element with the longest path is the reference at delay 0
                                             (BEIGEL-FLP Specification, section 3.6, and BEIGEL-FLP Design
                                             Review, case S5). The agreement with the owner of the beamformer
                                             FPGA is not recorded.
-   2    hand-off timing models              The Liberty models misstate the law port, irq, busy, rst_n and
-                                            trigger (BEIGEL-FLP Hand-off Views). Take those ports from the
-                                            netlist, SPEF and SDC views.
-   3    kit's extra DRC rules               Not run.
+   2    timing simulation                   The mission runs leave out the checks of the synchronizers' first
+                                            stages and of the scan inputs, and have no derates or clock
+                                            uncertainty. The hold of ``spi_miso`` at the fast corner is not
+                                            checked there.
    ===  ==================================  ====================================================================
 
-Item 2 is closed by the timing models generated since from the final
-database of run 008, whose port figures are true of the pins or pessimistic
-(BEIGEL-FLP Hand-off Views, section 3).
+The hand-off timing models and the kit's extra DRC rules, open at release
+1.0, are closed in 1.0.1 (BEIGEL-FLP Hand-off Views, section 3, and
+BEIGEL-FLP Run 009 record).

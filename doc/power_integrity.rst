@@ -21,8 +21,10 @@ most core current. The figures come from the outputs of sign-off run 009,
 the working run of release 1.0.1 (sign-off version 1.6d), and the final
 layout of that run: the typical corner from its whole sign-off run, the
 slow and fast corners from runs of its power and grid checks alone (``make
-power-corners``). The current of each supply pad is given in the
-BEIGEL-FLP Integration Notes, section 2.2.
+power-corners``). Run 010, the release run of version 1.0.1, rebuilt the
+same layout and gave the same figures at all three corners. The current
+of each supply pad is given in the BEIGEL-FLP Integration Notes, section
+2.2.
 
 2. Workload
 ===========

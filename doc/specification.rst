@@ -422,7 +422,7 @@ pipelines. The derivation from the measured area is given in the table below.
    bond pad, seal-ring offset, pad depth, ring margin     355 um per side
    die                                                    2,940 um square
    pad row per edge                                       2,300 um (28 pad widths)
-   utilization after the swap / placed, run 008           52.99% / 53.6%
+   utilization after the swap / placed, run 010           52.99% / 53.6%
    =====================================================  ================
 
 The RTL is frozen at commit 8fee26a, the last change to ``rtl/``, and the
@@ -482,19 +482,19 @@ below.
 
 A clock gate whose registers stand in groups more than 150 um apart gets a
 copy of the gate at the centre of each group of eight or more before the
-tree is built, so that every gated branch stays local. In run 008, the
-release run, the memory BIST gate and the front end's datapath gate were
-copied once each. The measured tree of run 008 is listed below, over every
-sink with the macro clock pins.
+tree is built, so that every gated branch stays local. In run 010, the
+release run of version 1.0.1, the memory BIST gate and the front end's
+datapath gate were copied once each. The measured tree of run 010 is
+listed below, over every sink with the macro clock pins.
 
-.. table:: core_clk tree of run 008
+.. table:: core_clk tree of run 010
 
    ========  ===============  ===============  ==========
    Corner    Latest sink      Earliest sink    Skew
    ========  ===============  ===============  ==========
-   slow      2.599 ns         2.114 ns         0.485 ns
-   typical   1.681 ns         1.341 ns         0.340 ns
-   fast      1.158 ns         0.899 ns         0.260 ns
+   slow      2.496 ns         2.116 ns         0.381 ns
+   typical   1.584 ns         1.341 ns         0.243 ns
+   fast      1.098 ns         0.899 ns         0.199 ns
    ========  ===============  ===============  ==========
 
 Skew is held to 0.6 ns over every ``core_clk`` sink, macro clock pins
@@ -519,7 +519,7 @@ Each north and south supply pad is joined by straps onto its own rail in the
 pad row, TopMetal2 for the outer ring's net and TopMetal1 under the outer
 ring for the inner ring's net, with TopVia2 cuts on the ring. A strap is at
 most 25 um wide, and a wider span is drawn as parallel straps 3 um apart,
-because the kit wants a slit in top metal wider than 30 um. In run 009 the
+because the kit wants a slit in top metal wider than 30 um. In run 010 the
 static drop was 0.47% (5.64 mV) on VDD and 0.48% (5.71 mV) on VSS in the
 peak window at the typical corner, and 0.48% (6.35 mV) at the fast corner,
 which draws the most current. The worst current density was 31.5% of the

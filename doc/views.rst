@@ -17,42 +17,37 @@ sign-off corners. The timing models are of the func mode, whose constraints
 the bist mode shares, and no model is written for the shift mode.
 
 The files of the set are listed in the table below. The run is the layout
-run whose final database the views were written from. The views of run 008,
-the release run of version 1.0, were written and read back in the clean
-checkout of the release commit d4c6652 (tag ``v1.0``) that run 008 signed
-off. They equal the views of run 007 but for the time stamps of the GDS and
-the SPEF files, and every read-back gave the same figures. The timing
-models were since generated again from the final database of run 008 with
-the arcs of section 3, and the other views of that build are unchanged.
-The whole set was also written and read back from the final database of
-run 009, the working run of release 1.0.1, whose layout differs in its pad
-straps and fill; every read-back passed there (BEIGEL-FLP Run 009 record,
-section 5).
+run whose final database the views were written from. The views of run
+010, the release run of version 1.0.1, were written and read back in the
+clean checkout of the release commit d62cae3 (tag ``v1.0.1``) that run 010
+signed off. The layout of run 010 is that of run 009, so its views give
+the same read-back figures as run 009's. The views of version 1.0 (run 008)
+differ from these in the pad straps, the fill and the timing models.
 
 .. table:: Hand-off views
 
    ===============================  ===============  ==========  ===========================================  ===
    File                             Corner           Mode        Method                                       Run
    ===============================  ===============  ==========  ===========================================  ===
-   beigel_flp.gds                   all              all         final GDS with seal ring and fill, copied    008
-   beigel_flp.lef                   all              all         abstract of the router, used layers blocked  008
-   beigel_flp.v                     all              all         netlist of the router, no supply pins        008
-   beigel_flp.pg.v                  all              all         the same netlist with supply pins            008
-   functional.sdc                   all              func, bist  clocks, port budgets and crossings, copied   008
-   func.sdc                         all              func        sources functional.sdc, copied               008
-   shift.sdc                        all              shift       copied                                       008
-   bist.sdc                         all              bist        sources functional.sdc, copied               008
-   beigel_flp_slow_1p08V_125C.spef  slow_1p08V_125C  all         one extraction, capacitance times 1.12       008
-   beigel_flp_typ_1p20V_25C.spef    typ_1p20V_25C    all         one extraction, capacitance times 1          008
-   beigel_flp_fast_1p32V_m40C.spef  fast_1p32V_m40C  all         one extraction, capacitance times 0.88       008
-   beigel_flp_slow_1p08V_125C.lib   slow_1p08V_125C  func        generated, router's model and flat timing    008
-   beigel_flp_typ_1p20V_25C.lib     typ_1p20V_25C    func        generated, router's model and flat timing    008
-   beigel_flp_fast_1p32V_m40C.lib   fast_1p32V_m40C  func        generated, router's model and flat timing    008
+   beigel_flp.gds                   all              all         final GDS with seal ring and fill, copied    010
+   beigel_flp.lef                   all              all         abstract of the router, used layers blocked  010
+   beigel_flp.v                     all              all         netlist of the router, no supply pins        010
+   beigel_flp.pg.v                  all              all         the same netlist with supply pins            010
+   functional.sdc                   all              func, bist  clocks, port budgets and crossings, copied   010
+   func.sdc                         all              func        sources functional.sdc, copied               010
+   shift.sdc                        all              shift       copied                                       010
+   bist.sdc                         all              bist        sources functional.sdc, copied               010
+   beigel_flp_slow_1p08V_125C.spef  slow_1p08V_125C  all         one extraction, capacitance times 1.12       010
+   beigel_flp_typ_1p20V_25C.spef    typ_1p20V_25C    all         one extraction, capacitance times 1          010
+   beigel_flp_fast_1p32V_m40C.spef  fast_1p32V_m40C  all         one extraction, capacitance times 0.88       010
+   beigel_flp_slow_1p08V_125C.lib   slow_1p08V_125C  func        generated, router's model and flat timing    010
+   beigel_flp_typ_1p20V_25C.lib     typ_1p20V_25C    func        generated, router's model and flat timing    010
+   beigel_flp_fast_1p32V_m40C.lib   fast_1p32V_m40C  func        generated, router's model and flat timing    010
    ===============================  ===============  ==========  ===========================================  ===
 
 The GDS is the file that sign-off read, and its hash is compared with the
-one in sign-off's report. Both netlists hold the 83,699 cells with logic,
-the pads and the eight antenna diodes among them, and leave out the core
+one in sign-off's report. Both netlists hold the 84,549 cells with logic,
+the pads and the nine antenna diodes among them, and leave out the core
 and pad fillers, the corners and the bond pads. The abstract carries the
 signal pins on Metal5 and the supply pins on TopMetal2, as the final DEF
 places them.
@@ -190,51 +185,69 @@ model is compared with a flat figure of the same meaning, as follows:
 
 The check fails where a figure through a model is better than flat
 timing's by any amount, and where a flat figure has none through the model,
-except for an input bounded by a maximum delay alone. On run 008 flat
+except for an input bounded by a maximum delay alone. On run 010 flat
 timing gives sign-off's worst slack within 5 ps in every mode and corner,
-and each of 216 port figures of sign-off's timing within 10 ps.
+and each of 216 port figures of sign-off's timing within 20 ps.
 
-The figures of each port group are given in the table below, in ns. They
-were timed on the final database of run 008, which the build held, and on
-the models generated from it. Each cell gives the flat figure and the
-figure through the model, the worst of the group for both. On run 009 the
-same check passed with a least margin of 6 ps. Its figures differ from
-those below, most by tens of picoseconds and the hold of the echo port by
-up to 1.1 ns, and are not tabulated here.
+The figures of each port are given in the table below, in ns. They were
+timed on the final database of run 010 and on the models generated from
+it. Each cell gives the flat figure and the figure through the model,
+the worst over the port's bits for both. The reference is the clock that
+the figure is measured from, and a bound slack is the slack under the
+chip's maximum delay bound.
 
-.. table:: Port figures, flat and through the models
+.. table:: Port figures, flat and through the models (run 010)
 
-   =================================  ============================  ===============  ===============  ===============
-   Ports                              Figure                        slow             typ              fast
-   =================================  ============================  ===============  ===============  ===============
-   echo_data, echo_valid, echo_first  setup slack                   0.428 / 0.418    2.228 / 2.212    3.227 / 3.217
-   echo_data, echo_valid, echo_first  hold slack                    2.646 / 2.636    1.986 / 1.975    1.646 / 1.636
-   spi_mosi                           setup slack                   21.814 / 21.804  24.360 / 24.344  25.767 / 25.757
-   spi_mosi                           hold slack                    3.080 / 3.069    1.889 / 1.879    1.260 / 1.250
-   spi_cs_n                           setup slack                   25.488 / 25.478  26.653 / 26.637  27.320 / 27.309
-   spi_cs_n                           hold slack                    1.120 / 1.110    0.656 / 0.650    0.400 / 0.390
-   spi_miso                           setup slack                   21.296 / 21.286  24.074 / 24.064  25.482 / 25.472
-   spi_miso                           hold slack                    5.879 / 5.869    3.413 / 3.403    2.241 / 2.231
-   spi_miso                           latest after spi_clk          7.204 / 7.214    4.426 / 4.436    3.018 / 3.028
-   spi_miso                           earliest after spi_clk        5.929 / 5.919    3.463 / 3.453    2.291 / 2.281
-   law_data, law_valid                setup slack                   5.420 / 5.410    6.703 / 6.693    7.388 / 7.378
-   law_data, law_valid                hold slack                    1.595 / 1.585    0.785 / 0.775    0.384 / 0.374
-   law_data, law_valid                latest after core_clk         12.568 / 13.045  7.763 / 8.062    5.235 / 5.450
-   law_data, law_valid                earliest after core_clk       10.763 / 10.285  6.450 / 6.151    4.236 / 4.020
-   law_clk                            latest after core_clk         9.636 / 9.646    5.936 / 5.946    4.009 / 4.020
-   law_clk                            earliest after core_clk       8.361 / 8.351    4.943 / 4.933    3.261 / 3.251
-   irq, busy                          latest after core_clk         8.968 / 8.978    5.534 / 5.544    3.770 / 3.780
-   irq, busy                          earliest after core_clk       7.089 / 7.079    4.171 / 4.161    2.758 / 2.748
-   irq, busy                          slack, 8.51 ns bound          2.246 / -0.170   4.727 / 3.155    5.938 / 4.852
-   rst_n, trigger                     slack, 8.51 ns bound          2.956 / no arc   5.034 / no arc   6.178 / no arc
-   echo_data[3:1] to core_clk         slack, 17.02 ns bound         3.695 / no arc   7.031 / no arc   8.881 / no arc
-   core_clk                           pulse width slack             3.158 / 2.995    3.571 / 3.436    3.826 / 3.720
-   core_clk                           period less least period      0.430 / 0.420    3.506 / 3.496    5.182 / 5.172
-   echo_clk                           pulse width slack             3.952 / 3.817    4.331 / 4.237    4.574 / 4.512
-   echo_clk                           period less least period      4.549 / 4.539    6.618 / 6.608    7.747 / 7.737
-   spi_clk                            pulse width slack             23.971 / 23.844  24.348 / 24.258  24.584 / 24.524
-   spi_clk                            period less least period      43.842 / 43.832  45.630 / 45.620  46.592 / 46.582
-   =================================  ============================  ===============  ===============  ===============
+   ==========  ========================  ===========  ===============  ===============  ===============
+   Port        Figure                    Reference    slow             typ              fast
+   ==========  ========================  ===========  ===============  ===============  ===============
+   busy        latest after clock        core_clk     8.940 / 8.950    5.518 / 5.528    3.761 / 3.771
+   busy        earliest after clock      core_clk     7.593 / 7.583    4.515 / 4.505    2.993 / 2.983
+   busy        bound slack               none         2.262 / -0.143   4.736 / 3.170    5.943 / 4.860
+   core_clk    period less least period  core_clk     0.443 / 0.433    3.518 / 3.508    5.223 / 5.213
+   core_clk    high pulse width slack    core_clk     4.312 / 3.329    4.336 / 3.663    4.310 / 3.892
+   core_clk    low pulse width slack     core_clk     3.164 / 2.996    3.574 / 3.436    3.829 / 3.720
+   echo_clk    period less least period  echo_clk     4.605 / 4.595    6.648 / 6.638    7.753 / 7.743
+   echo_clk    high pulse width slack    echo_clk     5.346 / 5.234    5.240 / 5.176    5.157 / 5.107
+   echo_clk    low pulse width slack     echo_clk     3.950 / 3.816    4.330 / 4.236    4.573 / 4.511
+   echo_data   bound slack               core_clk     3.642 / no arc   6.980 / no arc   8.836 / no arc
+   echo_data   setup slack               echo_clk     0.416 / 0.406    2.222 / 2.206    3.223 / 3.213
+   echo_data   hold slack                echo_clk     3.719 / 3.710    2.703 / 2.693    2.120 / 2.110
+   echo_first  setup slack               echo_clk     0.439 / 0.429    2.278 / 2.263    3.293 / 3.283
+   echo_first  hold slack                echo_clk     4.025 / 4.014    2.832 / 2.822    2.205 / 2.195
+   echo_valid  setup slack               echo_clk     0.562 / 0.551    2.334 / 2.319    3.316 / 3.306
+   echo_valid  hold slack                echo_clk     3.864 / 3.853    2.752 / 2.742    2.168 / 2.158
+   irq         latest after clock        core_clk     8.512 / 8.521    5.232 / 5.242    3.545 / 3.555
+   irq         earliest after clock      core_clk     7.107 / 7.097    4.184 / 4.174    2.768 / 2.758
+   irq         bound slack               none         2.554 / 0.286    4.895 / 3.457    6.046 / 5.076
+   law_clk     latest after clock        law_clk      9.531 / 9.541    5.876 / 5.886    3.977 / 3.987
+   law_clk     earliest after clock      law_clk      8.277 / 8.267    4.896 / 4.886    3.234 / 3.225
+   law_data    latest after clock        law_div_clk  12.502 / 12.980  7.703 / 8.002    5.202 / 5.418
+   law_data    earliest after clock      law_div_clk  10.651 / 10.174  6.386 / 6.087    4.201 / 3.985
+   law_data    setup slack               law_clk      5.380 / 5.370    6.702 / 6.692    7.388 / 7.378
+   law_data    hold slack                law_clk      1.578 / 1.568    0.776 / 0.766    0.379 / 0.369
+   law_valid   latest after clock        law_div_clk  12.203 / 12.680  7.542 / 7.841    5.078 / 5.294
+   law_valid   earliest after clock      law_div_clk  10.719 / 10.242  6.433 / 6.133    4.230 / 4.015
+   law_valid   setup slack               law_clk      5.680 / 5.670    6.864 / 6.854    7.512 / 7.502
+   law_valid   hold slack                law_clk      1.646 / 1.636    0.822 / 0.812    0.408 / 0.398
+   rst_n       bound slack               core_clk     2.353 / no arc   4.636 / no arc   5.891 / no arc
+   rst_n       bound slack               echo_clk     3.375 / no arc   5.294 / no arc   6.349 / no arc
+   rst_n       bound slack               law_div_clk  3.022 / no arc   5.071 / no arc   6.189 / no arc
+   rst_n       bound slack               spi_clk      43.891 / no arc  46.178 / no arc  47.447 / no arc
+   rst_n       bound slack               spi_cs_clk   4.150 / no arc   5.776 / no arc   6.667 / no arc
+   spi_clk     period less least period  spi_clk      43.830 / 43.820  45.624 / 45.614  46.588 / 46.578
+   spi_clk     high pulse width slack    spi_clk      25.325 / 25.227  25.223 / 25.167  25.148 / 25.102
+   spi_clk     low pulse width slack     spi_clk      23.973 / 23.845  24.349 / 24.258  24.584 / 24.525
+   spi_cs_n    setup slack               spi_clk      25.481 / 25.471  26.649 / 26.634  27.318 / 27.308
+   spi_cs_n    hold slack                spi_clk      1.133 / 1.123    0.663 / 0.657    0.404 / 0.394
+   spi_miso    latest after clock        spi_clk      7.151 / 7.161    4.392 / 4.402    2.996 / 3.006
+   spi_miso    earliest after clock      spi_clk      5.906 / 5.896    3.449 / 3.439    2.280 / 2.270
+   spi_miso    setup slack               spi_clk      21.349 / 21.339  24.108 / 24.098  25.504 / 25.494
+   spi_miso    hold slack                spi_clk      5.856 / 5.846    3.399 / 3.389    2.230 / 2.220
+   spi_mosi    setup slack               spi_clk      21.763 / 21.752  24.329 / 24.313  25.747 / 25.736
+   spi_mosi    hold slack                spi_clk      3.111 / 3.101    1.911 / 1.901    1.277 / 1.267
+   trigger     bound slack               core_clk     4.191 / no arc   5.813 / no arc   6.703 / no arc
+   ==========  ========================  ===========  ===============  ===============  ===============
 
 Every figure through a model is worse than flat timing's, most of them by
 the 10 ps margin. The least margin is 6 ps, on the hold of ``spi_cs_n`` at
@@ -252,18 +265,18 @@ transitions, pin capacitances and limits are not compared.
 
 Every view is read back by a tool, and each read-back must fail on a broken
 copy of its view (``make views-selftest`` and ``views-eq-selftest``). The
-read-backs and their results on the views of run 008 are listed in the
+read-backs and their results on the views of run 010 are listed in the
 table below.
 
 .. table:: Read-back of the views
 
    =============  ========================  =====================  ===================================  ==============================================
-   Target         View                      Tool                   Compared with                        Result, run 008
+   Target         View                      Tool                   Compared with                        Result, run 010
    =============  ========================  =====================  ===================================  ==============================================
    views-liberty  three models              router's timer         ports of the final database          44 pins and 80 arcs at each corner
    views-lef      abstract                  router                 die and ports of the final database  2940.00 x 2940.00 um, 48 pins
    views-gds      GDS                       KLayout                die of the final DEF, sign-off hash  top cell beigel_flp, 0,0 to 2940,2940 um
-   views-netlist  supply netlist            router with LEF views  cells and supplies of the database   84,381 cells, every supply pin equal
+   views-netlist  supply netlist            router with LEF views  cells and supplies of the database   84,549 cells, every supply pin equal
    views-timing   netlist, parasitics, SDC  router's timer         sign-off's worst slack               9 mode and corner pairs within 5 ps
    views-ports    models, func.sdc          router's timer         flat port figures of the same kind   none better than flat timing (section 3)
    views-eq       netlist                   equivalence checker    RTL                                  equivalent
@@ -271,11 +284,11 @@ table below.
 
 ``make views`` runs all but the equivalence, which ``make views-check``
 adds. The equivalence runs in ``BUILD/eq`` and needs the synthesis stages
-of ``BUILD``. It held ``scan_en`` and ``test_mode`` at 0 and let the eight
-antenna diodes off as cells that only load a net. Each broken copy failed
-its read-back: a truncated model, abstract, GDS, supply netlist and
-parasitics file each failed to read, and the equivalence checker rejected a
-truncated netlist. The port figures failed on the slow model in place of
-the typical one, whose earliest ``busy`` time was 3.0 ns too late, and on a
-typical model whose late ``irq`` arc was lowered by 50 ps. That
+of ``BUILD``. It held ``scan_en`` and ``test_mode`` at 0 and let the nine
+antenna diodes off as cells that only load a net. In run 009 each broken
+copy failed its read-back: a truncated model, abstract, GDS, supply netlist
+and parasitics file each failed to read, and the equivalence checker
+rejected a truncated netlist. The port figures failed on the slow model in
+place of the typical one, whose earliest ``busy`` time was 3.0 ns too late,
+and on a typical model whose late ``irq`` arc was lowered by 50 ps. That
 model failed on that arc alone, 40 ps too good in rise and fall.

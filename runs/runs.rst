@@ -20,7 +20,10 @@ release commit; its ``--record`` wrote the same figures, and its release
 run compared its figures with them. Run 009 rebuilt the chip with the
 kit's extra DRC rules in sign-off and the fixes that they called for, and
 its ``--record`` wrote the figures that ``signoff.csv`` now holds. From
-run 009 on, the DRC column counts the extra rules too.
+run 009 on, the DRC column counts the extra rules too. Run 010, the
+release of version 1.0.1, rebuilt the layout of run 009 from a clean
+checkout of the release commit, and its release run compared its figures
+with that file.
 
 .. table:: Runs by stage
 
@@ -52,4 +55,5 @@ run 009 on, the DRC column counts the extra rules too.
    008  sign-off          +0.428      0            +0.084      n/a         0          53.6%  008
    008  extra DRC rules   n/a         n/a          n/a         n/a         226        53.6%  009
    009  sign-off          +0.416      0            +0.075      n/a         0          53.6%  009
+   010  sign-off          +0.416      0            +0.075      n/a         0          53.6%  010
    ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========
