@@ -23,6 +23,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tests/checks.mk
 -include tests/timing.mk
+-include tests/power.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis
