@@ -299,7 +299,7 @@ def main():
         reference = figures["power_mw"]
         deviation = total / reference - 1.0
         line = (f"peak total {total:.2f} mW against sign-off's {reference:.2f} mW "
-                f"({deviation:+.2%}, limit {args.tolerance:.0%})")
+                f"({deviation:+.2%}, limit {args.tolerance:.1%})")
         if "pad_power_mw" in figures:
             line += f"; pads {results['peak']['kinds']['pads']:.2f} against {figures['pad_power_mw']:.2f} mW"
         if abs(deviation) > args.tolerance:
