@@ -18,13 +18,13 @@ POWER_THREADS   ?= 1
 POWER_SEED      ?= 1
 POWER_TOLERANCE ?= 0.02
 
-# Sign-off reads the flow platform's copy of the cell Liberty, an older
-# revision whose pin capacitances gave 1.1 mW (1.05%) less switching power at
-# the peak of run 010, with the same internal power. The kit's own is read
-# here.
-POWER_CELL_LIB  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(POWER_CORNER).lib
+# The cells are timed with the flow platform's copy of their Liberty, which
+# sign-off's power check reads too. The kit's newer revision has other pin
+# capacitances and gave 1.1 mW (1.05%) more switching power at the peak of
+# run 010. The cell models come from the same functions in either.
+POWER_CELL_LIB  := $(VIEW_PLATFORM)/lib/sg13g2_stdcell_$(POWER_CORNER).lib
 POWER_PAD_LIB   := $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-POWER_SRAM_LIBS := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(POWER_CORNER).lib \
+POWER_SRAM_LIBS := $(VIEW_PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(POWER_CORNER).lib \
                    $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$(POWER_CORNER).lib
 POWER_LIBS      := $(POWER_CELL_LIB) $(POWER_PAD_LIB) $(POWER_SRAM_LIBS)
 
