@@ -588,3 +588,96 @@ scripts measure what the sign-off command does not: utilization,
 against 56% of the LEF limits, the profile latency (a testbench assertion),
 scan shift through every chain, BIST on the final netlist, and a four-state
 run in which no control output is unknown after reset.
+
+14. Power Recovery
+==================
+
+Release 1.1 lowers the core's power in the peak window by clock gating
+registers that hold their value in most cycles. Function, pinout, outline,
+clocks and frame time stay as in release 1.0.1. The changes are chosen from
+the power breakdown of run 010 at the typical corner (BEIGEL-FLP Run 011
+record), in which the core draws 86.95 mW in the peak window, 61.4 mW of it
+in the clock tree (21.9 mW) and the clock pins of registers (39.5 mW).
+
+14.1 Principle
+--------------
+
+Each new gate is a ``clock_gate`` wrapper on the register group's clock,
+with ``scan_en`` on its test enable as the existing gates have it. Its
+enable is exactly the load condition that the group's registers have in
+release 1.0.1, taken from registers or from logic on registers of the same
+clock. The registers behind the gate load on every gated edge, so the load
+condition moves from the data input into the gate and the enable
+multiplexer of each register goes away. A register behind a gate therefore
+changes at exactly the edges at which it changed before, and holds at
+every other edge, in every mode. In shift mode every gate is open through
+``scan_en``. The asynchronous resets are unchanged.
+
+14.2 Changes
+------------
+
+The gated groups are listed in the table below with the breakdown line
+that motivates each and the saving expected in the peak window. The
+saving is the group's share of its unit's register clock pin and clock
+tree power, less about 10 uW for each new gate.
+
+.. table:: Clock gates of release 1.1
+
+   ====  ===================  ================================  =====================================  =====  ==========================  =========
+   No.   Unit                 Registers                         Enable                                 Gates  Breakdown line, peak        Saving
+   ====  ===================  ================================  =====================================  =====  ==========================  =========
+   G1    law_convert          ``minima[e]``, 64 x 19 bits       ``result_valid[e mod LANES]`` and      64     law conversion, clock pins  7.5 mW
+                                                                ``result_element[e mod LANES] == e``          6.94 mW, clock tree
+                                                                                                              2.96 mW
+   G2    sram_macro           ``rdata``, 64 or 32 bits          ``read_issued``                        11     capture bank, law bank and  4.5 mW
+                                                                                                              table logic, 5.97 mW
+   G3    law_readout          ``fifo_word[i]``, 4 x 64 bits     ``push_entry[i]``                      4      law readout, 2.59 mW        1.5 mW
+   G4    echo_fifo            ``storage[i]``, 8 words           ``write_enable``, not ``full`` and     8      echo capture, 3.79 mW       2.0 mW
+                                                                ``write_binary[2:0] == i``
+   ====  ===================  ================================  =====================================  =====  ==========================  =========
+
+The expected saving is about 15.5 mW, 18% of the core's peak power, against
+the goal of 10% (78.3 mW at most). G1 acts in every window, because the
+minima buffer is written once per element and law and read only during a
+conversion. G2 and G3 act whenever a memory is not read. G4 acts on the
+``echo_clk`` side of the FIFO, whose words are written one in eight write
+cycles during a capture and never between captures.
+
+14.3 Hazards
+------------
+
+- G1: ``result_valid`` and ``result_element`` come from the lanes'
+  ``pass_done`` and ``pass_element`` registers on the search's gated clock,
+  which runs whenever a result can be valid. The gate's clock is
+  ``core_clk`` itself, because the buffer must keep its entries while the
+  search clock is stopped.
+- G2: ``read_issued`` already covers the BIST read, so BIST results are
+  read through the same gate.
+- G4: the gate sits on ``echo_clk``. In test mode the FIFO's write clock is
+  ``core_clk`` through the clock mux, and the gate follows it. The storage
+  is a qualified crossing, read only after the synchronized write pointer
+  shows it, so a word that holds is never read early.
+- Each gate adds a stage to its branch of the tree. The clock tree limits
+  (insertion 3.5 ns, skew 0.6 ns over every sink) and hold at the fast
+  corner are checked as before.
+- Sign-off's mutants can change a gate's enable. A mutant that opens a gate
+  more often now loads a register at a wrong edge, which the bench sees as
+  a wrong value. A gate's test enable stuck at 1 is invisible at the pins,
+  like survivor 21 of release 1.0.
+
+14.4 Left out
+-------------
+
+- The lanes, the leg unit and the search control (51.4, 6.2 and 2.1 mW in
+  the peak window) load most registers in every cycle of a search, and the
+  search is busy in almost every cycle of a frame, so gating them saves
+  little. Their element and minimum registers (103 of 631 in each lane)
+  are held most of the time and stay as a reserve.
+- The conversion pipeline and law word registers of ``law_convert`` (about
+  240 registers) load in every cycle and are used only while a conversion
+  runs. Gating them would let non-valid stages hold old data, which is
+  safe only because every consumer checks the valid bits. They are left
+  as they are.
+- The clock tree itself is not changed. Lowering the clock, the supply or
+  the board load, or loosening a constraint, is not part of this work.
+- The pads (19.88 mW) are held as they are.
