@@ -2,6 +2,8 @@
 // echo_fifo.sv   Dual-clock echo word FIFO with Gray pointers
 // ---------------------------------------------------------------------------
 module echo_fifo (
+    input  logic        scan_en,
+
     input  logic        write_clk,
     input  logic        write_rst_n,
     input  logic        write_enable,
@@ -17,7 +19,11 @@ module echo_fifo (
 
     localparam int DEPTH = 8;
 
+    // Every word is written on a gated clock of its own, which Verilator
+    // reports as several drivers of one array.
+    /* verilator lint_off MULTIDRIVEN */
     logic [48:0] storage [DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
 
     logic [3:0] write_binary;
     logic [3:0] write_gray;
@@ -45,10 +51,22 @@ module echo_fifo (
     end
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_storage
-        always_ff @(posedge write_clk or negedge write_rst_n) begin
+        logic word_enable;
+        logic word_clk;
+
+        assign word_enable = write_enable && !full && (write_binary[2:0] == 3'(i));
+
+        clock_gate u_clock_gate (
+            .clk        (write_clk),
+            .enable     (word_enable),
+            .test_enable(scan_en),
+            .gclk       (word_clk)
+        );
+
+        always_ff @(posedge word_clk or negedge write_rst_n) begin
             if (!write_rst_n) begin
                 storage[i] <= '0;
-            end else if (write_enable && !full && (write_binary[2:0] == 3'(i))) begin
+            end else begin
                 storage[i] <= write_word;
             end
         end

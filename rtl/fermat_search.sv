@@ -163,6 +163,7 @@ module fermat_search #(
     ) u_convert (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .start         (run_start),
         .abort         (abort),
         .delay_scale   (delay_scale),

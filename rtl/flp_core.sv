@@ -301,6 +301,7 @@ module flp_core #(
     law_readout u_readout (
         .clk           (clk),
         .rst_n         (rst_core_n),
+        .scan_en       (scan_en),
         .start         (readout_start),
         .abort         (pipeline_abort),
         .busy          (readout_busy),
@@ -375,6 +376,7 @@ module flp_core #(
     sram_bank u_capture_bank (
         .clk         (clk),
         .rst_n       (rst_core_n),
+        .scan_en     (scan_en),
         .men         (cap_men),
         .wen         (cap_wen),
         .ren         (cap_ren),
@@ -408,6 +410,7 @@ module flp_core #(
     sram_macro #(.WORDS(256)) u_profile0 (
         .clk       (clk),
         .rst_n     (rst_core_n),
+        .scan_en   (scan_en),
         .men       (profile_write[0] || profile_read[0]),
         .wen       (profile_write[0]),
         .ren       (profile_read[0]),
@@ -425,6 +428,7 @@ module flp_core #(
     sram_macro #(.WORDS(256)) u_profile1 (
         .clk       (clk),
         .rst_n     (rst_core_n),
+        .scan_en   (scan_en),
         .men       (profile_write[1] || profile_read[1]),
         .wen       (profile_write[1]),
         .ren       (profile_read[1]),
@@ -450,6 +454,7 @@ module flp_core #(
     sram_macro #(.WORDS(256)) u_geometry (
         .clk       (clk),
         .rst_n     (rst_core_n),
+        .scan_en   (scan_en),
         .men       (geo_men),
         .wen       (geo_wen),
         .ren       (geo_ren),
@@ -477,6 +482,7 @@ module flp_core #(
     sram_bank u_law_bank (
         .clk         (clk),
         .rst_n       (rst_core_n),
+        .scan_en     (scan_en),
         .men         (readout_ren || law_write),
         .wen         (law_write),
         .ren         (readout_ren),

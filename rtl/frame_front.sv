@@ -142,6 +142,7 @@ module frame_front (
     );
 
     echo_fifo u_fifo (
+        .scan_en     (scan_en),
         .write_clk   (echo_clk),
         .write_rst_n (echo_rst_n),
         .write_enable(fifo_write),

@@ -6,6 +6,7 @@ module law_convert #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    scan_en,
 
     input  logic                    start,
     input  logic                    abort,
@@ -33,15 +34,33 @@ module law_convert #(
     // -----------------------------------------------------------------------
     // Element e only ever comes from lane e mod LANES, so each entry has a
     // single source and no write port multiplexer.
+    // Every entry is written on a gated clock of its own, which Verilator
+    // reports as several drivers of one array.
+    /* verilator lint_off MULTIDRIVEN */
     logic [18:0] minima [0:63];
+    /* verilator lint_on MULTIDRIVEN */
 
+    // The entry gates take the core clock, not the search clock, because the
+    // buffer must keep its entries while the search clock is stopped.
     for (genvar e = 0; e < 64; e++) begin : g_entry
         localparam int SOURCE = e % LANES;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic entry_enable;
+        logic entry_clk;
+
+        assign entry_enable = result_valid[SOURCE] && result_element[SOURCE] == 6'(e);
+
+        clock_gate u_clock_gate (
+            .clk        (clk),
+            .enable     (entry_enable),
+            .test_enable(scan_en),
+            .gclk       (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
             if (!rst_n) begin
                 minima[e] <= '0;
-            end else if (result_valid[SOURCE] && result_element[SOURCE] == 6'(e)) begin
+            end else begin
                 minima[e] <= result_minimum[SOURCE];
             end
         end

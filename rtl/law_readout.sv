@@ -4,6 +4,7 @@
 module law_readout (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        start,
     input  logic        abort,
     output logic        busy,
@@ -37,7 +38,11 @@ module law_readout (
     logic [2:0]  reserved;
     logic [2:1]  read_pipe;
 
+    // Every entry is written on a gated clock of its own, which Verilator
+    // reports as several drivers of one array.
+    /* verilator lint_off MULTIDRIVEN */
     logic [63:0] fifo_word [DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
     logic [1:0]  write_pointer;
     logic [1:0]  read_pointer;
     logic [2:0]  fifo_count;
@@ -84,8 +89,8 @@ module law_readout (
     end
 
     // Prefetch FIFO
-    // The entry to load is decoded a cycle ahead into push_entry, so the 64
-    // load enables of an entry hang straight off one flop.
+    // The entry to load is decoded a cycle ahead into push_entry, so the
+    // enable of each entry's clock gate comes straight from one flop.
     assign push = read_pipe[2];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -98,16 +103,21 @@ module law_readout (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int i = 0; i < DEPTH; i++) begin
+    for (genvar i = 0; i < DEPTH; i++) begin : g_fifo_entry
+        logic entry_clk;
+
+        clock_gate u_clock_gate (
+            .clk        (clk),
+            .enable     (push_entry[i]),
+            .test_enable(scan_en),
+            .gclk       (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
                 fifo_word[i] <= 64'd0;
-            end
-        end else begin
-            for (int i = 0; i < DEPTH; i++) begin
-                if (push_entry[i]) begin
-                    fifo_word[i] <= law_rdata;
-                end
+            end else begin
+                fifo_word[i] <= law_rdata;
             end
         end
     end

@@ -4,6 +4,7 @@
 module sram_bank (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         men,
     input  logic         wen,
@@ -33,6 +34,7 @@ module sram_bank (
         sram_macro #(.WORDS(512)) u_sram (
             .clk      (clk),
             .rst_n    (rst_n),
+            .scan_en  (scan_en),
             .men      (men && (select == i)),
             .wen      (wen),
             .ren      (ren),

@@ -7,6 +7,7 @@ module sram_macro #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     scan_en,
 
     input  logic                     men,
     input  logic                     wen,
@@ -25,6 +26,7 @@ module sram_macro #(
 
     logic [WIDTH-1:0] macro_dout;
     logic             read_issued;
+    logic             read_clk;
 
     // Macro
     // A_CLK and A_BIST_CLK share one net so that the BIST clock has no skew of
@@ -82,10 +84,17 @@ module sram_macro #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_read_clock_gate (
+        .clk        (clk),
+        .enable     (read_issued),
+        .test_enable(scan_en),
+        .gclk       (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             rdata <= '0;
-        end else if (read_issued) begin
+        end else begin
             rdata <= macro_dout;
         end
     end

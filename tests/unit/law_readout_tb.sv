@@ -105,6 +105,7 @@ module law_readout_tb #(
     law_readout u_readout (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (1'b0),
         .start        (start),
         .abort        (abort),
         .busy         (busy),
@@ -131,6 +132,7 @@ module law_readout_tb #(
     sram_bank u_bank (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (1'b0),
         .men        (bank_men),
         .wen        (bank_wen),
         .ren        (bank_ren),

@@ -81,6 +81,7 @@ module mbist_tb;
     sram_bank u_capture (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .men        (1'b0),
         .wen        (1'b0),
         .ren        (1'b0),
@@ -99,6 +100,7 @@ module mbist_tb;
     sram_macro #(.WORDS(256)) u_profile0 (
         .clk      (clk),
         .rst_n    (rst_n),
+        .scan_en  (scan_en),
         .men      (1'b0),
         .wen      (1'b0),
         .ren      (1'b0),
@@ -116,6 +118,7 @@ module mbist_tb;
     sram_macro #(.WORDS(256)) u_profile1 (
         .clk      (clk),
         .rst_n    (rst_n),
+        .scan_en  (scan_en),
         .men      (1'b0),
         .wen      (1'b0),
         .ren      (1'b0),
@@ -133,6 +136,7 @@ module mbist_tb;
     sram_macro #(.WORDS(256)) u_geometry (
         .clk      (clk),
         .rst_n    (rst_n),
+        .scan_en  (scan_en),
         .men      (1'b0),
         .wen      (1'b0),
         .ren      (1'b0),
@@ -150,6 +154,7 @@ module mbist_tb;
     sram_bank u_law (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .men        (1'b0),
         .wen        (1'b0),
         .ren        (1'b0),
