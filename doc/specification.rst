@@ -596,8 +596,10 @@ Release 1.1 lowers the core's power in the peak window by clock gating
 registers that hold their value in most cycles. Function, pinout, outline,
 clocks and frame time stay as in release 1.0.1. The changes are chosen from
 the power breakdown of run 010 at the typical corner (BEIGEL-FLP Run 011
-record), in which the core draws 86.95 mW in the peak window, 61.4 mW of it
-in the clock tree (21.9 mW) and the clock pins of registers (39.5 mW).
+record), in which the core draws 86.94 mW of sign-off's 106.83 mW in the
+peak window, 61.0 mW of it in the clock tree (21.5 mW) and the clock pins
+of registers (39.5 mW). The goal is sign-off's power figure less the pads'
+19.88 mW at 78.3 mW or less.
 
 14.1 Principle
 --------------
@@ -606,7 +608,7 @@ Each new gate is a ``clock_gate`` wrapper on the register group's clock,
 with ``scan_en`` on its test enable as the existing gates have it. Its
 enable is exactly the load condition that the group's registers have in
 release 1.0.1, taken from registers or from logic on registers of the same
-clock. The registers behind the gate load on every gated edge, so the load
+clock, or, for G1, of the search's gated copy of it. The registers behind the gate load on every gated edge, so the load
 condition moves from the data input into the gate and the enable
 multiplexer of each register goes away. A register behind a gate therefore
 changes at exactly the edges at which it changed before, and holds at
@@ -637,7 +639,8 @@ tree power, less about 10 uW for each new gate.
    ====  ===================  ================================  =====================================  =====  ==========================  =========
 
 The expected saving is about 15.5 mW, 18% of the core's peak power, against
-the goal of 10% (78.3 mW at most). G1 acts in every window, because the
+the goal of 10% (78.3 mW at most). Recomputed from the per-instance powers
+of the breakdown, the four groups give about 16 mW. G1 acts in every window, because the
 minima buffer is written once per element and law and read only during a
 conversion. G2 and G3 act whenever a memory is not read. G4 acts on the
 ``echo_clk`` side of the FIFO, whose words are written one in eight write
@@ -649,8 +652,9 @@ cycles during a capture and never between captures.
 - G1: ``result_valid`` and ``result_element`` come from the lanes'
   ``pass_done`` and ``pass_element`` registers on the search's gated clock,
   which runs whenever a result can be valid. The gate's clock is
-  ``core_clk`` itself, because the buffer must keep its entries while the
-  search clock is stopped.
+  ``core_clk`` itself and not the search's gated clock, so that no gate
+  stands in series with another, as the insertion budget of section 10
+  allows one gate stage.
 - G2: ``read_issued`` already covers the BIST read, so BIST results are
   read through the same gate.
 - G4: the gate sits on ``echo_clk``. In test mode the FIFO's write clock is
@@ -660,24 +664,32 @@ cycles during a capture and never between captures.
 - Each gate adds a stage to its branch of the tree. The clock tree limits
   (insertion 3.5 ns, skew 0.6 ns over every sink) and hold at the fast
   corner are checked as before.
-- Sign-off's mutants can change a gate's enable. A mutant that opens a gate
-  more often now loads a register at a wrong edge, which the bench sees as
-  a wrong value. A gate's test enable stuck at 1 is invisible at the pins,
-  like survivor 21 of release 1.0.
+- Sign-off's mutants can change a gate's enable. In G1, G3 and G4 a gate
+  that opens more often, its test enable stuck at 1 included, loads a
+  register at a wrong edge, which the bench sees as a wrong value. In G2
+  the macro output changes only after a read, and no read comes in the
+  same cycle as a write, so a G2 gate stuck open loads the same value. Such
+  a mutant is equivalent and survives.
+- The tree is balanced by the median arrival of each branch's sinks. With
+  most sinks of the banks and of ``echo_clk`` behind gates, the macro clock
+  pins and the echo input registers can move by about 0.25 ns, which
+  estimates put near the skew limit and the echo port's setup margin. A
+  layout trial measures both before the change is taken.
 
 14.4 Left out
 -------------
 
-- The lanes, the leg unit and the search control (51.4, 6.2 and 2.1 mW in
+- The lanes, the leg unit and the search control (50.5, 6.0 and 2.1 mW in
   the peak window) load most registers in every cycle of a search, and the
   search is busy in almost every cycle of a frame, so gating them saves
-  little. Their element and minimum registers (103 of 631 in each lane)
-  are held most of the time and stay as a reserve.
-- The conversion pipeline and law word registers of ``law_convert`` (about
-  240 registers) load in every cycle and are used only while a conversion
-  runs. Gating them would let non-valid stages hold old data, which is
-  safe only because every consumer checks the valid bits. They are left
-  as they are.
+  little. The running minimum of a lane loads in about half the cycles of
+  a search. Its element and pass element registers (84 of 631 in each
+  lane) hold most of the time and stay as a reserve.
+- The other 241 registers of ``law_convert`` are left as they are. The
+  pipeline stages (108) load in every cycle. The law word, address and
+  counters, the frame's delay scale and the reference (133) load in 6% of
+  cycles or fewer and could be gated by their exact load conditions for
+  about 0.85 mW more.
 - The clock tree itself is not changed. Lowering the clock, the supply or
   the board load, or loosening a constraint, is not part of this work.
 - The pads (19.88 mW) are held as they are.
