@@ -11,8 +11,9 @@ BEIGEL-FLP Design Review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan and the
-requirements added cases S1 to S5, and a reading of release 1.0 as a tapeout
-hand-off added T1 to T4. Each finding that held is listed in the
+requirements added cases S1 to S5, a reading of release 1.0 as a tapeout
+hand-off added T1 to T4, and a review of the power plan of release 1.1
+(BEIGEL-FLP Specification, section 14) added P1 to P5. Each finding that held is listed in the
 table below with its failing case, its severity, the fix and the test or run
 that covers it.
 
@@ -70,6 +71,23 @@ that covers it.
    T4   the final netlist was never simulated with cell and wire delays     medium    SDF at the slow and fast corners from sign-off's            make timing-sim
                                                                                       parasitics, runs that fail on a timing check, an unknown
                                                                                       or a wrong result
+   P1   the plan called a stuck-open gate invisible in every group, but in  low       section 14.3 says which stuck-open mutants are caught and   sign-off mutants of the gated RTL (run 012)
+        G1, G3 and G4 it loads a register at a wrong edge (minima[0]                  that a G2 one is equivalent and survives
+        follows lane 0's running minimum of element 8), while in G2 the
+        macro output changes only after a read, so a G2 gate stuck open
+        loads the same value
+   P2   the plan said the other 241 law_convert registers load in every     low       section 14.4 counts them and gives their 0.85 mW as a       power breakdown of the next run
+        cycle, but 133 of them (law word, address, counters, delay scale,             further reserve
+        reference) load in 6% of cycles or fewer
+   P3   the plan called the lanes' minimum registers mostly held, but the   low       section 14.4 keeps only the element and pass element        none kept, a count made for the review only
+        19-bit running minimum loads in about half the cycles of a search             registers (84 of 631 a lane) as a reserve
+        on the flat, curved and concave cases
+   P4   the plan put the minima gates on the core clock so that the buffer  low       the reason is the insertion budget of one gate stage,       clock tree report of the layout trial
+        keeps its entries while the search clock stops, but the search                since a gate on the search's gated clock would stand in
+        clock runs until the last law is converted                                    series with it
+   P5   the plan quoted sign-off's core power beside savings taken from a   low       the breakdown reads the Liberty that sign-off reads and     power-breakdown's check against sign-off's
+        breakdown 1% higher than sign-off, which read the kit's newer cell            equals its 106.83 mW, the goal is sign-off's figure less    figure
+        Liberty                                                                       the pads
    ===  ==================================================================  ========  ==========================================================  ================================================
 
 The formula of S5 is the one this specification fixes. It still has to be
