@@ -40,8 +40,8 @@ module law_convert #(
     logic [18:0] minima [0:63];
     /* verilator lint_on MULTIDRIVEN */
 
-    // The entry gates take the core clock, not the search clock, because the
-    // buffer must keep its entries while the search clock is stopped.
+    // The entry gates take the core clock, not the search's gated clock, so
+    // that no gate stands in series with another in the clock tree.
     for (genvar e = 0; e < 64; e++) begin : g_entry
         localparam int SOURCE = e % LANES;
 
