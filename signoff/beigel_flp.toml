@@ -200,6 +200,14 @@ corner   = "$power_corner"
 from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
 
+# Power recovery of release 1.1: the core at 78.3 mW or less in the peak
+# window at the typical corner, 10% below release 1.0's 86.96 mW, with the
+# pads' 19.88 mW on top. The corner runs of make power-corners leave goals
+# out.
+[[goal]]
+figure = "power_mw"
+max    = 98.2
+
 # ---------------------------------------------------------------------------
 # Coverage
 # ---------------------------------------------------------------------------
