@@ -596,7 +596,7 @@ Release 1.1 lowers the core's power in the peak window by clock gating
 registers that hold their value in most cycles. Function, pinout, outline,
 clocks and frame time stay as in release 1.0.1. The changes are chosen from
 the power breakdown of run 010 at the typical corner (BEIGEL-FLP Run 011
-record), in which the core draws 86.94 mW of sign-off's 106.83 mW in the
+record), in which the core draws 86.95 mW of sign-off's 106.83 mW in the
 peak window, 61.0 mW of it in the clock tree (21.5 mW) and the clock pins
 of registers (39.5 mW). The goal is sign-off's power figure less the pads'
 19.88 mW at 78.3 mW or less.
