@@ -23,7 +23,9 @@ its ``--record`` wrote the figures that ``signoff.csv`` now holds. From
 run 009 on, the DRC column counts the extra rules too. Run 010, the
 release of version 1.0.1, rebuilt the layout of run 009 from a clean
 checkout of the release commit, and its release run compared its figures
-with that file.
+with that file. Run 011 broke down the power of run 010 and built no
+layout. Run 012 is a layout trial of the clock gates of release 1.1,
+judged by sign-off's timing, clock, power and drop checks alone.
 
 .. table:: Runs by stage
 
@@ -56,4 +58,5 @@ with that file.
    008  extra DRC rules   n/a         n/a          n/a         n/a         226        53.6%  009
    009  sign-off          +0.416      0            +0.075      n/a         0          53.6%  009
    010  sign-off          +0.416      0            +0.075      n/a         0          53.6%  010
+   012  trial, timing     +0.276      0            +0.064      n/a         n/a        53.4%  012
    ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========
