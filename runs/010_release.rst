@@ -89,8 +89,8 @@ because the other steps ran beside it. Its last lines were::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS beigel_flp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The own checks of ``make checks`` passed after step 1 on the final
-database and netlist: lanes at 6 and 10, four-state on the RTL and the
+The own checks of ``make checks`` passed after step 1 and again after
+step 6 on the final database and netlist: lanes at 6 and 10, four-state on the RTL and the
 netlist, scan shift through all four chains, the memory BIST on the final
 netlist (simulated in 85 s, no fail flag), current density (1,008,789
 items, none over the limit), the clock check (insertion 2.496 ns, skew
