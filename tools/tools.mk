@@ -12,6 +12,8 @@ KIT          ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 SYNTH        := gatesyn
 PNR          := laypnr
+PNR_HOOKS    := tools/pnr_hooks.tcl
+export PNR_HOOKS
 SIM          := poppy sim
 EQUIV        := eqcheck
 
