@@ -21,7 +21,10 @@ file mkdir $view_dir
 if {$step eq "parasitics"} {
     foreach lef [list $tech_lef {*}$cell_lefs] { read_lef $platform_dir/lef/$lef }
     foreach master $macro_masters { read_lef [macro_view $master lef .lef] }
-    read_def $result_dir/final.def
+    # The ECO rounds read the same parasitics of their own input (VIEW_DEF).
+    set def final
+    if {[info exists ::env(VIEW_DEF)]} { set def $::env(VIEW_DEF) }
+    read_def $result_dir/$def.def
 
     foreach {layer ohms} {
         Cont     22.0
