@@ -25,7 +25,12 @@ release of version 1.0.1, rebuilt the layout of run 009 from a clean
 checkout of the release commit, and its release run compared its figures
 with that file. Run 011 broke down the power of run 010 and built no
 layout. Run 012 is a layout trial of the clock gates of release 1.1,
-judged by sign-off's timing, clock, power and drop checks alone.
+judged by sign-off's timing, clock, power and drop checks alone. Run 013
+is the working run of release 1.1: its ECO rounds time the parasitics
+that sign-off extracts, so their rows give those figures (the mission
+round's from its own estimate after repair, the shift round's as the next
+round read them), and its ``--record`` wrote the figures that
+``signoff.csv`` now holds.
 
 .. table:: Runs by stage
 
@@ -59,4 +64,7 @@ judged by sign-off's timing, clock, power and drop checks alone.
    009  sign-off          +0.416      0            +0.075      n/a         0          53.6%  009
    010  sign-off          +0.416      0            +0.075      n/a         0          53.6%  010
    012  trial, timing     +0.276      0            +0.064      n/a         n/a        53.4%  012
+   013  ECO, func         +0.501      0            +0.081      n/a         0          53.4%  013
+   013  ECO, shift        +9.047      0            +0.081      n/a         0          53.4%  013
+   013  sign-off          +0.501      0            +0.080      n/a         n/a        53.4%  013
    ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========
