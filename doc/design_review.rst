@@ -76,10 +76,10 @@ that covers it.
         follows lane 0's running minimum of element 8), while in G2 the
         macro output changes only after a read, so a G2 gate stuck open
         loads the same value
-   P2   the plan said the other 241 law_convert registers load in every     low       section 14.4 counts them and gives their 0.85 mW as a       power breakdown of the next run
+   P2   the plan said the other 241 law_convert registers load in every     low       section 14.5 counts them and gives their 0.85 mW as a       power breakdown of the next run
         cycle, but 133 of them (law word, address, counters, delay scale,             further reserve
         reference) load in 6% of cycles or fewer
-   P3   the plan called the lanes' minimum registers mostly held, but the   low       section 14.4 keeps only the element and pass element        none kept, a count made for the review only
+   P3   the plan called the lanes' minimum registers mostly held, but the   low       section 14.5 keeps only the element and pass element        none kept, a count made for the review only
         19-bit running minimum loads in about half the cycles of a search             registers (84 of 631 a lane) as a reserve
         on the flat, curved and concave cases
    P4   the plan put the minima gates on the core clock so that the buffer  low       the reason is the insertion budget of one gate stage,       clock tree report of the layout trial

@@ -676,7 +676,31 @@ cycles during a capture and never between captures.
   estimates put near the skew limit and the echo port's setup margin. A
   layout trial measures both before the change is taken.
 
-14.4 Left out
+14.4 Results
+------------
+
+The gates were built as planned, 87 of them, and the layout of release 1.1
+was judged by sign-off in run 013 (BEIGEL-FLP Run 013 record). Sign-off's
+power figure in the peak window is 91.47 mW, of which the core draws
+71.57 mW at the typical corner, 15.38 mW (17.7%) below release 1.0.1 and
+6.7 mW under the goal. By group, the breakdown of the same run gives
+7.17 mW saved in the law conversion (G1), 4.16 mW in the banks' and
+tables' read registers (G2), 1.29 mW in the law readout (G3) and 1.61 mW in
+the echo capture (G4), 14.2 mW together against the 15.5 mW expected; the
+rest comes from the placement. Over a whole frame the core draws 69.24 mW
+(85.12 mW before), and between frames 10.03 mW (25.97 mW before).
+
+The hazards above held: the bench and the lane and four-state checks pass
+unchanged, scan shift and the memory BIST pass on the final netlist, and
+the frame takes 262,310 cycles as before. The tree's insertion at the
+slow corner is 2.682 ns and its skew over every sink 0.418 ns (2.496 and
+0.381 ns before), within 3.5 and 0.6 ns. The echo input registers moved as
+section 14.3 foresaw, and the echo port's setup margin in mission mode is
++1.963 ns. Setup slack over all modes and corners is +0.501 ns and hold
+slack +0.080 ns (+0.416 and +0.075 ns before); reaching them took changes
+of the layout's ECO rounds, not of the RTL (the record of run 013).
+
+14.5 Left out
 -------------
 
 - The lanes, the leg unit and the search control (50.5, 6.0 and 2.1 mW in
