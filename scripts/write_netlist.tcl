@@ -8,11 +8,17 @@ set netlist  $::env(NETLIST_FILE)
 read_db $database
 
 # Cells without function: fill, decap, pad fillers, corners, bond pads and
-# antenna diodes
+# antenna diodes. With NETLIST_KEEP_DIODES=1 the antenna diodes stay, for a
+# netlist that sign-off's SPEF annotates in full: the SPEF holds each diode
+# pin as a node of its net.
+set physical_types {CORE_SPACER|CORE_ANTENNACELL|CORE_WELLTAP|PAD_SPACER|COVER|ENDCAP}
+if {[info exists ::env(NETLIST_KEEP_DIODES)] && $::env(NETLIST_KEEP_DIODES) eq "1"} {
+    set physical_types {CORE_SPACER|CORE_WELLTAP|PAD_SPACER|COVER|ENDCAP}
+}
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-        if {[regexp {^(CORE_SPACER|CORE_ANTENNACELL|CORE_WELLTAP|PAD_SPACER|COVER|ENDCAP)} [$master getType]]} {
+        if {[regexp "^($physical_types)" [$master getType]]} {
             lappend physical [$master getName]
         }
     }

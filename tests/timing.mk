@@ -8,7 +8,7 @@
 # and tb/tb.mk.
 
 TIMING_DIR      := $(CHECK_DIR)/timing
-TIMING_NETLIST  ?= $(CHECK_NETLIST)
+TIMING_NETLIST  ?= $(TIMING_DIR)/netlist/$(notdir $(CHECK_NETLIST))
 TIMING_SIGNOFF  ?= $(CHECK_SIGNOFF_DIR)
 TIMING_SDC      := constraints/functional.sdc
 TIMING_CORNERS  ?= slow_1p08V_125C fast_1p32V_m40C
@@ -43,6 +43,23 @@ TIMING_QUIET_shift :=
 # TIMING_FRAME_ARGS=+search_cycles=131072 cuts it halfway through the search
 # (131,072 of its 262,144 core cycles), before any law word leaves.
 TIMING_FRAME_ARGS ?=
+
+# ---------------------------------------------------------------------------
+# Netlist
+# ---------------------------------------------------------------------------
+# The netlist of the checks leaves out the antenna diodes, but sign-off's
+# SPEF holds each diode pin as a node of its net, and a net whose wire runs
+# through a diode pin is then only partly annotated (the output of the
+# test_mode pad in release 1.1). The timing netlist keeps the diodes, as
+# the checks' rule writes it otherwise, dated against the database.
+$(TIMING_DIR)/netlist/%.v: FORCE | check-commands
+	@test -s $(PNR_RESULTS)/$*.odb || { echo "FAIL: $(PNR_RESULTS)/$*.odb is missing"; exit 1; }
+	@if [ ! -s $@ ] || [ $(PNR_RESULTS)/$*.odb -nt $@ ] || [ scripts/write_netlist.tcl -nt $@ ]; then \
+	    mkdir -p $(@D); rm -f $@; \
+	    echo "writing $@ from $(PNR_RESULTS)/$*.odb, antenna diodes kept"; \
+	    NETLIST_KEEP_DIODES=1 NETLIST_DB=$(PNR_RESULTS)/$*.odb NETLIST_FILE=$@ $(PNR) scripts/write_netlist.tcl > $(@D)/$*.log 2>&1; \
+	    test -s $@ || { tail -20 $(@D)/$*.log; echo "FAIL: no netlist written from $(PNR_RESULTS)/$*.odb"; exit 1; }; \
+	fi
 
 # ---------------------------------------------------------------------------
 # Delays
