@@ -19,13 +19,15 @@ core runs on ``core_clk`` at 117.5 MHz (8.51 ns).
 
 The ports, protocols and registers are specified in the BEIGEL-FLP Interface
 Specification, and the pad order in the BEIGEL-FLP Pinout. The figures in
-these notes come from run 010, the release run of version 1.0.1 (BEIGEL-FLP
-Run 010 record), at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and
+these notes come from run 014, the release run of version 1.1 (BEIGEL-FLP
+Run 014 record), at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and
 fast (1.32 V, -40 °C) corners, unless a section names another source. Run
-010 rebuilt the chip from a clean checkout of the release commit and ran the
-sign-off command on it, once with its release bars and once as a sign-off
-with the kit's extra DRC rules. The pad currents and the port margins were
-read from that run's sign-off outputs by ``make integration-figures``.
+014 rebuilt the chip from a clean checkout of the release commit and ran the
+sign-off command on it with its release bars; the kit's extra DRC rules ran
+on the same GDS in run 013. The pad currents and the port margins were read
+from the sign-off outputs by the project's own checks. Version 1.1 differs
+from 1.0.1 in clock gates that lower the core's power (BEIGEL-FLP
+Specification, section 14), not in function, pinout or timing budgets.
 
 2. Supplies and Pads
 ====================
@@ -54,35 +56,38 @@ power-up was specified or checked.
 2.2 Core supply current
 -----------------------
 
-The figures of this section come from run 009, the working run of release
-1.0.1 (BEIGEL-FLP Run 009 record), whose layout run 010 rebuilt exactly
-and whose figures run 010 gave again at all three corners. Sign-off measured 106.83 mW in the peak window of
-the sustained workload, the 40 us after its third trigger, in which a
-search, the readout of the frame before it and the capture of the frame
-after it all run. The core logic and macros draw 86.95 mW of it, and the
-pads 19.88 mW. The same window was analysed at the slow and fast corners by
-``make power-corners``, each in a run of the sign-off command's power and
-grid checks alone, with the same activity. The supply currents of the three
-corners are listed below.
+The figures of this section come from run 014, the release run of version
+1.1, whose layout is that of run 013 (BEIGEL-FLP Run 013 and Run 014
+records). Sign-off measured 91.47 mW in the peak window of the sustained
+workload, the 40 us after its third trigger, in which a search, the
+readout of the frame before it and the capture of the frame after it all
+run. The core logic and macros draw 71.59 mW of it, and the pads 19.88 mW;
+release 1.0.1 drew 106.83 mW, 86.95 mW of it in the core. The same window
+was analysed at the slow and fast corners by ``make power-corners``, each
+in a run of the sign-off command's power and grid checks alone, with the
+same activity. The supply currents of the three corners are listed below.
 
 .. table:: Core supply in the peak window by corner
 
    ================================  ===============  ===============  ===============
    Figure                            slow, 1.08 V     typ, 1.20 V      fast, 1.32 V
    ================================  ===============  ===============  ===============
-   power, whole chip                 87.17 mW         106.83 mW        130.84 mW
-   core cells and macros             70.82 mW         86.95 mW         106.98 mW
+   power, whole chip                 75.03 mW         91.47 mW         112.12 mW
+   core cells and macros             58.68 mW         71.59 mW         88.26 mW
    of it in the SRAM macros          3.63 mW          4.34 mW          6.13 mW
-   of it in the clock network        17.24 mW         21.54 mW         26.72 mW
+   of it in the clock network        13.27 mW         16.57 mW         20.52 mW
    pads                              16.35 mW         19.88 mW         23.86 mW
-   current of each core rail         65.6 mA          72.5 mA          81.0 mA
-   worst static drop                 0.48% (5.16 mV)  0.48% (5.71 mV)  0.48% (6.35 mV)
+   current of each core rail         54.3 mA          59.7 mA          66.9 mA
+   worst static drop                 0.38% (4.13 mV)  0.38% (4.54 mV)  0.38% (5.05 mV)
    ================================  ===============  ===============  ===============
 
-The fast corner draws the most core current, 81.0 mA a rail at the peak and
-101.3 mA at 1.25 times it. The static grid analysis of sign-off feeds the
-core grid at the ten pads. The current that it finds at each pad connection
-is listed below for the three corners.
+The fast corner draws the most core current, 66.9 mA a rail at the peak
+(81.0 mA in release 1.0.1) and 83.6 mA at 1.25 times it. Over a whole frame
+the core draws 69.24 mW at the typical corner, 57.7 mA a rail, and between
+frames 10.03 mW, 8.4 mA a rail (run 013's power breakdown; the other
+corners were not broken down by window). The static grid analysis of
+sign-off feeds the core grid at the ten pads. The current that it finds at
+each pad connection is listed below for the three corners.
 
 .. table:: Core supply pads in the peak window
 
@@ -90,16 +95,16 @@ is listed below for the three corners.
    Pin  Edge   Net  Pad instance                           slow    typ     fast
                                                            (mA)    (mA)    (mA)
    ===  =====  ===  =====================================  ======  ======  ======
-   8    south  VDD  ``g_pad_vdd[0].u_pad/g_vdd.u_cell``    26.22   28.94   32.27
-   9    south  VSS  ``g_pad_vss[0].u_pad/g_vss.u_cell``    24.38   26.92   30.01
-   36   east   VDD  ``g_pad_vdd[1].u_pad/g_vdd.u_cell``    12.47   13.77   15.39
-   37   east   VSS  ``g_pad_vss[1].u_pad/g_vss.u_cell``    12.77   14.11   15.77
-   44   north  VSS  ``g_pad_vss[2].u_pad/g_vss.u_cell``    7.07    7.81    8.74
-   45   north  VDD  ``g_pad_vdd[2].u_pad/g_vdd.u_cell``    8.96    9.91    11.09
-   46   north  VSS  ``g_pad_vss[3].u_pad/g_vss.u_cell``    7.69    8.51    9.59
-   47   north  VDD  ``g_pad_vdd[3].u_pad/g_vdd.u_cell``    8.72    9.65    10.89
-   52   west   VDD  ``g_pad_vdd[4].u_pad/g_vdd.u_cell``    9.21    10.17   11.41
-   53   west   VSS  ``g_pad_vss[4].u_pad/g_vss.u_cell``    13.66   15.09   16.93
+   8    south  VDD  ``g_pad_vdd[0].u_pad/g_vdd.u_cell``    21.60   23.73   26.48
+   9    south  VSS  ``g_pad_vss[0].u_pad/g_vss.u_cell``    20.00   21.98   24.52
+   36   east   VDD  ``g_pad_vdd[1].u_pad/g_vdd.u_cell``    10.20   11.19   12.51
+   37   east   VSS  ``g_pad_vss[1].u_pad/g_vss.u_cell``    10.53   11.55   12.93
+   44   north  VSS  ``g_pad_vss[2].u_pad/g_vss.u_cell``    6.05    6.63    7.44
+   45   north  VDD  ``g_pad_vdd[2].u_pad/g_vdd.u_cell``    7.81    8.56    9.60
+   46   north  VSS  ``g_pad_vss[3].u_pad/g_vss.u_cell``    6.61    7.26    8.22
+   47   north  VDD  ``g_pad_vdd[3].u_pad/g_vdd.u_cell``    7.26    7.98    9.04
+   52   west   VDD  ``g_pad_vdd[4].u_pad/g_vdd.u_cell``    7.47    8.21    9.24
+   53   west   VSS  ``g_pad_vss[4].u_pad/g_vss.u_cell``    11.14   12.24   13.76
    ===  =====  ===  =====================================  ======  ======  ======
 
 A pad's current is the current that leaves its bond pad, summed over the
@@ -110,11 +115,11 @@ logic, carry 37% to 40% of their net's current, and each of the others 11%
 to 21%. The specification's estimate of 22 mA for each VDD pad
 (BEIGEL-FLP Specification, section 11) assumed an even split. The
 specification sets its grid limits at 1.25 times the peak workload, and at
-that scale the south VDD pad carries 40.3 mA at the fast corner. All pad
-connections stay within the specification's current density limit; the
-worst is a single TopVia2 cut between a VSS pad connection and the ring, at
-35.1% of the LEF limit at the fast corner (43.9% at 1.25 times; BEIGEL-FLP
-Power Integrity, section 4).
+that scale the south VDD pad carries 33.1 mA at the fast corner (40.3 mA
+in release 1.0.1). All pad connections stay within the specification's
+current density limit; the worst is a single TopVia2 cut between a VSS pad
+connection and the ring, at 28.7% of the LEF limit at the fast corner
+(35.9% at 1.25 times; BEIGEL-FLP Power Integrity, section 4).
 
 Glitch power is left out, because the switching activity comes from a
 simulation without cell delays. The grid analysis is static, with ideal
@@ -138,7 +143,7 @@ edge places two IO supply pairs among the law outputs to hold them down
 ---------------
 
 The 44 signal pads are of the two kinds listed below. Their order is given in
-the BEIGEL-FLP Pinout, section 1, and matches the placed pads of run 010.
+the BEIGEL-FLP Pinout, section 1, and matches the placed pads of run 014.
 
 .. table:: Signal pads
 
@@ -254,12 +259,14 @@ of the law domain taken to its pad, and the law port registers and the pad
 see the same edge. ``spi_clk`` idles low (SPI mode 0). The constraints take
 each input clock at a 50% duty cycle, with a hold uncertainty of 50 ps.
 
-The core was signed off at 117.5 MHz only. In run 010, the release run
-of version 1.0.1, the setup slack is +0.416 ns at the slow corner. The
+The core was signed off at 117.5 MHz only. In run 014, the release run
+of version 1.1, the setup slack is +0.501 ns at the slow corner. The
 project's clock check measured the ``core_clk`` tree of the final database
 over its 9,982 sinks, the 22 macro clock pins included. The latest sink is
-2.496 ns from the pad pin, within the specification's limit of 3.5 ns,
-and the skew over all sinks is 0.381 ns against the limit of 0.6 ns. Sign-off timing uses the
+2.682 ns from the pad pin, within the specification's limit of 3.5 ns,
+and the skew over all sinks is 0.418 ns against the limit of 0.6 ns
+(1.730 and 0.282 ns at the typical corner, 1.193 and 0.206 ns at the fast
+one). Sign-off timing uses the
 propagated tree and meets setup and hold with it.
 
 With ``test_mode`` high, ``core_clk`` clocks all domains through the clock
@@ -270,25 +277,26 @@ muxes, and ``echo_clk`` and ``spi_clk`` are not used.
 
 Each port budget counts from the clock edge at its pin. The budgets and the
 worst margin that sign-off found on each in any corner are listed below, from
-the func mode of run 010. The bist mode gives the same figures. The echo
-port's setup margin is the smallest of the chip: the worst path of the whole
-sign-off runs from an echo port input to its capture register.
+the func mode of run 014. The bist mode gives the same figures. In release
+1.0.1 the echo port's setup margin (+0.416 ns) was the smallest of the chip;
+in 1.1 the worst path runs inside the core, and the echo port keeps
++1.963 ns.
 
 .. table:: Port budgets and margins
 
    =================================  ========  =====================================  ===================  ==================
    Ports                              Clock     Budget at the pins                     Setup margin         Hold margin
    =================================  ========  =====================================  ===================  ==================
-   echo_data, echo_valid, echo_first  echo_clk  inputs change 1.0 ns to 4.5 ns after   +0.416 ns (slow)     +2.120 ns (fast)
+   echo_data, echo_valid, echo_first  echo_clk  inputs change 1.0 ns to 4.5 ns after   +1.963 ns (slow)     +1.607 ns (fast)
                                                 the rising edge
-   law_data, law_valid                law_clk   receiver setup 7.7 ns, hold 0 ns       +5.378 ns (slow)     +0.378 ns (fast)
-   spi_mosi                           spi_clk   inputs change 0 ns to 20 ns after the  +21.763 ns (slow)    +1.276 ns (fast)
+   law_data, law_valid                law_clk   receiver setup 7.7 ns, hold 0 ns       +5.494 ns (slow)     +0.389 ns (fast)
+   spi_mosi                           spi_clk   inputs change 0 ns to 20 ns after the  +24.810 ns (slow)    +0.771 ns (fast)
                                                 rising edge
-   spi_cs_n                           spi_clk   as spi_mosi                            +25.481 ns (slow),   +0.403 ns (fast),
+   spi_cs_n                           spi_clk   as spi_mosi                            +27.046 ns (slow),   +0.278 ns (fast),
                                                                                        recovery             removal
-   spi_miso                           spi_clk   host setup 20 ns, hold 0 ns            +21.345 ns (slow)    +2.229 ns (fast)
-   rst_n, trigger                     none      8.51 ns from the pin to the register   +2.353 ns (slow)     not timed
-   irq, busy                          none      8.51 ns from the register to the pin   +2.261 ns (slow)     not timed
+   spi_miso                           spi_clk   host setup 20 ns, hold 0 ns            +20.706 ns (slow)    +2.351 ns (fast)
+   rst_n, trigger                     none      8.51 ns from the pin to the register   +2.665 ns (slow)     not timed
+   irq, busy                          none      8.51 ns from the register to the pin   +2.274 ns (slow)     not timed
    =================================  ========  =====================================  ===================  ==================
 
 The margins give the requirements at the pins below. They are derived from
@@ -300,15 +308,15 @@ and were not timed separately.
    =================================  ==================================================================
    Ports                              Requirement against the rising clock edge at the pins
    =================================  ==================================================================
-   echo_data, echo_valid, echo_first  setup 5.08 ns, hold -1.12 ns
-   spi_mosi                           setup 8.24 ns, hold -1.28 ns
-   spi_cs_n                           falls at least 4.52 ns before the first rising edge of spi_clk
-   law_data, law_valid                change from 0.43 ns to 3.43 ns after law_clk rises
-   spi_miso                           changes from 2.28 ns to 7.15 ns after spi_clk rises
+   echo_data, echo_valid, echo_first  setup 3.54 ns, hold -0.61 ns
+   spi_mosi                           setup 5.19 ns, hold -0.77 ns
+   spi_cs_n                           falls at least 2.95 ns before the first rising edge of spi_clk
+   law_data, law_valid                change from 0.44 ns to 3.32 ns after law_clk rises
+   spi_miso                           changes from 2.40 ns to 7.79 ns after spi_clk rises
    =================================  ==================================================================
 
 A receiver that samples the law port on the next rising edge of ``law_clk``
-thus has 13.59 ns of setup and 0.43 ns of hold at the pins. Board skew
+thus has 13.70 ns of setup and 0.44 ns of hold at the pins. Board skew
 between ``law_clk`` and the data lines adds to these figures and was not
 analysed. ``rst_n`` and ``trigger`` pass synchronizers, and ``trigger`` must
 be high for at least 20 ns and low for at least 20 ns (BEIGEL-FLP Interface
@@ -318,7 +326,7 @@ Specification, section 4). ``irq`` and ``busy`` are registered in
 The outputs that follow ``core_clk`` change at the times below after its
 rising edge at the pin, clock latency included, with the constraints'
 driver on ``core_clk`` and 10 pF on each output. The times are flat timing
-of run 010's final database, the earliest and latest of either edge of
+of run 014's final database, the earliest and latest of either edge of
 each output. ``law_clk`` falls after the rising edge of ``core_clk`` that
 ends its high phase.
 
@@ -327,8 +335,8 @@ ends its high phase.
    ===================  ===============================  ===============================
    Ports                Earliest, fast corner            Latest, slow corner
    ===================  ===============================  ===============================
-   law_clk              3.23 ns                          9.53 ns
-   irq, busy            2.77 ns                          8.94 ns
+   law_clk              3.14 ns                          9.26 ns
+   irq, busy            2.90 ns                          9.01 ns
    ===================  ===============================  ===============================
 
 The hand-off timing models hold every port figure of this section as flat
@@ -354,7 +362,7 @@ stopped. The clock gates take ``scan_en`` on their test enable, which keeps
 the gated clocks running while the chains shift.
 
 The four chains are listed below, from the chain list that the scan stage of
-run 010 wrote. A lockup latch joins chain sections on different clock trees.
+run 014 wrote. A lockup latch joins chain sections on different clock trees.
 It holds a place in the list but adds no shift cycle, and a chain of n flops
 needs n shifts.
 
@@ -385,14 +393,14 @@ The scan test enters test mode and shifts in the order below.
 
 The shift mode times every port against ``core_clk`` at the pins. Inputs
 change 0 ns to 10 ns after the rising edge, and outputs are strobed with
-10 ns of setup and 0 ns of hold. The worst margins in shift mode of run 010
-are +9.140 ns of setup (slow corner, ``rst_n`` recovery) and +0.075 ns of
-hold (fast corner, between two scan flops of the memory BIST). At the ports
-the smallest hold margins are +0.232 ns on ``trigger``, +0.285 ns on
-``scan_en``, +0.697 ns on ``echo_data`` (the scan inputs) and +0.744 ns on
-``echo_valid`` (fast corner).
+10 ns of setup and 0 ns of hold. The worst margins in shift mode of run 014
+are +9.047 ns of setup (slow corner, ``rst_n`` recovery) and +0.080 ns of
+hold (fast corner, from the echo FIFO's storage to the capture writer). At
+the ports the smallest hold margins are +0.145 ns on ``echo_data`` (the
+scan inputs), +0.210 ns on ``trigger``, +0.222 ns on ``spi_mosi`` and
++0.275 ns on ``scan_en`` (fast corner).
 
-The shift test of run 010 passed a walking one and a random word through
+The shift test of run 014 passed a walking one and a random word through
 each chain of the final netlist, without cell delays, and found no wrong bit
 among 7,972 for each chain. The capture cycle is timed in shift mode, but no
 capture pattern was generated or simulated. The fault coverage is not
@@ -457,7 +465,7 @@ Specification, section 5, as listed below.
    =======  ==============  =================================================  ===============================
 
 The memory models of the kit do not read back wrong data. The BIST runs of
-run 010 therefore show the sequencing and the result path, not a detected
+run 014 therefore show the sequencing and the result path, not a detected
 fault. The fail flag was shown on the final netlist with one BIST data input
 of the geometry table macro tied low, which set bit 6. The power drawn during
 the BIST was not measured.
@@ -465,31 +473,33 @@ the BIST was not measured.
 8. Verification Status
 ======================
 
-Run 010 rebuilt the chip from a clean checkout of the release commit, tagged
-``v1.0.1``, with an empty build folder. The sign-off command (version 1.6d)
-judged it in the func, shift and bist modes at all three corners, with its
-release bars and again as a sign-off with the kit's extra DRC rules, and
-the project's own checks, the antenna deck, the timing simulation, the
-corner power runs, the hand-off views and their read-back ran on the same
-build. Runs 001 to 009 led up to this layout and are superseded by it. The
-results that concern integration are listed below.
+Run 014 rebuilt the chip from a clean checkout of the release commit, tagged
+``v1.1``, with an empty build folder. The sign-off command (version 1.6d)
+judged it in the func, shift and bist modes at all three corners with its
+release bars, and the project's own checks, the antenna deck, the timing
+simulation, the corner power runs, the hand-off views and their read-back
+ran on the same build. The kit's extra DRC rules ran on the same GDS in
+run 013, the working run of 1.1. The results that concern integration are
+listed below.
 
-.. table:: Results of run 010
+.. table:: Results of run 014
 
    =====================================  ===================================  ======================================
    Check                                  Result                               Conditions
    =====================================  ===================================  ======================================
-   sign-off verdict                       SIGNOFF PASS                         sign-off and release bars
-   setup slack, all modes and corners     +0.416 ns                            func and bist, slow corner
-   hold slack, all modes and corners      +0.075 ns                            shift, fast corner
+   sign-off verdict                       SIGNOFF PASS                         release bars
+   setup slack, all modes and corners     +0.501 ns                            func and bist, slow corner
+   hold slack, all modes and corners      +0.080 ns                            shift, fast corner
    frame period, sustained workload       2.232 ms (262,310 cycles)            specification's limit 2.5 ms
-   power in the peak window               87.17, 106.83, 130.84 mW             slow, typical, fast corner
-   static drop, 1.25 times the peak       0.60% (7.94 mV)                      fast corner, limit 2%
-   current density, 1.25 times the peak   43.9% of the LEF limit               fast corner, TopVia2, limit 70%
+   power in the peak window               75.03, 91.47, 112.12 mW              slow, typical, fast corner
+   core power in the peak window          71.59 mW                             typical, goal 78.3 mW
+   static drop, 1.25 times the peak       0.48% (6.32 mV)                      fast corner, limit 2%
+   current density, 1.25 times the peak   35.9% of the LEF limit               fast corner, limit 70%
    LVS                                    clean
-   DRC, main, extra and density rules     no marker
+   DRC, main and density rules            no marker                            run 014
+   DRC, extra rules                       no marker                            run 013, same GDS
    kit's antenna deck                     no marker                            final GDS, 31 rules
-   core_clk insertion and skew            2.496 ns and 0.381 ns                slow corner, limits 3.5 and 0.6 ns
+   core_clk insertion and skew            2.682 ns and 0.418 ns                slow corner, limits 3.5 and 0.6 ns
    gate-level runs, 9 bench tests         pass on the synthesized and final    without cell delays, 4 start states
                                           netlists
    timing simulation, final netlist       6 of 6 runs pass                     slow and fast SDF: reset and first
@@ -514,12 +524,12 @@ measured.
 9. Open Items
 =============
 
-The items below are open at release 1.0.1 (run 010).
+The items below are open at release 1.1 (run 014).
 
 .. table:: Open items
 
    ===  ==================================  ====================================================================
-   No.  Item                                Status at release 1.0.1
+   No.  Item                                Status at release 1.1
    ===  ==================================  ====================================================================
    1    law delay reference and sign        The element with the longest path is the reference at delay 0
                                             (BEIGEL-FLP Specification, section 3.6, and BEIGEL-FLP Design
@@ -528,7 +538,11 @@ The items below are open at release 1.0.1 (run 010).
    2    timing simulation                   The mission runs leave out the checks of the synchronizers' first
                                             stages and of the scan inputs, and have no derates or clock
                                             uncertainty. The hold of ``spi_miso`` at the fast corner is not
-                                            checked there.
+                                            checked there. At the tag ``v1.1`` its netlist step stops on the
+                                            partly annotated output net of the ``test_mode`` pad; run 014's
+                                            timing simulation ran with the fix of the next commit, which keeps
+                                            the antenna diodes in the timing netlist (BEIGEL-FLP Run 014
+                                            record, section 1).
    ===  ==================================  ====================================================================
 
 The hand-off timing models and the kit's extra DRC rules, open at release

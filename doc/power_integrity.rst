@@ -17,12 +17,12 @@ most 25 um, because the kit wants a slit in top metal wider than 30 um.
 This sheet gives the static drop of each rail and the DC current density
 of every ring, strap, via and pad connection in the peak window of the
 workload, at the typical corner and at the fast corner, which draws the
-most core current. The figures come from the outputs of sign-off run 009,
-the working run of release 1.0.1 (sign-off version 1.6d), and the final
+most core current. The figures come from the outputs of sign-off run 014,
+the release run of version 1.1 (sign-off version 1.6d), and the final
 layout of that run: the typical corner from its whole sign-off run, the
 slow and fast corners from runs of its power and grid checks alone (``make
-power-corners``). Run 010, the release run of version 1.0.1, rebuilt the
-same layout and gave the same figures at all three corners. The current
+power-corners``). Release 1.1 draws less core current than release 1.0.1
+(runs 009 and 010), whose figures are given beside in the text. The current
 of each supply pad is given in the BEIGEL-FLP Integration Notes, section
 2.2.
 
@@ -36,25 +36,26 @@ capture of the frame after all run. Its bounds are the testbench's
 functional mode with extracted parasitics and the same switching activity
 at each corner. The figures of the window are listed below.
 
-.. table:: Peak window of run 009 by corner
+.. table:: Peak window of run 014 by corner
 
    ==================================  ============  ============  ============
    Figure                              slow          typical       fast
    ==================================  ============  ============  ============
    supply, temperature                 1.08 V, 125C  1.20 V, 25C   1.32 V, -40C
-   power, whole chip                   87.17 mW      106.83 mW     130.84 mW
+   power, whole chip                   75.03 mW      91.47 mW      112.12 mW
    of it in pads                       16.35 mW      19.88 mW      23.86 mW
-   core cells and macros               70.82 mW      86.95 mW      106.98 mW
+   core cells and macros               58.68 mW      71.59 mW      88.26 mW
    of it in SRAM macros                3.63 mW       4.34 mW       6.13 mW
-   of it in the clock network          17.24 mW      21.54 mW      26.72 mW
+   of it in the clock network          13.27 mW      16.57 mW      20.52 mW
    of it in leakage                    0.10 mW       0.02 mW       0.05 mW
-   current of each rail                65.6 mA       72.5 mA       81.0 mA
-   current at 1.25 times the peak      82.0 mA       90.6 mA       101.3 mA
+   current of each rail                54.3 mA       59.7 mA       66.9 mA
+   current at 1.25 times the peak      67.9 mA       74.6 mA       83.6 mA
    ==================================  ============  ============  ============
 
 The window runs from 3,255,421 ns to 3,295,421 ns. The fast corner draws
 the most core current, 12% more than the typical one, and the sections below
-give its figures beside the typical ones.
+give its figures beside the typical ones. Release 1.0.1 drew 81.0 mA a rail
+at the fast corner's peak.
 
 3. Static Drop
 ==============
@@ -72,17 +73,18 @@ of every cell and macro inside the core rows.
    ====  =======  ================  ================  ==============  ==============  ===================
    Rail  Corner   Worst, peak       Worst, 1.25x      Mean, peak      Mean, 1.25x     Worst pin (um)
    ====  =======  ================  ================  ==============  ==============  ===================
-   VDD   typical  5.64 mV (0.47%)   7.05 mV (0.59%)   3.84 mV         4.80 mV         1693.4, 903.4
-   VSS   typical  5.71 mV (0.48%)   7.13 mV (0.59%)   3.88 mV         4.86 mV         1524.5, 929.9
-   VDD   fast     6.27 mV (0.47%)   7.84 mV (0.59%)   4.28 mV         5.36 mV         1693.4, 903.4
-   VSS   fast     6.35 mV (0.48%)   7.94 mV (0.60%)   4.33 mV         5.42 mV         1524.5, 929.9
+   VDD   typical  4.54 mV (0.38%)   5.68 mV (0.47%)   3.13 mV         3.91 mV         1487.7, 1077.7
+   VSS   typical  4.51 mV (0.38%)   5.63 mV (0.47%)   3.19 mV         3.98 mV         1060.3, 952.6
+   VDD   fast     5.05 mV (0.38%)   6.32 mV (0.48%)   3.50 mV         4.37 mV         1495.4, 1077.8
+   VSS   fast     5.03 mV (0.38%)   6.28 mV (0.48%)   3.56 mV         4.45 mV         1060.3, 952.6
    ====  =======  ================  ================  ==============  ==============  ===================
 
-Both rails meet the limit at both corners, the worse one (VSS at the fast
-corner) at 37% of it. The slow corner drops 5.16 mV on VSS at the peak. A
-cell sees the sum of the two drops, which is largest at (1679.0, 907.2) um
-with 11.12 mV (0.93%) at the typical corner and 12.37 mV (0.94%) at the fast
-corner. The limits are per rail, so this sum is not judged.
+Both rails meet the limit at both corners, the worse one (VDD at the fast
+corner) at 29% of it (release 1.0.1: 37%). The slow corner drops 4.13 mV on
+VDD at the peak. A cell sees the sum of the two drops, which is 9.01 mV
+(0.75%) at the typical corner, at (1487.1, 1080.4) um, and 10.03 mV (0.76%)
+at the fast corner, at (1495.4, 1080.7) um. The limits are per rail, so
+this sum is not judged.
 
 The map below shows the VDD drop at the peak at the typical corner. Each
 point is the mean drop of the cell pins in a 10 um square. Macros are grey,
@@ -93,8 +95,8 @@ the red cross marks the worst pin.
 .. image:: ir_drop.png
    :width: 600
 
-The worst drop of both rails lies among the search lanes in the south half
-of the core. Every supply pad is joined to the ring: the west and east pads
+The worst drop of both rails lies among the search lanes near the middle of
+the core. Every supply pad is joined to the ring: the west and east pads
 by TopMetal2 straps onto the TopMetal1 rail of the pad cells, the north and
 south pads by the straps of ``flow/pdn.tcl`` onto their own rails. In run
 006, before the north and south straps, the core edge beside the south VDD
@@ -127,31 +129,31 @@ typical corner and at the fast corner.
    Shape              Layer      Net  Worst, typical   typical   fast      fast      Place (um)
                                       at peak          peak      peak      1.25x
    =================  =========  ===  ===============  ========  ========  ========  ===============
-   core ring          TopMetal1  VSS  0.265 mA/um      1.8%      2.0%      2.5%      2599.8, 2086.6
-   core ring          TopMetal2  VDD  0.791 mA/um      4.9%      5.5%      6.9%      1367.5, 330.3
-   straps             TopMetal1  VDD  0.736 mA/um      4.9%      5.5%      6.8%      1332.8, 331.3
-   straps             TopMetal2  VSS  0.442 mA/um      2.8%      3.1%      3.9%      346.2, 2088.9
-   SRAM straps        Metal5     VDD  0.111 mA/um      5.6%      6.2%      7.7%      1324.7, 443.5
-   pad connections    TopMetal1  VSS  0.859 mA/um      5.7%      6.4%      8.0%      1469.2, 318.0
-   pad connections    TopMetal2  VDD  0.638 mA/um      4.0%      4.4%      5.6%      1335.0, 286.5
-   pad connections    TopVia2    VSS  3.148 mA/cut     31.5%     35.1%     43.9%     1469.3, 343.3
-   rails              Metal1     VSS  0.208 mA/um      20.8%     23.1%     28.9%     2562.7, 1050.8
-   vias               Via1       VDD  0.0103 mA/cut    2.6%      2.8%      3.5%      1030.4, 1848.4
-   vias               Via2       VDD  0.0055 mA/cut    1.4%      1.5%      1.9%      1937.6, 1893.8
-   vias               Via3       VDD  0.0055 mA/cut    1.4%      1.5%      1.9%      1937.6, 1893.8
-   vias               Via4       VDD  0.0119 mA/cut    3.0%      3.3%      4.1%      1334.8, 441.3
-   vias               TopVia1    VDD  0.0467 mA/cut    3.3%      3.7%      4.6%      1332.8, 441.3
-   vias               TopVia2    VSS  0.248 mA/cut     2.5%      2.8%      3.5%      1484.0, 345.3
-   via stack metal    TopMetal1  VSS  0.471 mA/um      3.1%      3.5%      4.4%      309.0, 2059.6
+   core ring          TopMetal1  VSS  0.217 mA/um      1.4%      1.6%      2.0%      2599.8, 2101.7
+   core ring          TopMetal2  VDD  0.632 mA/um      4.0%      4.4%      5.5%      1367.5, 330.3
+   straps             TopMetal1  VDD  0.606 mA/um      4.0%      4.5%      5.6%      1332.8, 331.3
+   straps             TopMetal2  VSS  0.354 mA/um      2.2%      2.5%      3.1%      346.2, 2088.9
+   SRAM straps        Metal5     VDD  0.086 mA/um      4.3%      4.8%      6.0%      1324.7, 443.5
+   pad connections    TopMetal1  VSS  0.707 mA/um      4.7%      5.3%      6.6%      1469.2, 318.0
+   pad connections    TopMetal2  VDD  0.524 mA/um      3.3%      3.7%      4.6%      1335.0, 286.5
+   pad connections    TopVia2    VSS  2.574 mA/cut     25.7%     28.7%     35.9%     1469.3, 343.3
+   rails              Metal1     VSS  0.162 mA/um      16.2%     18.0%     22.5%     2555.4, 907.2
+   vias               Via1       VSS  0.0114 mA/cut    2.8%      3.2%      3.9%      1484.0, 763.6
+   vias               Via2       VDD  0.0054 mA/cut    1.4%      1.5%      1.9%      929.6, 563.2
+   vias               Via3       VDD  0.0054 mA/cut    1.4%      1.5%      1.9%      929.6, 563.2
+   vias               Via4       VDD  0.0092 mA/cut    2.3%      2.6%      3.2%      1334.8, 441.3
+   vias               TopVia1    VDD  0.0361 mA/cut    2.6%      2.9%      3.6%      1332.8, 441.3
+   vias               TopVia2    VSS  0.204 mA/cut     2.0%      2.3%      2.8%      1484.0, 345.3
+   via stack metal    TopMetal1  VSS  0.382 mA/um      2.5%      2.9%      3.6%      309.0, 2059.6
    =================  =========  ===  ===============  ========  ========  ========  ===============
 
-Of 1,008,789 wire segments and vias, none is over the limit at any corner.
+Of 989,060 wire segments and vias, none is over the limit at any corner.
 The worst is a single-cut TopVia2 of a strap onto the VSS ring at the south
-VSS pad, at 43.9% of the LEF limit at 1.25 times the peak of the fast
-corner; these straps use single-cut vias, each judged alone. It carried
+VSS pad, at 35.9% of the LEF limit at 1.25 times the peak of the fast
+corner (43.9% in release 1.0.1); these straps use single-cut vias, each judged alone. It carried
 24.5% at the typical peak in run 008, before the wide straps were split
 into straps of at most 25 um, which gave each of them fewer cuts. A Metal1
-rail beside the east side of the ring follows at 28.9%, and every other
+rail beside the east side of the ring follows at 22.5%, and every other
 kind stays under 10%. The stack metal figure is that of a via's TopMetal1
 enclosure under a pad connection, which lies on the pad cell's wider
 TopMetal1 rail, so the true density there is lower.
@@ -163,8 +165,8 @@ The analysis leaves out the following:
 
 * Metal inside pad cells, bond pads and macros, which belongs to their own
   views. Its connections are counted but not judged. The largest currents
-  are 10.12 mA on TopMetal2 in the pad cells, 22.19 mA on TopMetal2 in the
-  bond pads and 7.38 mA on TopMetal1 in the pad cells, at the fast corner.
+  are 9.34 mA on TopMetal2 in the pad cells, 20.30 mA on TopMetal2 in the
+  bond pads and 6.81 mA on TopMetal1 in the pad cells, at the fast corner.
 * The pads' own current (19.88 mW typical, 23.86 mW fast), which does not
   enter the drop.
 * The IO supplies IOVDD and IOVSS, which feed no core cell.

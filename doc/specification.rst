@@ -18,8 +18,9 @@ each of 128 focal laws its 64 refracted delays. The laws are streamed to the
 FPGA on a 16-bit port.
 
 The chip is built in IHP SG13G2 as one flat level, ``beigel_flp``, with a
-68-pad ring, about 74,000 standard cell instances (the plan's estimate was
-33,000) and 11 single-port SRAM macros. All processing runs on ``core_clk`` at 117.5 MHz (8.51 ns). The echo
+68-pad ring, about 67,000 standard cell instances after synthesis in
+release 1.1 (74,000 in 1.0.1; the plan's estimate was 33,000) and 11
+single-port SRAM macros. All processing runs on ``core_clk`` at 117.5 MHz (8.51 ns). The echo
 input registers run on ``echo_clk``, the serial register port on ``spi_clk``
 and the law port registers on ``law_div_clk`` (``core_clk`` divided by two).
 
@@ -422,11 +423,12 @@ pipelines. The derivation from the measured area is given in the table below.
    bond pad, seal-ring offset, pad depth, ring margin     355 um per side
    die                                                    2,940 um square
    pad row per edge                                       2,300 um (28 pad widths)
-   utilization after the swap / placed, run 010           52.99% / 53.6%
+   utilization after the swap / placed, run 014           51.90% / 53.4%
    =====================================================  ================
 
-The RTL is frozen at commit 8fee26a, the last change to ``rtl/``, and the
-outline is fixed with it from the area that run 005 measured after the scan
+The RTL of release 1.0.1 was frozen at commit 8fee26a; release 1.1
+changed it for the clock gates of section 14 (commit 5c94b52, the last
+change to ``rtl/``). The outline was fixed from the area that run 005 measured after the scan
 swap and before the clock tree: a core of 2,229.6 um by 2,230.2 um (4.972
 mm2) and a die of 2,940 um by 2,940 um (die_area_um2 8,643,600). From then
 on an RTL change needs a reason from a report, a review or a failing test.
@@ -482,19 +484,20 @@ below.
 
 A clock gate whose registers stand in groups more than 150 um apart gets a
 copy of the gate at the centre of each group of eight or more before the
-tree is built, so that every gated branch stays local. In run 010, the
-release run of version 1.0.1, the memory BIST gate and the front end's
-datapath gate were copied once each. The measured tree of run 010 is
-listed below, over every sink with the macro clock pins.
+tree is built, so that every gated branch stays local. In run 014, the
+release run of version 1.1, the memory BIST gate and the search's gate
+were copied, once and twice. The measured tree of run 014 is listed below,
+over every sink with the macro clock pins (release 1.0.1, run 010: 2.496,
+1.584 and 1.098 ns of insertion and 0.381, 0.243 and 0.199 ns of skew).
 
-.. table:: core_clk tree of run 010
+.. table:: core_clk tree of run 014
 
    ========  ===============  ===============  ==========
    Corner    Latest sink      Earliest sink    Skew
    ========  ===============  ===============  ==========
-   slow      2.496 ns         2.116 ns         0.381 ns
-   typical   1.584 ns         1.341 ns         0.243 ns
-   fast      1.098 ns         0.899 ns         0.199 ns
+   slow      2.682 ns         2.264 ns         0.418 ns
+   typical   1.730 ns         1.448 ns         0.282 ns
+   fast      1.193 ns         0.987 ns         0.206 ns
    ========  ===============  ===============  ==========
 
 Skew is held to 0.6 ns over every ``core_clk`` sink, macro clock pins
@@ -519,12 +522,13 @@ Each north and south supply pad is joined by straps onto its own rail in the
 pad row, TopMetal2 for the outer ring's net and TopMetal1 under the outer
 ring for the inner ring's net, with TopVia2 cuts on the ring. A strap is at
 most 25 um wide, and a wider span is drawn as parallel straps 3 um apart,
-because the kit wants a slit in top metal wider than 30 um. In run 010 the
-static drop was 0.47% (5.64 mV) on VDD and 0.48% (5.71 mV) on VSS in the
-peak window at the typical corner, and 0.48% (6.35 mV) at the fast corner,
-which draws the most current. The worst current density was 31.5% of the
-LEF limit at the typical corner and 35.1% at the fast corner, on a
-single-cut TopVia2 at the south VSS pad (BEIGEL-FLP Power Integrity).
+because the kit wants a slit in top metal wider than 30 um. In run 014,
+the release run of version 1.1, the static drop was 0.38% (4.54 mV) on VDD
+and 0.38% (4.51 mV) on VSS in the peak window at the typical corner, and
+0.38% (5.05 mV) at the fast corner, which draws the most current. The
+worst current density was 25.7% of the LEF limit at the typical corner and
+28.7% at the fast corner, on a single-cut TopVia2 at the south VSS pad
+(BEIGEL-FLP Power Integrity).
 
 Static drop scales with current, so the limit of 2% at 1.25 times the peak
 workload is 1.6% of the supply at the peak workload, 17.3 mV at 1.08 V. The
@@ -682,7 +686,7 @@ cycles during a capture and never between captures.
 The gates were built as planned, 87 of them, and the layout of release 1.1
 was judged by sign-off in run 013 (BEIGEL-FLP Run 013 record). Sign-off's
 power figure in the peak window is 91.47 mW, of which the core draws
-71.57 mW at the typical corner, 15.38 mW (17.7%) below release 1.0.1 and
+71.59 mW at the typical corner, 15.36 mW (17.7%) below release 1.0.1 and
 6.7 mW under the goal. By group, the breakdown of the same run gives
 7.17 mW saved in the law conversion (G1), 4.16 mW in the banks' and
 tables' read registers (G2), 1.29 mW in the law readout (G3) and 1.61 mW in

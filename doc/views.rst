@@ -18,35 +18,36 @@ the bist mode shares, and no model is written for the shift mode.
 
 The files of the set are listed in the table below. The run is the layout
 run whose final database the views were written from. The views of run
-010, the release run of version 1.0.1, were written and read back in the
-clean checkout of the release commit d62cae3 (tag ``v1.0.1``) that run 010
-signed off. The layout of run 010 is that of run 009, so its views give
-the same read-back figures as run 009's. The views of version 1.0 (run 008)
-differ from these in the pad straps, the fill and the timing models.
+014, the release run of version 1.1, were written and read back in the
+clean checkout of the release commit 2e4aadb (tag ``v1.1``) that run 014
+signed off. The views of version 1.0.1 (run 010) differ from these in the
+gated clocks of release 1.1 and everything that the layout took from them;
+those of version 1.0 (run 008) also in the pad straps, the fill and the
+timing models.
 
 .. table:: Hand-off views
 
    ===============================  ===============  ==========  ===========================================  ===
    File                             Corner           Mode        Method                                       Run
    ===============================  ===============  ==========  ===========================================  ===
-   beigel_flp.gds                   all              all         final GDS with seal ring and fill, copied    010
-   beigel_flp.lef                   all              all         abstract of the router, used layers blocked  010
-   beigel_flp.v                     all              all         netlist of the router, no supply pins        010
-   beigel_flp.pg.v                  all              all         the same netlist with supply pins            010
-   functional.sdc                   all              func, bist  clocks, port budgets and crossings, copied   010
-   func.sdc                         all              func        sources functional.sdc, copied               010
-   shift.sdc                        all              shift       copied                                       010
-   bist.sdc                         all              bist        sources functional.sdc, copied               010
-   beigel_flp_slow_1p08V_125C.spef  slow_1p08V_125C  all         one extraction, capacitance times 1.12       010
-   beigel_flp_typ_1p20V_25C.spef    typ_1p20V_25C    all         one extraction, capacitance times 1          010
-   beigel_flp_fast_1p32V_m40C.spef  fast_1p32V_m40C  all         one extraction, capacitance times 0.88       010
-   beigel_flp_slow_1p08V_125C.lib   slow_1p08V_125C  func        generated, router's model and flat timing    010
-   beigel_flp_typ_1p20V_25C.lib     typ_1p20V_25C    func        generated, router's model and flat timing    010
-   beigel_flp_fast_1p32V_m40C.lib   fast_1p32V_m40C  func        generated, router's model and flat timing    010
+   beigel_flp.gds                   all              all         final GDS with seal ring and fill, copied    014
+   beigel_flp.lef                   all              all         abstract of the router, used layers blocked  014
+   beigel_flp.v                     all              all         netlist of the router, no supply pins        014
+   beigel_flp.pg.v                  all              all         the same netlist with supply pins            014
+   functional.sdc                   all              func, bist  clocks, port budgets and crossings, copied   014
+   func.sdc                         all              func        sources functional.sdc, copied               014
+   shift.sdc                        all              shift       copied                                       014
+   bist.sdc                         all              bist        sources functional.sdc, copied               014
+   beigel_flp_slow_1p08V_125C.spef  slow_1p08V_125C  all         one extraction, capacitance times 1.12       014
+   beigel_flp_typ_1p20V_25C.spef    typ_1p20V_25C    all         one extraction, capacitance times 1          014
+   beigel_flp_fast_1p32V_m40C.spef  fast_1p32V_m40C  all         one extraction, capacitance times 0.88       014
+   beigel_flp_slow_1p08V_125C.lib   slow_1p08V_125C  func        generated, router's model and flat timing    014
+   beigel_flp_typ_1p20V_25C.lib     typ_1p20V_25C    func        generated, router's model and flat timing    014
+   beigel_flp_fast_1p32V_m40C.lib   fast_1p32V_m40C  func        generated, router's model and flat timing    014
    ===============================  ===============  ==========  ===========================================  ===
 
 The GDS is the file that sign-off read, and its hash is compared with the
-one in sign-off's report. Both netlists hold the 84,549 cells with logic,
+one in sign-off's report. Both netlists hold the 78,690 cells with logic,
 the pads and the nine antenna diodes among them, and leave out the core
 and pad fillers, the corners and the bond pads. The abstract carries the
 signal pins on Metal5 and the supply pins on TopMetal2, as the final DEF
@@ -185,74 +186,74 @@ model is compared with a flat figure of the same meaning, as follows:
 
 The check fails where a figure through a model is better than flat
 timing's by any amount, and where a flat figure has none through the model,
-except for an input bounded by a maximum delay alone. On run 010 flat
-timing gives sign-off's worst slack within 5 ps in every mode and corner,
-and each of 216 port figures of sign-off's timing within 20 ps.
+except for an input bounded by a maximum delay alone. On run 014 flat
+timing gives sign-off's worst slack within 1 ps in every mode and corner,
+and each of 216 port figures of sign-off's timing within 9 ps.
 
 The figures of each port are given in the table below, in ns. They were
-timed on the final database of run 010 and on the models generated from
+timed on the final database of run 014 and on the models generated from
 it. Each cell gives the flat figure and the figure through the model,
 the worst over the port's bits for both. The reference is the clock that
 the figure is measured from, and a bound slack is the slack under the
 chip's maximum delay bound.
 
-.. table:: Port figures, flat and through the models (run 010)
+.. table:: Port figures, flat and through the models (run 014)
 
    ==========  ========================  ===========  ===============  ===============  ===============
    Port        Figure                    Reference    slow             typ              fast
    ==========  ========================  ===========  ===============  ===============  ===============
-   busy        latest after clock        core_clk     8.940 / 8.950    5.518 / 5.528    3.761 / 3.771
-   busy        earliest after clock      core_clk     7.593 / 7.583    4.515 / 4.505    2.993 / 2.983
-   busy        bound slack               none         2.262 / -0.143   4.736 / 3.170    5.943 / 4.860
-   core_clk    period less least period  core_clk     0.443 / 0.433    3.518 / 3.508    5.223 / 5.213
-   core_clk    high pulse width slack    core_clk     4.312 / 3.329    4.336 / 3.663    4.310 / 3.892
-   core_clk    low pulse width slack     core_clk     3.164 / 2.996    3.574 / 3.436    3.829 / 3.720
-   echo_clk    period less least period  echo_clk     4.605 / 4.595    6.648 / 6.638    7.753 / 7.743
-   echo_clk    high pulse width slack    echo_clk     5.346 / 5.234    5.240 / 5.176    5.157 / 5.107
-   echo_clk    low pulse width slack     echo_clk     3.950 / 3.816    4.330 / 4.236    4.573 / 4.511
-   echo_data   bound slack               core_clk     3.642 / no arc   6.980 / no arc   8.836 / no arc
-   echo_data   setup slack               echo_clk     0.416 / 0.406    2.222 / 2.206    3.223 / 3.213
-   echo_data   hold slack                echo_clk     3.719 / 3.710    2.703 / 2.693    2.120 / 2.110
-   echo_first  setup slack               echo_clk     0.439 / 0.429    2.278 / 2.263    3.293 / 3.283
-   echo_first  hold slack                echo_clk     4.025 / 4.014    2.832 / 2.822    2.205 / 2.195
-   echo_valid  setup slack               echo_clk     0.562 / 0.551    2.334 / 2.319    3.316 / 3.306
-   echo_valid  hold slack                echo_clk     3.864 / 3.853    2.752 / 2.742    2.168 / 2.158
-   irq         latest after clock        core_clk     8.512 / 8.521    5.232 / 5.242    3.545 / 3.555
-   irq         earliest after clock      core_clk     7.107 / 7.097    4.184 / 4.174    2.768 / 2.758
-   irq         bound slack               none         2.554 / 0.286    4.895 / 3.457    6.046 / 5.076
-   law_clk     latest after clock        law_clk      9.531 / 9.541    5.876 / 5.886    3.977 / 3.987
-   law_clk     earliest after clock      law_clk      8.277 / 8.267    4.896 / 4.886    3.234 / 3.225
-   law_data    latest after clock        law_div_clk  12.502 / 12.980  7.703 / 8.002    5.202 / 5.418
-   law_data    earliest after clock      law_div_clk  10.651 / 10.174  6.386 / 6.087    4.201 / 3.985
-   law_data    setup slack               law_clk      5.380 / 5.370    6.702 / 6.692    7.388 / 7.378
-   law_data    hold slack                law_clk      1.578 / 1.568    0.776 / 0.766    0.379 / 0.369
-   law_valid   latest after clock        law_div_clk  12.203 / 12.680  7.542 / 7.841    5.078 / 5.294
-   law_valid   earliest after clock      law_div_clk  10.719 / 10.242  6.433 / 6.133    4.230 / 4.015
-   law_valid   setup slack               law_clk      5.680 / 5.670    6.864 / 6.854    7.512 / 7.502
-   law_valid   hold slack                law_clk      1.646 / 1.636    0.822 / 0.812    0.408 / 0.398
-   rst_n       bound slack               core_clk     2.353 / no arc   4.636 / no arc   5.891 / no arc
-   rst_n       bound slack               echo_clk     3.375 / no arc   5.294 / no arc   6.349 / no arc
-   rst_n       bound slack               law_div_clk  3.022 / no arc   5.071 / no arc   6.189 / no arc
-   rst_n       bound slack               spi_clk      43.891 / no arc  46.178 / no arc  47.447 / no arc
-   rst_n       bound slack               spi_cs_clk   4.150 / no arc   5.776 / no arc   6.667 / no arc
-   spi_clk     period less least period  spi_clk      43.830 / 43.820  45.624 / 45.614  46.588 / 46.578
-   spi_clk     high pulse width slack    spi_clk      25.325 / 25.227  25.223 / 25.167  25.148 / 25.102
-   spi_clk     low pulse width slack     spi_clk      23.973 / 23.845  24.349 / 24.258  24.584 / 24.525
-   spi_cs_n    setup slack               spi_clk      25.481 / 25.471  26.649 / 26.634  27.318 / 27.308
-   spi_cs_n    hold slack                spi_clk      1.133 / 1.123    0.663 / 0.657    0.404 / 0.394
-   spi_miso    latest after clock        spi_clk      7.151 / 7.161    4.392 / 4.402    2.996 / 3.006
-   spi_miso    earliest after clock      spi_clk      5.906 / 5.896    3.449 / 3.439    2.280 / 2.270
-   spi_miso    setup slack               spi_clk      21.349 / 21.339  24.108 / 24.098  25.504 / 25.494
-   spi_miso    hold slack                spi_clk      5.856 / 5.846    3.399 / 3.389    2.230 / 2.220
-   spi_mosi    setup slack               spi_clk      21.763 / 21.752  24.329 / 24.313  25.747 / 25.736
-   spi_mosi    hold slack                spi_clk      3.111 / 3.101    1.911 / 1.901    1.277 / 1.267
-   trigger     bound slack               core_clk     4.191 / no arc   5.813 / no arc   6.703 / no arc
+   busy        latest after clock        core_clk     9.006 / 9.016    5.502 / 5.512    3.716 / 3.726  
+   busy        earliest after clock      core_clk     7.680 / 7.670    4.517 / 4.506    2.962 / 2.952  
+   busy        bound slack               none         2.275 / -0.209   4.750 / 3.187    5.956 / 4.905  
+   core_clk    period less least period  core_clk     0.500 / 0.490    3.559 / 3.549    5.279 / 5.269  
+   core_clk    high pulse width slack    core_clk     4.248 / 3.363    4.301 / 3.685    4.262 / 3.907  
+   core_clk    low pulse width slack     core_clk     3.153 / 2.957    3.517 / 3.383    3.752 / 3.662  
+   echo_clk    period less least period  echo_clk     5.869 / 5.859    7.361 / 7.351    8.204 / 8.194  
+   echo_clk    high pulse width slack    echo_clk     5.197 / 5.131    5.135 / 5.098    5.087 / 5.054  
+   echo_clk    low pulse width slack     echo_clk     3.966 / 3.842    4.343 / 4.252    4.584 / 4.524  
+   echo_data   bound slack               core_clk     7.638 / no arc   9.509 / no arc   10.546 / no arc
+   echo_data   setup slack               echo_clk     1.963 / 1.953    3.198 / 3.182    3.890 / 3.879  
+   echo_data   hold slack                echo_clk     2.485 / 2.475    1.906 / 1.896    1.608 / 1.598  
+   echo_first  setup slack               echo_clk     2.076 / 2.065    3.268 / 3.253    3.935 / 3.925  
+   echo_first  hold slack                echo_clk     2.561 / 2.550    1.943 / 1.933    1.625 / 1.615  
+   echo_valid  setup slack               echo_clk     2.000 / 1.989    3.222 / 3.207    3.906 / 3.895  
+   echo_valid  hold slack                echo_clk     2.641 / 2.630    1.989 / 1.979    1.652 / 1.642  
+   irq         latest after clock        core_clk     8.968 / 8.978    5.486 / 5.496    3.691 / 3.701  
+   irq         earliest after clock      core_clk     7.513 / 7.503    4.404 / 4.394    2.897 / 2.887  
+   irq         bound slack               none         2.303 / -0.171   4.757 / 3.202    5.972 / 4.931  
+   law_clk     latest after clock        law_clk      9.256 / 9.266    5.698 / 5.708    3.865 / 3.875  
+   law_clk     earliest after clock      law_clk      8.052 / 8.041    4.752 / 4.742    3.143 / 3.133  
+   law_data    latest after clock        law_div_clk  12.111 / 12.589  7.490 / 7.790    5.066 / 5.282  
+   law_data    earliest after clock      law_div_clk  10.417 / 9.939   6.244 / 5.944    4.112 / 3.896  
+   law_data    setup slack               law_clk      5.496 / 5.486    6.737 / 6.727    7.412 / 7.402  
+   law_data    hold slack                law_clk      1.591 / 1.581    0.794 / 0.784    0.390 / 0.380  
+   law_valid   latest after clock        law_div_clk  12.082 / 12.559  7.449 / 7.748    5.007 / 5.223  
+   law_valid   earliest after clock      law_div_clk  10.572 / 10.094  6.325 / 6.025    4.160 / 3.944  
+   law_valid   setup slack               law_clk      5.525 / 5.515    6.778 / 6.768    7.471 / 7.461  
+   law_valid   hold slack                law_clk      1.747 / 1.737    0.875 / 0.865    0.438 / 0.428  
+   rst_n       bound slack               core_clk     3.944 / no arc   5.650 / no arc   6.582 / no arc 
+   rst_n       bound slack               echo_clk     3.451 / no arc   5.346 / no arc   6.390 / no arc 
+   rst_n       bound slack               law_div_clk  2.664 / no arc   4.865 / no arc   6.069 / no arc 
+   rst_n       bound slack               spi_clk      44.754 / no arc  46.731 / no arc  47.821 / no arc
+   rst_n       bound slack               spi_cs_clk   4.057 / no arc   5.718 / no arc   6.630 / no arc 
+   spi_clk     period less least period  spi_clk      44.150 / 44.140  45.863 / 45.853  46.790 / 46.780
+   spi_clk     high pulse width slack    spi_clk      25.331 / 25.237  25.227 / 25.174  25.149 / 25.105
+   spi_clk     low pulse width slack     spi_clk      24.010 / 23.884  24.372 / 24.283  24.599 / 24.540
+   spi_cs_n    setup slack               spi_clk      27.049 / 27.039  27.617 / 27.602  27.947 / 27.937
+   spi_cs_n    hold slack                spi_clk      0.839 / 0.829    0.485 / 0.479    0.279 / 0.269  
+   spi_miso    latest after clock        spi_clk      7.792 / 7.802    4.749 / 4.759    3.182 / 3.192  
+   spi_miso    earliest after clock      spi_clk      6.324 / 6.314    3.665 / 3.655    2.402 / 2.392  
+   spi_miso    setup slack               spi_clk      20.708 / 20.698  23.751 / 23.741  25.318 / 25.308
+   spi_miso    hold slack                spi_clk      6.274 / 6.264    3.615 / 3.605    2.352 / 2.342  
+   spi_mosi    setup slack               spi_clk      24.810 / 24.800  26.216 / 26.200  27.003 / 26.993
+   spi_mosi    hold slack                spi_clk      1.921 / 1.911    1.165 / 1.155    0.772 / 0.762  
+   trigger     bound slack               core_clk     4.066 / no arc   5.735 / no arc   6.648 / no arc 
    ==========  ========================  ===========  ===============  ===============  ===============
 
 Every figure through a model is worse than flat timing's, most of them by
 the 10 ps margin. The least margin is 6 ps, on the hold of ``spi_cs_n`` at
 the typical corner, where the router's arc was 4 ps too good before the
-margin. The pulse width arcs of the router are 0.05 to 1.0 ns pessimistic.
+margin. The pulse width arcs of the router are 0.03 to 0.9 ns pessimistic.
 The ``irq`` and ``busy`` bound is listed but not judged, as said above.
 
 The check covers the board of the func constraints only. At other clock
@@ -265,19 +266,19 @@ transitions, pin capacitances and limits are not compared.
 
 Every view is read back by a tool, and each read-back must fail on a broken
 copy of its view (``make views-selftest`` and ``views-eq-selftest``). The
-read-backs and their results on the views of run 010 are listed in the
+read-backs and their results on the views of run 014 are listed in the
 table below.
 
 .. table:: Read-back of the views
 
    =============  ========================  =====================  ===================================  ==============================================
-   Target         View                      Tool                   Compared with                        Result, run 010
+   Target         View                      Tool                   Compared with                        Result, run 014
    =============  ========================  =====================  ===================================  ==============================================
    views-liberty  three models              router's timer         ports of the final database          44 pins and 80 arcs at each corner
    views-lef      abstract                  router                 die and ports of the final database  2940.00 x 2940.00 um, 48 pins
    views-gds      GDS                       KLayout                die of the final DEF, sign-off hash  top cell beigel_flp, 0,0 to 2940,2940 um
-   views-netlist  supply netlist            router with LEF views  cells and supplies of the database   84,549 cells, every supply pin equal
-   views-timing   netlist, parasitics, SDC  router's timer         sign-off's worst slack               9 mode and corner pairs within 5 ps
+   views-netlist  supply netlist            router with LEF views  cells and supplies of the database   78,690 cells, every supply pin equal
+   views-timing   netlist, parasitics, SDC  router's timer         sign-off's worst slack               9 mode and corner pairs within 1 ps
    views-ports    models, func.sdc          router's timer         flat port figures of the same kind   none better than flat timing (section 3)
    views-eq       netlist                   equivalence checker    RTL                                  equivalent
    =============  ========================  =====================  ===================================  ==============================================

@@ -137,8 +137,13 @@ last lines were::
     SIGNOFF PARTIAL beigel_flp (not signed off): 28 passed; not applicable: frozen,
              rebuilt, levels, faults, record; not run: drc
 
-The ``drc`` group with the extra rules was still running when this record
-was first committed; its result is added below when it ends.
+The ``drc`` group, without the release flag and so with the kit's main,
+density and extra rules, passed on the same GDS in 8,511 s: the GDS holds
+every shape and cell of the database, and the deck's 863 rules found no
+marker but the 907 that sign-off does not count, inside the black boxes
+where a bond pad meets its I/O cell. The release run's GDS (run 014) was
+compared with this one by the stream compare tool of KLayout and found
+equal.
 
 .. table:: Run 013 against release 1.0.1
 
@@ -146,7 +151,7 @@ was first committed; its result is added below when it ends.
    Figure                                       Run 010       Run 013
    ===========================================  ============  ============
    power in the peak window, typical            106.83 mW     91.47 mW
-   of it in the core (cells and macros)         86.95 mW      71.57 mW
+   of it in the core (cells and macros)         86.95 mW      71.59 mW
    setup slack, all modes and corners           +0.416 ns     +0.501 ns
    hold slack, all modes and corners            +0.075 ns     +0.080 ns
    static drop, worst rail, typical             0.48%         0.38%
@@ -232,7 +237,8 @@ this run (release 1.1) in each window.
    SRAM geometry and profiles           3.05         3.05         2.71         2.71         0.00         0.00
    ============================  ===========  ===========  ===========  ===========  ===========  ===========
 
-The core's peak power fell by 15.38 mW, 17.7%, against the goal of 10%:
+In the breakdown the core's peak power fell by 15.38 mW, 17.7%, against the
+goal of 10% (by sign-off's figure less the pads, 71.59 mW, 15.36 mW less):
 the law conversion by 7.17 mW (G1), the read registers of the banks and
 tables by 4.16 mW (G2), the law readout by 1.29 mW (G3) and the echo
 capture by 1.61 mW (G4), 14.2 mW together against the plan's 15.5 mW. The

@@ -30,7 +30,9 @@ is the working run of release 1.1: its ECO rounds time the parasitics
 that sign-off extracts, so their rows give those figures (the mission
 round's from its own estimate after repair, the shift round's as the next
 round read them), and its ``--record`` wrote the figures that
-``signoff.csv`` now holds.
+``signoff.csv`` now holds. Run 014, the release of version 1.1, rebuilt
+the layout of run 013 from a clean checkout of the release commit, and
+its release run compared its figures with that file.
 
 .. table:: Runs by stage
 
@@ -66,5 +68,6 @@ round read them), and its ``--record`` wrote the figures that
    012  trial, timing     +0.276      0            +0.064      n/a         n/a        53.4%  012
    013  ECO, func         +0.501      0            +0.081      n/a         0          53.4%  013
    013  ECO, shift        +9.047      0            +0.081      n/a         0          53.4%  013
-   013  sign-off          +0.501      0            +0.080      n/a         n/a        53.4%  013
+   013  sign-off          +0.501      0            +0.080      n/a         0          53.4%  013
+   014  sign-off          +0.501      0            +0.080      n/a         0          53.4%  014
    ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========
