@@ -72,6 +72,11 @@ link_design $top
 # instantiated, also supply pads and gates whose enable is constant.
 set_dont_touch [get_cells -hierarchical *u_cell]
 
+# The revision code's tie pairs stay as instantiated, the unchosen cell of
+# each pair too, and the read logic behind them is built for a signal, so
+# that a metal change can move each bit (rtl/revision_code.sv).
+set_dont_touch [get_cells -hierarchical {*u_revision*u_high *u_revision*u_low}]
+
 read_sdc -read_dir [file dirname $sdc_file] $sdc_file
 
 # ---------------------------------------------------------------------------

@@ -11,7 +11,7 @@ KIT          ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # ---------------------------------------------------------------------------
 
 SYNTH        := gatesyn
-PNR          := laypnr
+PNR          := laypnr -exit
 PNR_HOOKS    := tools/pnr_hooks.tcl
 export PNR_HOOKS
 SIM          := poppy sim
