@@ -25,6 +25,7 @@
     "rtl/frame_front.sv",
     "rtl/law_readout.sv",
     "rtl/mbist.sv",
+    "rtl/revision_code.sv",
     "rtl/register_file.sv",
     "rtl/spi_slave.sv",
     "rtl/sram_macro.sv",

@@ -69,7 +69,10 @@ module register_file #(
     localparam logic [7:0]  ADDR_CONFIG         = 8'h09;
     localparam logic [7:0]  ADDR_SCRATCH        = 8'h0A;
 
-    localparam logic [31:0] CHIP_ID             = 32'hBE16_0001;
+    // The chip code's upper 24 bits are fixed; the lower 8 bits are the
+    // revision code, which a metal-only change can move (revision_code.sv).
+    localparam logic [23:0] CHIP_CODE           = 24'hBE16_00;
+    localparam logic [7:0]  REVISION            = 8'h01;
     localparam logic [7:0]  LAW_COUNT           = 8'd128;
     localparam logic [3:0]  LANE_COUNT          = 4'(LANES);
 
@@ -168,11 +171,18 @@ module register_file #(
     // -----------------------------------------------------------------------
 
     logic [31:0] register_rdata;
+    logic [7:0]  revision;
+
+    // Revision code from metal-programmable tie cells: 0x01, so that the
+    // identification register reads 0xBE16_0001
+    revision_code #(.VALUE(REVISION)) u_revision (
+        .revision(revision)
+    );
 
     always_comb begin
         register_rdata = '0;
         case (req_addr[7:0])
-            ADDR_ID:             register_rdata = CHIP_ID;
+            ADDR_ID:             register_rdata = {CHIP_CODE, revision};
             ADDR_CONTROL:        register_rdata[0] = run;
             ADDR_STATUS:         register_rdata = {23'b0, bist_running, 3'b0, sticky, busy};
             ADDR_IRQ_ENABLE:     register_rdata[4:1] = irq_enable;
