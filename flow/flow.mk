@@ -32,7 +32,8 @@ endef
 $(eval $(call pnr_stamp,1_floorplan,flow/floorplan.tcl $(PNR_COMMON) $(FLOW_NETLIST) $(FLOW_SDCS)))
 $(eval $(call pnr_stamp,2_scan,flow/scan.tcl $(PNR_RESULTS)/1_floorplan.sha256))
 $(eval $(call pnr_stamp,3_pdn,flow/pdn.tcl $(PNR_RESULTS)/2_scan.sha256))
-$(eval $(call pnr_stamp,4_place,flow/place.tcl $(PNR_RESULTS)/3_pdn.sha256))
+$(eval $(call pnr_stamp,3_1_spares,flow/spares.tcl scripts/spares.py $(PNR_RESULTS)/3_pdn.sha256))
+$(eval $(call pnr_stamp,4_place,flow/place.tcl $(PNR_RESULTS)/3_1_spares.sha256))
 $(eval $(call pnr_stamp,5_cts,flow/cts_trial.tcl scripts/clock_report.tcl $(PNR_RESULTS)/4_place.sha256))
 $(eval $(call pnr_stamp,slack,scripts/mode_slack.tcl $(PNR_RESULTS)/5_cts.sha256))
 $(eval $(call pnr_stamp,pictures,flow/picture.tcl scripts/shrink_png.py $(PNR_RESULTS)/4_place.sha256))
@@ -57,16 +58,27 @@ $(PNR_RESULTS)/2_scan.odb: $(PNR_RESULTS)/2_scan.sha256 | $(PNR_RESULTS)/1_floor
 $(PNR_RESULTS)/3_pdn.odb: $(PNR_RESULTS)/3_pdn.sha256 | $(PNR_RESULTS)/2_scan.odb
 	$(call pnr_stage,flow/pdn.tcl,3_pdn)
 
-$(PNR_RESULTS)/4_place.odb: $(PNR_RESULTS)/4_place.sha256 | $(PNR_RESULTS)/3_pdn.odb
+# Spare cell groups: planned on the power grid's DEF, then built, fixed and
+# tied before global placement
+SPARE_PLAN   := $(PNR_RESULTS)/spares_plan.txt
+STDCELL_LEF  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+export SPARE_PLAN
+
+$(PNR_RESULTS)/3_1_spares.odb: $(PNR_RESULTS)/3_1_spares.sha256 | $(PNR_RESULTS)/3_pdn.odb
+	$(PYTHON) scripts/spares.py plan --def $(PNR_RESULTS)/3_pdn.def --lef $(STDCELL_LEF) --output $(SPARE_PLAN)
+	$(call pnr_stage,flow/spares.tcl,3_1_spares)
+
+$(PNR_RESULTS)/4_place.odb: $(PNR_RESULTS)/4_place.sha256 | $(PNR_RESULTS)/3_1_spares.odb
 	$(call pnr_stage,flow/place.tcl,4_place)
 
 $(PNR_RESULTS)/5_cts.odb: $(PNR_RESULTS)/5_cts.sha256 | $(PNR_RESULTS)/4_place.odb
 	$(call pnr_stage,flow/cts_trial.tcl,5_cts)
 
-.PHONY: pnr-floorplan pnr-scan pnr-pdn pnr-place pnr-cts-trial pnr
+.PHONY: pnr-floorplan pnr-scan pnr-pdn pnr-spares pnr-place pnr-cts-trial pnr
 pnr-floorplan: $(PNR_RESULTS)/1_floorplan.odb
 pnr-scan:      $(PNR_RESULTS)/2_scan.odb
 pnr-pdn:       $(PNR_RESULTS)/3_pdn.odb
+pnr-spares:    $(PNR_RESULTS)/3_1_spares.odb
 pnr-place:     $(PNR_RESULTS)/4_place.odb
 pnr-cts-trial: $(PNR_RESULTS)/5_cts.odb
 pnr:           pnr-cts-trial pnr-slack pnr-check pnr-pictures
@@ -105,6 +117,27 @@ pnr-check: $(PNR_RESULTS)/4_place.odb
 # The check must fail on a copy of the placement with pads moved between edges.
 pnr-check-selftest: $(PNR_RESULTS)/4_place.odb
 	PNR_RESULTS=$(PNR_RESULTS) $(PYTHON) -m pytest -q tests/test_check_floorplan.py
+
+# Spare groups as planned, fixed and tied, with every row point in reach; the
+# self-test moves a spare, unties an input and leaves out a group.
+# The revision code's tie pairs must give the RTL's value.
+REVISION_CODE := $(shell sed -n "s/.*REVISION *= 8'h\([0-9A-Fa-f]*\);.*/0x\1/p" rtl/register_file.sv)
+
+.PHONY: spare-check spare-check-placed spare-check-selftest spare-picture
+spare-check: $(PNR_RESULTS)/final.gds
+	$(PYTHON) scripts/spares.py check --def $(PNR_RESULTS)/final.def --lef $(STDCELL_LEF) --plan $(SPARE_PLAN) \
+	    --revision $(REVISION_CODE) --base
+
+spare-check-placed: $(PNR_RESULTS)/4_place.odb
+	$(PYTHON) scripts/spares.py check --def $(PNR_RESULTS)/4_place.def --lef $(STDCELL_LEF) --plan $(SPARE_PLAN) \
+	    --revision $(REVISION_CODE) --base
+
+spare-check-selftest: $(PNR_RESULTS)/4_place.odb
+	PNR_RESULTS=$(PNR_RESULTS) $(PYTHON) -m pytest -q tests/test_spares.py
+
+spare-picture: $(PNR_RESULTS)/final.gds
+	$(PYTHON_EXE) scripts/spares.py picture --def $(PNR_RESULTS)/final.def --plan $(SPARE_PLAN) \
+	    --macro-lef $(SRAM_LEFS) --output doc/spares.png
 
 # ---------------------------------------------------------------------------
 # Constraints on the placed design

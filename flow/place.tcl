@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/load.tcl
-load_checkpoint 3_pdn
+load_checkpoint 3_1_spares
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
@@ -20,6 +20,38 @@ if {$timing_driven} {
     global_placement -density $place_density
 }
 save_checkpoint 4_1_global
+
+# ---------------------------------------------------------------------------
+# Revision code
+# ---------------------------------------------------------------------------
+# Each bit's tie-high and tie-low cell stand side by side, so that a metal
+# change moves the bit's wire by a few microns. The cell that drives the bit
+# has been placed beside its load; the open one joins it. Both are marked
+# do-not-touch, so that tie repair does not replace them.
+set revision_cells 0
+foreach inst [$block getInsts] {
+    if {![regexp {u_revision[./]g_bit\[([0-9]+)\][./]u_(high|low)$} [plain_name $inst] -> bit side]} { continue }
+    set revision($bit,$side) $inst
+    incr revision_cells
+}
+if {$revision_cells != 16} { error "place: $revision_cells revision cells, expected 16" }
+for {set bit 0} {$bit < 8} {incr bit} {
+    set driving {}
+    foreach side {high low} {
+        set inst $revision($bit,$side)
+        set out [lindex [$inst getITerms] 0]
+        foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set out $iterm } }
+        if {[$out getNet] ne "NULL" && [llength [[$out getNet] getITerms]] > 1} { lappend driving $side }
+    }
+    if {[llength $driving] != 1} { error "place: revision bit $bit is driven by '$driving'" }
+    set chosen $revision($bit,$driving)
+    set open $revision($bit,[expr {$driving eq "high" ? "low" : "high"}])
+    lassign [$chosen getLocation] x y
+    $open setLocation [expr {$x + [[$chosen getMaster] getWidth]}] $y
+    $chosen setDoNotTouch 1
+    $open setDoNotTouch 1
+    puts "place: revision bit $bit from tie-$driving, pair at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+}
 
 # ---------------------------------------------------------------------------
 # Electrical repair

@@ -167,6 +167,26 @@ set synchronizer_first {sync[^/]*[./]stage1}
 set scan_chain_file   scan_chains.txt
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Each group stands in two abutting rows, left to right: the design's scan
+# flop with its reset, a mux and an XOR in the lower row; two NAND, two NOR
+# and two inverters, an AND-OR and an OR-AND gate, a buffer and a delay
+# cell in the upper row. The tie-low cells at the end of each row hold the
+# row's inputs, shared evenly, so that none drives more than the library's
+# fanout limit of 8 (10 inputs on two ties, 18 on three). Two rows keep a
+# group 34.1 um wide, so that one fits the 40 um left of the macro halo in
+# each pad channel. Groups are fixed before global
+# placement on a square grid, and more are added until every point of the
+# rows that can hold logic is within the planning reach of a group (sampled
+# every spare_sample um along each row); the check allows spare_reach.
+set spare_row_lower   {dff sg13g2_sdfrbpq_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 tie0 sg13g2_tielo tie1 sg13g2_tielo}
+set spare_row_upper   {nand2_a sg13g2_nand2_2 nand2_b sg13g2_nand2_2 nor2_a sg13g2_nor2_2 nor2_b sg13g2_nor2_2 inv_a sg13g2_inv_2 inv_b sg13g2_inv_2 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 buf sg13g2_buf_4 dly sg13g2_dlygate4sd3_1 tie2 sg13g2_tielo tie3 sg13g2_tielo tie4 sg13g2_tielo}
+set spare_reach       150.0
+set spare_plan_reach  145.0
+set spare_sample      5.0
+
+# ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
 set place_density     0.62
