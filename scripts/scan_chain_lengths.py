@@ -9,7 +9,9 @@ Every line must parse, the positions of each chain must run from 0 without
 gaps and the chains must be balanced within one flop, otherwise the script
 exits 1. Lockup latches hold a position in the list but add no shift cycle.
 With --netlist, every scan flop of the netlist must be on exactly one chain
-and every listed cell must be in the netlist.
+and every listed cell must be in the netlist. With --spares, the flops of the
+spare groups that the plan names may stay off the chains, each only while its
+scan enable is held by a tie-low cell.
 """
 import argparse
 import re
@@ -57,7 +59,21 @@ def read_chains(path, expected):
 
 
 # Scan flops are the cells with a scan data pin (SCD).
-def compare_netlist(path, chains):
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[\w$\[\].]+)\s*\)")
+
+
+def read_spares(path):
+    groups = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                groups.add(line.split()[0])
+    if not groups:
+        raise ValueError(f"{path}: no spare group")
+    return {f"{group}_dff" for group in groups}
+
+
+def compare_netlist(path, chains, spares=frozenset()):
     with open(path) as handle:
         text = handle.read()
     headers = list(INSTANCE.finditer(text))
@@ -65,22 +81,32 @@ def compare_netlist(path, chains):
         raise ValueError(f"{path}: no cell instance found")
     cells = {}
     scan_flops = set()
+    enables = {}
+    tied_low = set()
     for index, header in enumerate(headers):
         end = headers[index + 1].start() if index + 1 < len(headers) else len(text)
         name = plain(header.group(2))
         cells[name] = header.group(1)
-        if ".SCD(" in text[header.end():end]:
+        pins = {pin: plain(net) for pin, net in PIN.findall(text[header.end():end])}
+        if "SCD" in pins:
             scan_flops.add(name)
+            enables[name] = pins.get("SCE")
+        if header.group(1) == "sg13g2_tielo" and "L_LO" in pins:
+            tied_low.add(pins["L_LO"])
 
     listed = Counter(name for _, _, names in chains.values() for name in names)
     repeated = sorted(name for name, count in listed.items() if count > 1)
     missing = sorted(name for name in listed if name not in cells)
-    unlisted = sorted(scan_flops - set(listed))
+    unlisted = sorted(scan_flops - set(listed) - spares)
+    idle = sorted(name for name in (scan_flops & spares) - set(listed) if enables.get(name) not in tied_low)
+    absent = sorted(spares - scan_flops)
     for problem, names in (("listed more than once", repeated), ("listed but not in the netlist", missing),
-                           ("scan flops on no chain", unlisted)):
+                           ("scan flops on no chain", unlisted),
+                           ("spare flops off the chains without a tied-low scan enable", idle),
+                           ("spare flops of the plan not in the netlist", absent)):
         if names:
             raise ValueError(f"{path}: {len(names)} cells {problem}, first {names[0]}")
-    return len(scan_flops)
+    return len(scan_flops) - len((scan_flops & spares) - set(listed)), len((scan_flops & spares) - set(listed))
 
 
 def main():
@@ -88,12 +114,14 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list of the scan stage")
     parser.add_argument("--count", type=int, default=4, help="number of chains expected")
     parser.add_argument("--netlist", help="netlist whose scan flops must all be listed")
+    parser.add_argument("--spares", help="spare group plan, whose flops may stay off the chains")
     parser.add_argument("--output", required=True, help="plusarg file to write")
     args = parser.parse_args()
 
     try:
         chains = read_chains(args.chains, args.count)
-        scan_flops = compare_netlist(args.netlist, chains) if args.netlist else None
+        spares = read_spares(args.spares) if args.spares else frozenset()
+        scan_flops = compare_netlist(args.netlist, chains, spares) if args.netlist else None
     except (OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1
@@ -103,7 +131,8 @@ def main():
             out.write(f"+chain{chain}_flops={flops}\n")
             print(f"chain {chain}: {flops} flops, {lockups} lockup latches")
     if scan_flops is not None:
-        print(f"netlist: {scan_flops} scan flops, every one on a chain")
+        print(f"netlist: {scan_flops[0]} scan flops, every one on a chain; {scan_flops[1]} spare flops off the "
+              f"chains with their scan enable tied low")
     return 0
 
 

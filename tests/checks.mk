@@ -148,7 +148,7 @@ check-scan: check-layout $(CHECK_SCAN_NETLIST) | check-commands
 	@test -s $(CHECK_CHAINS) || { echo "FAIL: $(CHECK_CHAINS) is missing"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/scan
 	@$(PYTHON) scripts/scan_chain_lengths.py --chains $(CHECK_CHAINS) --count 4 --netlist $(CHECK_SCAN_NETLIST) \
-	    --output $(CHECK_DIR)/scan/$(CHECK_SCAN_TAG)_chains.f
+	    --spares $(SPARE_PLAN) --output $(CHECK_DIR)/scan/$(CHECK_SCAN_TAG)_chains.f
 	@printf '%s\n' +define+FUNCTIONAL $(CHECK_MODELS) $(CHECK_SCAN_NETLIST) tests/scan_tb.sv \
 	    > $(CHECK_DIR)/scan/$(CHECK_SCAN_TAG).f
 	@log=$(CHECK_DIR)/scan/$(CHECK_SCAN_TAG).log; \
@@ -170,7 +170,8 @@ check-scan-selftest: $(CHECK_NETLIST) | check-commands
 	@if $(CHECK_MAKE) check-scan CHECK_SCAN_NETLIST=$(CHECK_SCAN_BROKEN) CHECK_SCAN_TAG=selftest; then \
 	    echo "check-scan-selftest: FAIL, a bypassed flop passed"; exit 1; fi
 	grep '^NOTE  chain 1: ' $(CHECK_DIR)/scan/selftest.log | grep -v ' 0 of '
-	@echo "check-scan-selftest: pass, the short chain was found"
+	$(PYTHON) -m pytest -q tests/test_scan_spares.py
+	@echo "check-scan-selftest: pass, the short chain and the untied spare flop were found"
 
 # ---------------------------------------------------------------------------
 # Memory BIST on the layout netlist
@@ -449,8 +450,8 @@ check-antenna-selftest:
 # ---------------------------------------------------------------------------
 .PHONY: checks checks-selftest
 checks: check-lanes check-xprop check-xprop-netlist check-scan check-bist-netlist check-em check-clock \
-        power-report integration-figures check-eq
+        power-report integration-figures check-eq spare-check
 
 checks-selftest: check-lanes-selftest check-xprop-selftest check-scan-selftest check-bist-selftest \
                  check-em-selftest check-clock-selftest power-report-selftest \
-                 integration-figures-selftest eq-fold-selftest check-antenna-selftest
+                 integration-figures-selftest eq-fold-selftest check-antenna-selftest spare-check-selftest
