@@ -24,6 +24,7 @@ include tools/tools.mk
 -include tests/checks.mk
 -include tests/timing.mk
 -include tests/power.mk
+-include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis
