@@ -13,7 +13,10 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan and the
 requirements added cases S1 to S5, a reading of release 1.0 as a tapeout
 hand-off added T1 to T4, and a review of the power plan of release 1.1
-(BEIGEL-FLP Specification, section 14) added P1 to P5. Each finding that held is listed in the
+(BEIGEL-FLP Specification, section 14) added P1 to P5. A review of the
+spare cell and revision plan of release 1.2 (section 15), by an engineer
+who did not write it, measured on the first layout with spares, added E1
+to E4. Each finding that held is listed in the
 table below with its failing case, its severity, the fix and the test or run
 that covers it.
 
@@ -88,6 +91,18 @@ that covers it.
    P5   the plan quoted sign-off's core power beside savings taken from a   low       the breakdown reads the Liberty that sign-off reads and     power-breakdown's check against sign-off's
         breakdown 1% higher than sign-off, which read the kit's newer cell            equals its 106.83 mW, the goal is sign-off's figure less    figure
         Liberty                                                                       the pads
+   E1   the scan check stopped before its simulation with "117 cells scan  high      a flop of the spare plan may stay off the chains only       make check-scan on the final netlist (run 015),
+        flops on no chain": the spare flops have a scan data pin and no               while its scan enable is on a tie-low net, any other scan   check-scan-selftest with an untied spare and a
+        chain                                                                         flop off the chains still fails                             lost mission flop
+   E2   the 150 um reach was a straight line to a group; along paths        low       section 15.1 states the measure and gives the path          make spare-check prints the straight-line figure
+        around the SRAMs 3.6% of row points are over 150 um from a group              figures, section 15.2 budgets the clock wire of a used
+        (197.5 um at most) and 10.6% from a spare flop, and a used flop's             flop (up to 40 fF)
+        clock wire was not budgeted
+   E3   the revision pairs were not side by side after legalization (bit   low       section 15.3 says within 10 um; make spare-check holds all  make spare-check on the final layout (run 015),
+        1's pair had bit 2's tie-high between its cells, bits 6 and 7 were            16 cells, the value of every bit, an open other cell and    self-test with the other value and a split pair
+        4.8 um apart) and were checked only before repair and routing                 the 10 um on the final layout
+   E4   the spare picture drew the 256x32 macros 392.24 x 101.00 um, the    low       sizes read from the SRAM LEFs                               make spare-picture
+        LEF gives 416.64 x 118.78 um
    ===  ==================================================================  ========  ==========================================================  ================================================
 
 The formula of S5 is the one this specification fixes. It still has to be

@@ -721,3 +721,140 @@ of the layout's ECO rounds, not of the RTL (the record of run 013).
 - The clock tree itself is not changed. Lowering the clock, the supply or
   the board load, or loosening a constraint, is not part of this work.
 - The pads (19.88 mW) are held as they are.
+
+15. Spare Cells and Metal Revisions
+===================================
+
+Release 1.2 adds spare cells spread over the core, a revision code that a
+metal change can move, and a flow that changes only metal and vias on a
+released database. Function, pinout, outline, clocks and frame time stay as
+in release 1.1, and the identification register still reads 0xBE16_0001.
+
+15.1 Spare groups
+-----------------
+
+The mix follows the logic that the design is built from and what a late
+fix usually needs: a gate or two of decode, an inversion, a bit held in a
+register, and a buffer or a delay to meet timing on a longer wire. In run
+014 the netlist held 10,529 scan flops with reset, 9,702 buffers, 8,392
+inverters, 11,151 XOR and XNOR gates, about 10,000 NAND and NOR gates, and
+14,845 AND-OR and OR-AND gates of two and three inputs. Each group
+contains the cells in the table below, in two abutting rows.
+
+.. table:: Cells of one spare group
+
+   ========================  =====  ==========================================
+   Cell                      Count  Use
+   ========================  =====  ==========================================
+   ``sg13g2_nand2_2``        2      decode, AND with an inverter
+   ``sg13g2_nor2_2``         2      decode, OR with an inverter
+   ``sg13g2_inv_2``          2      inversion
+   ``sg13g2_a21oi_1``        1      AND-OR (a read multiplexer term)
+   ``sg13g2_o21ai_1``        1      OR-AND
+   ``sg13g2_mux2_1``         1      select, a register's load enable
+   ``sg13g2_xor2_1``         1      inversion under control, compare
+   ``sg13g2_buf_4``          1      a long wire, fanout
+   ``sg13g2_dlygate4sd3_1``  1      hold repair
+   ``sg13g2_sdfrbpq_1``      1      a register bit, with its reset
+   ``sg13g2_tielo``          5      ties the group's inputs
+   ========================  =====  ==========================================
+
+A group is 34.08 um wide and two rows (7.56 um) tall, so that one also fits
+the 40 um of row left of the macro halo in each pad channel. The groups are
+placed by a script on the power grid's database, before global placement,
+and fixed there. A square grid of 11 by 11 points (202.7 um pitch) gives
+each point whose square holds row sites a group at the nearest free place,
+and further groups are added until every row point outside the macro halos
+lies within 145 um of a group, sampled every 5 um along each row. The pad
+channels and the channels between macros are included. Distances are
+straight lines to the group's outline, and the check on the final layout
+allows 150 um. The plan gives 117 groups (115 on the grid and 2 added),
+with 1,521 spare gates and flops and 585 tie cells. In the layout of run
+015 they are 1.89% of the 80,422 standard cells, and the farthest row
+point is 142.0 um from a group. A wire around the macros runs further:
+along such paths 3.6% of the row points are more than 150 um from a group
+(197.5 um at most, north of the geometry table), and 10.6% more than
+150 um from a spare flop (217.5 um at most).
+
+Every input of a group is tied low by one of its five tie cells, each tie
+taking at most 8 inputs, which is the library's fanout limit. Outputs are
+left open. The flop's reset is tied low as well, so that it holds 0 and
+never toggles. The cells and their tie nets are fixed and marked
+do-not-touch, so that placement, the clock tree, timing repair and the ECO
+rounds of the base flow leave them as drawn. They are added after the scan
+stage and are in no chain.
+
+15.2 Using a spare flop
+-----------------------
+
+A metal change that uses a spare flop joins its clock pin to the nearest
+net of the clock that the new register's RTL names. Where that register
+belongs behind a clock gate, the net behind the gate is used, otherwise a
+leaf net of the tree, which then drives one more pin of about 2 fF and up
+to 40 fF of new wire at the reach above, a few picoseconds on that branch
+that sign-off's clock and slack checks judge after the change. The
+reset pin joins the local reset net of the same domain. The scan inputs
+stay tied low, so the new register is not scanned. Its stuck-at faults, and
+those of the gates that only it drives, are untested by scan, which costs a
+few tens of faults out of about 400,000. Shift mode sees the flop as a
+plain register that holds its value.
+
+15.3 Revision code
+------------------
+
+Bits 7 to 0 of the identification register come from the revision code
+module. Each bit has its own tie-high and tie-low cell, placed within
+10 um of each other, and the bit's net is joined to one of them. The release value is
+0x01. A metal change moves a bit by joining its load to the other cell of
+the pair and leaving the first one open. Synthesis keeps both cells of
+every pair and builds the read logic for a signal, not a constant, so the
+change needs no other gate.
+
+15.4 Metal-only changes
+-----------------------
+
+A metal revision may change Metal1 to Metal5, TopMetal1 and TopMetal2, and
+the vias between them, wires and metal fill alike. Every layer below
+Metal1 stays as released, contacts and the Activ and GatPoly fill included.
+No cell is added, moved, removed or resized, and the pins and the outline
+do not change. The ECO flow joins spare pins and revision cells by script,
+routes the touched nets incrementally, fills the metal layers again and
+takes everything below Metal1 from the released stream. Timing repair is
+limited to what metal can do: rerouting, and further spare buffers or
+delay cells joined by the same edit list. Antenna diodes cannot be added,
+so a long new net must meet the antenna rules by its routing.
+
+Sign-off's frozen check compares the ECO's layout with the released one
+(base layers, pins and outline kept) and gives the cells added, removed,
+resized and moved and the nets rerouted. The equivalence check and the RTL
+comparison are run against the changed RTL. An XOR of every GDS layer
+below Metal1 against the released stream stands beside it.
+
+15.5 Cost
+---------
+
+One group covers 239.5 um2 of cells, so the spares take 28,022 um2, 0.56%
+of the core's 4.97 mm2. By the typical corner's Liberty tables their
+leakage is 3.3 nW a group, 0.39 uW in all. The fixed groups are obstacles
+to placement, which can lengthen a few wires. Timing, the tree and power
+are judged by sign-off on the layout of release 1.2 with the same bars as
+1.1.
+
+15.6 Hazards
+------------
+
+- Tie-high and tie-low repair in placement replaces tie cells by one per
+  load. The revision cells are marked do-not-touch before it runs, so
+  that they keep their names and places.
+- The tied spare flop has no clock. Sign-off's clock, slack and
+  constraint checks must not count it as an unclocked register, and the
+  project's own constraint and scan checks must allow it.
+- The open outputs of spares and of the unused revision cells are nets
+  with no load, and the tied inputs hold constant cells. The structure
+  check's rules on constant outputs and unread inputs are for ports, which
+  do not change.
+- The equivalence check and the RTL comparison see 117 extra registers
+  with no load. They must be ignored as dead logic, not reported as
+  unmatched.
+- The scan chains and the memory BIST are unchanged, which the scan shift
+  and BIST simulations on the final netlist show.
