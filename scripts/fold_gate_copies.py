@@ -6,9 +6,9 @@
 
 The clock tree stage copies a clock gate for each far group of its registers
 (instance NAME_copy_N). A copy is folded back into its original only when
-both are the same cell and each input traces, through buffers alone, to the
-same net as the original's; the copy's output net is then renamed to the
-original's. Exits 1 when a copy does not match its original, 2 on an input
+both are the same cell and each input traces, through buffers and an even
+or odd number of inverters alike, to the same net as the original's; the copy's output net is
+then renamed to the original's. Exits 1 when a copy does not match its original, 2 on an input
 that can't be read.
 """
 
@@ -16,10 +16,11 @@ import re
 import sys
 
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
+INVERTER = re.compile(r"^sg13g2_inv_\w+$")
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
 COPY = re.compile(r"^(.*)_copy_\d+$")
-OUTPUT_PINS = {"X", "GCLK"}
+OUTPUT_PINS = {"X", "Y", "GCLK"}
 
 
 def plain(name):
@@ -58,15 +59,20 @@ def main():
             if pin in OUTPUT_PINS and net:
                 drivers[net] = (name, cell, pins)
 
+    # Repair trees of the scan enable mix inverters with the buffers, so an
+    # input is traced through both and keeps the parity of its inverters.
     def source(net):
         seen = set()
+        inverted = False
         while net in drivers and net not in seen:
             seen.add(net)
             name, cell, pins = drivers[net]
-            if not BUFFER.match(cell):
+            if INVERTER.match(cell):
+                inverted = not inverted
+            elif not BUFFER.match(cell):
                 break
             net = pins.get("A", net)
-        return net
+        return ("not " if inverted else "") + net
 
     renames = {}
     folded = []

@@ -52,3 +52,27 @@ def test_copy_on_another_enable_is_refused(tmp_path):
     result, _ = run(tmp_path, "d")
     assert result.returncode == 1
     assert "pin GATE" in result.stdout
+
+
+def run_inverted(tmp_path, inverters):
+    chain = ["se"] + [f"se_{index}" for index in range(inverters)]
+    cells = "".join(f" sg13g2_inv_1 scan_inverter_{index} (.A({chain[index]}), .Y({chain[index + 1]}));\n"
+                    for index in range(inverters))
+    text = NETLIST.replace("GATE_NET", "en").replace(".SCE(se_buffered)", f".SCE({chain[-1]})")
+    text = text.replace(" sg13g2_slgcp_1", cells + " sg13g2_slgcp_1", 1)
+    text = text.replace(" wire se_buffered;\n", " wire se_buffered;\n" + "".join(f" wire {net};\n" for net in chain[1:]))
+    source = tmp_path / "in.v"
+    target = tmp_path / "out.v"
+    source.write_text(text)
+    return subprocess.run([sys.executable, str(SCRIPT), str(source), str(target)], capture_output=True, text=True)
+
+
+def test_copy_behind_two_inverters_is_folded(tmp_path):
+    result = run_inverted(tmp_path, 2)
+    assert result.returncode == 0, result.stdout
+
+
+def test_copy_behind_one_inverter_is_refused(tmp_path):
+    result = run_inverted(tmp_path, 1)
+    assert result.returncode == 1, result.stdout
+    assert "pin SCE" in result.stdout
