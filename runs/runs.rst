@@ -29,10 +29,12 @@ judged by sign-off's timing, clock, power and drop checks alone. Run 013
 is the working run of release 1.1: its ECO rounds time the parasitics
 that sign-off extracts, so their rows give those figures (the mission
 round's from its own estimate after repair, the shift round's as the next
-round read them), and its ``--record`` wrote the figures that
-``signoff.csv`` now holds. Run 014, the release of version 1.1, rebuilt
-the layout of run 013 from a clean checkout of the release commit, and
-its release run compared its figures with that file.
+round read them), and its ``--record`` wrote the figures of release 1.1.
+Run 014, the release of version 1.1, rebuilt the layout of run 013 from a
+clean checkout of the release commit, and its release run compared its
+figures with that file. Run 015 is the working run of release 1.2, with
+spare cells; its ``--record`` wrote the figures that ``signoff.csv`` now
+holds, and its DRC column is left open until the extra rules have run.
 
 .. table:: Runs by stage
 
@@ -70,4 +72,7 @@ its release run compared its figures with that file.
    013  ECO, shift        +9.047      0            +0.081      n/a         0          53.4%  013
    013  sign-off          +0.501      0            +0.080      n/a         0          53.4%  013
    014  sign-off          +0.501      0            +0.080      n/a         0          53.4%  014
+   015  placed            +0.95       0            n/a         n/a         n/a        53.8%  015
+   015  ECO, func         +0.585      0            +0.080      n/a         0          53.8%  015
+   015  sign-off          +0.585      0            +0.081      n/a         n/a        53.8%  015
    ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========
