@@ -32,17 +32,31 @@ foreach clock [all_clocks] {
 # Parasitics
 # ---------------------------------------------------------------------------
 # As in the timing views, the nets between the ports, the bond pads and the
-# pad cells are the only ones without parasitics.
+# pad cells are the only ones without parasitics. Outputs that drive no pin,
+# those of the spare cells and of the open revision ties, have no wire
+# either and are counted apart.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "no annotation count in: $annotation"
 }
+set open_outputs 0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name] || [llength $name] != 1} { continue }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} { continue }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        incr open_outputs
+    }
+}
 set ports [llength [concat [all_inputs] [all_outputs]]]
+set unannotated [expr {$unannotated - $open_outputs}]
 if {$unannotated > $ports || $partial > 0} {
-    fail "$unannotated unannotated and $partial partially annotated drivers, $ports ports"
+    fail "$unannotated unannotated and $partial partially annotated drivers, $ports ports, besides $open_outputs open outputs"
 }
 
 # ---------------------------------------------------------------------------
@@ -51,4 +65,5 @@ if {$unannotated > $ports || $partial > 0} {
 # SDF_FLAGS holds what the router needs to write the reset and set arcs,
 # which timing leaves out.
 write_sdf -no_timestamp -digits 4 {*}$::env(SDF_FLAGS) $output
-puts [format "timing-sdf: %s written for %s, %d of %d ports unannotated" $output $corner $unannotated $ports]
+puts [format "timing-sdf: %s written for %s, %d of %d ports unannotated, %d open outputs" $output $corner \
+    $unannotated $ports $open_outputs]
