@@ -43,21 +43,29 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     fail "no annotation count in: $annotation"
 }
 set open_outputs 0
+set missing {}
 foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name] || [llength $name] != 1} { continue }
+    if {[llength [get_ports -quiet $name]] == 1} { continue }
     set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} { continue }
+    if {[llength $pin] != 1} {
+        lappend missing $name
+        continue
+    }
+    if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
         incr open_outputs
+    } else {
+        lappend missing $name
     }
 }
 set ports [llength [concat [all_inputs] [all_outputs]]]
-set unannotated [expr {$unannotated - $open_outputs}]
-if {$unannotated > $ports || $partial > 0} {
-    fail "$unannotated unannotated and $partial partially annotated drivers, $ports ports, besides $open_outputs open outputs"
+if {[llength $missing] > 0 || $partial > 0} {
+    fail "[llength $missing] loaded drivers without parasitics (first [lindex $missing 0]) and $partial partially annotated"
 }
+set unannotated [expr {$unannotated - $open_outputs}]
 
 # ---------------------------------------------------------------------------
 # Delays

@@ -156,6 +156,23 @@ timing-sim-runs: $(TIMING_TARGETS)
 timing-sdf-selftest:
 	$(PYTHON) -B -m pytest -q -p no:cacheprovider tests/test_simulation_sdf.py
 
+# The slow SPEF without its second net must stop the SDF step: a loaded net
+# without parasitics is never counted as an open output.
+TIMING_BROKEN_SPEF := $(TIMING_DIR)/broken_annotation.spef
+
+.PHONY: timing-sdf-annotation-selftest
+timing-sdf-annotation-selftest: $(TIMING_NETLIST) | check-commands
+	@mkdir -p $(TIMING_DIR)
+	$(PYTHON) -c 'import sys; text = open(sys.argv[1]).read(); start = text.index("*D_NET", text.index("*D_NET") + 1); \
+	    end = text.index("*END", start) + 4; open(sys.argv[2], "w").write(text[:start] + text[end:])' \
+	    $(TIMING_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(TIMING_BROKEN_SPEF)
+	@if SDF_CORNER=slow_1p08V_125C SDF_FILE=$(TIMING_DIR)/broken_annotation.sdf SDF_LIBS="$(VIEW_LIBS_slow_1p08V_125C)" \
+	    SDF_NETLIST=$(TIMING_NETLIST) SDF_TOP=$(TOP) SDF_FLAGS="$(PNR_SDF_FLAGS)" SDF_SPEF=$(TIMING_BROKEN_SPEF) \
+	    SDF_SDC=$(TIMING_SDC) $(PNR) scripts/write_sdf.tcl > $(TIMING_DIR)/sdf_annotation_selftest.log 2>&1; then \
+	    echo "timing-sdf-annotation-selftest: FAIL, a missing net passed"; exit 1; fi
+	grep 'loaded drivers without parasitics' $(TIMING_DIR)/sdf_annotation_selftest.log
+	@echo "timing-sdf-annotation-selftest: pass, the net without parasitics was found"
+
 # The slow SDF with the setup limit of one scan flop's scan input raised
 # to just below the shift period must fail the scan run on that flop. The
 # shift data reaches it a few tenths of a nanosecond after the previous
