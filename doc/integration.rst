@@ -470,7 +470,41 @@ fault. The fail flag was shown on the final netlist with one BIST data input
 of the geometry table macro tied low, which set bit 6. The power drawn during
 the BIST was not measured.
 
-8. Verification Status
+8. Spare Cells and Metal Revisions
+==================================
+
+From release 1.2 the core holds 117 groups of spare cells, fixed in the
+rows before placement so that every row point lies within 150 um of a
+group (``doc/spares.png``). Each group contains two NAND, two NOR and two
+inverters, an AND-OR and an OR-AND gate, a multiplexer, an XOR, a buffer,
+a delay cell and a scan flop with reset (``sg13g2_sdfrbpq_1``), 1,521 spare
+gates and flops in all. Every input is tied low by one of the group's five
+tie cells, and every output is open. The groups are named
+``spare_g000`` to ``spare_g116``, and each cell adds its kind, for example
+``spare_g038_mux2``. Their places are listed in the flow's spare plan.
+
+The low byte of the ID register is the revision code, 0x01 in release 1.2.
+Each bit has a tie-high and a tie-low cell within 10 um of each other, and
+the bit's gate is joined to one of them, so a metal revision can change
+the code by moving that wire.
+
+A late fix is made as a metal-only ECO on the released database. The fix
+is written as a patch to a copy of the RTL and as an edit list, which joins
+spare pins to existing nets and moves revision bits. The ECO flow applies
+the list to the released layout without adding, moving, removing or
+resizing a cell, routes the touched nets again, fills the metal layers
+again and takes every layer below Metal1 from the released GDS. Timing
+repair is limited to rerouting and to further spare buffers or delay cells
+named in the list. The result is judged by sign-off's frozen check against
+the released layout (base layers, pins and outline kept), equivalence and
+the RTL comparison against the patched RTL, DRC, LVS and slack, and by an
+XOR of every layer below Metal1 against the released GDS. A used spare
+flop takes its clock from the nearest net of its domain and its reset
+from the local reset net; it is not on a scan chain, so its logic is not
+covered by scan test. ``eco/trial`` holds a trial change made this way
+(``make eco-trial``, ``make eco-trial-signoff``).
+
+9. Verification Status
 ======================
 
 Run 014 rebuilt the chip from a clean checkout of the release commit, tagged
@@ -521,8 +555,8 @@ The following were not run:
 No package or bond plan has been defined, and no silicon has been
 measured.
 
-9. Open Items
-=============
+10. Open Items
+==============
 
 The items below are open at release 1.1 (run 014).
 
