@@ -142,13 +142,27 @@ $(ECO_TRIAL)/base_layer_xor.txt: $(ECO_TRIAL)/eco.gds $(ECO_BASE)/final.gds scri
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-.PHONY: eco-trial eco-trial-signoff eco-xor-selftest
+.PHONY: eco-trial eco-trial-signoff eco-xor-selftest eco-trial-eq
 eco-trial: $(ECO_NET) $(ECO_PATCHED_NET) $(ECO_TRIAL)/eco_timing.txt $(ECO_TRIAL)/base_layer_xor.txt
 	@cat $(ECO_TIMES)
 
 eco-trial-signoff: eco-trial
 	signoff run signoff/beigel_flp_eco.toml -D trial=$(ECO_TRIAL) -D base=$(ECO_BASE) -D reference=$(ECO_REFERENCE) \
 	    --only frozen,equiv,rtl,drc,lvs,slack --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_FLAGS)
+
+# The project's own equivalence job on the ECO's layout netlist against the
+# changed RTL, with the release's synthesis stages as hints. It decides the
+# law conversion's multipliers, which sign-off's equiv against the
+# resynthesized RTL leaves open.
+ECO_EQ_DIR := $(ECO_TRIAL)/eq
+
+$(ECO_TRIAL)/eco_netlist.v: $(ECO_TRIAL)/eco.odb scripts/write_netlist.tcl
+	$(call eco_step,eco_netlist,NETLIST_DB=$(ECO_TRIAL)/eco.odb NETLIST_FILE=$@ $(PNR) scripts/write_netlist.tcl,$@)
+
+.PHONY: eco-trial-eq
+eco-trial-eq: $(ECO_TRIAL)/eco_netlist.v $(ECO_TRIAL)/design.json
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(ECO_TRIAL)/eco_netlist.v EQ_DIR=$(ECO_EQ_DIR) \
+	    RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_TRIAL)/eq_reference SYNTH_STAGES=$(SYNTH_STAGES)
 
 # The XOR must pass on the base against itself, and fail on a copy with
 # one Activ fill square moved by 1 um, on a missing file and on a file
