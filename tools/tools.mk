@@ -44,6 +44,13 @@ SIM_TCHK_CLEAN   := ^\[tchk\] timing checks \(notifier x-injection ON, unit 1ps\
 # its timing leaves out, as 0 unless it is asked to work them out.
 PNR_SDF_FLAGS    := -compute_unused_arcs
 
+# Flat timing of the hand-off views against sign-off's figures. The open
+# timer is used, because the router's timer read a recovery path into a
+# bank's read register 13 ps worse than sign-off on the layout of 1.2. The
+# ports' own figures stay with the router, since the open timer crashed in
+# that script.
+VIEW_STA         := sta -no_init -no_splash -exit
+
 # Messages of the router for a constraint that matches no object
 PNR_UNMATCHED := \[WARNING STA-0(36[0-9]|47[0-9])\]
 
