@@ -198,12 +198,16 @@ views-netlist: $(VIEW_PG)
 # mode's constraints, against the worst slack that sign-off found
 views-timing: $(VIEW_NETLIST) $(call view_corner_files,$(VIEW_SPEF)) $(foreach sdc,$(VIEW_SDCS),$(subst %,$(sdc),$(VIEW_SDC)))
 	@mkdir -p $(VIEW_CHECK)
-	@rm -f $(VIEW_CHECK)/timing.tsv $(VIEW_CHECK)/flat_ports.tsv
+	@rm -f $(VIEW_CHECK)/timing.tsv $(VIEW_CHECK)/timing_router.tsv $(VIEW_CHECK)/flat_ports.tsv
 	$(foreach corner,$(VIEW_CHECK_CORNERS),$(foreach mode,$(VIEW_MODES),$(call view_read,$(VIEW_CHECK)/timing_$(mode)_$(corner).log,\
 	    VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEW_TOP=$(TOP) VIEW_NETLIST=$(VIEW_NETLIST) VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
 	    VIEW_SPEF=$(subst %,$(corner),$(VIEW_SPEF)) VIEW_SDC=$(subst %,$(mode),$(VIEW_SDC)) \
-	    $(if $(filter func,$(mode)),VIEW_PORT_RESULT=$(VIEW_CHECK)/flat_ports.tsv) \
-	    VIEW_RESULT=$(VIEW_CHECK)/timing.tsv $(PNR) scripts/view_timing.tcl)))
+	    VIEW_RESULT=$(VIEW_CHECK)/timing.tsv $(VIEW_STA) scripts/view_timing.tcl)))
+	$(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_read,$(VIEW_CHECK)/ports_func_$(corner).log,\
+	    VIEW_MODE=func VIEW_CORNER=$(corner) VIEW_TOP=$(TOP) VIEW_NETLIST=$(VIEW_NETLIST) VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
+	    VIEW_SPEF=$(subst %,$(corner),$(VIEW_SPEF)) VIEW_SDC=$(subst %,func,$(VIEW_SDC)) \
+	    VIEW_PORT_RESULT=$(VIEW_CHECK)/flat_ports.tsv VIEW_RESULT=$(VIEW_CHECK)/timing_router.tsv \
+	    $(PNR) scripts/view_timing.tcl))
 	$(PYTHON) scripts/compare_view_timing.py $(VIEW_CHECK)/timing.tsv --report $(VIEW_SIGNOFF)/report.json \
 	    --modes $(VIEW_MODES) --corners $(VIEW_CHECK_CORNERS) > $(VIEW_CHECK)/timing.txt; \
 	    status=$$?; cat $(VIEW_CHECK)/timing.txt; exit $$status

@@ -26,19 +26,12 @@ foreach clock [all_clocks] {
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
-# The nets between the ports, the bond pads and the pad cells have no
-# parasitics, in sign-off's files too, so one unannotated driver a port is
-# expected and no more.
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    fail "no annotation count in: $annotation"
-}
+source [file join [file dirname [info script]] parasitic_annotation.tcl]
+if {[catch {parasitic_annotation} annotation]} { fail $annotation }
+lassign $annotation unannotated open_outputs missing partial
 set ports [llength [concat [all_inputs] [all_outputs]]]
-if {$unannotated > $ports || $partial > 0} {
-    fail "$unannotated unannotated and $partial partially annotated drivers, $ports ports"
+if {[llength $missing] > 0 || $partial > 0} {
+    fail "[llength $missing] loaded drivers without parasitics (first [lindex $missing 0]) and $partial partially annotated"
 }
 
 # ---------------------------------------------------------------------------

@@ -31,41 +31,13 @@ foreach clock [all_clocks] {
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
-# As in the timing views, the nets between the ports, the bond pads and the
-# pad cells are the only ones without parasitics. Outputs that drive no pin,
-# those of the spare cells and of the open revision ties, have no wire
-# either and are counted apart.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    fail "no annotation count in: $annotation"
-}
-set open_outputs 0
-set missing {}
-foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name] || [llength $name] != 1} { continue }
-    if {[llength [get_ports -quiet $name]] == 1} { continue }
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-        lappend missing $name
-        continue
-    }
-    if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
-        incr open_outputs
-    } else {
-        lappend missing $name
-    }
-}
+source [file join [file dirname [info script]] parasitic_annotation.tcl]
+if {[catch {parasitic_annotation} annotation]} { fail $annotation }
+lassign $annotation unannotated open_outputs missing partial
 set ports [llength [concat [all_inputs] [all_outputs]]]
 if {[llength $missing] > 0 || $partial > 0} {
     fail "[llength $missing] loaded drivers without parasitics (first [lindex $missing 0]) and $partial partially annotated"
 }
-set unannotated [expr {$unannotated - $open_outputs}]
 
 # ---------------------------------------------------------------------------
 # Delays

@@ -105,7 +105,7 @@ $(TIMING_DIR)/files.f: design.json tb/tb.mk tests/timing.mk
 $(TIMING_DIR)/chains.f: $(TIMING_NETLIST) | check-commands
 	@test -s $(CHECK_CHAINS) || { echo "FAIL: $(CHECK_CHAINS) is missing"; exit 1; }
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/scan_chain_lengths.py --chains $(CHECK_CHAINS) --count 4 --netlist $(TIMING_NETLIST) \
+	@$(PYTHON) scripts/scan_chain_lengths.py --chains $(CHECK_CHAINS) --count 4 --netlist $(TIMING_NETLIST) --spares $(SPARE_PLAN) \
 	    --output $@ > $(TIMING_DIR)/chains.log || { cat $(TIMING_DIR)/chains.log; rm -f $@; exit 1; }
 
 # A run passes on exit status 0, BENCH PASS and no error line, an SDF that
