@@ -20,6 +20,10 @@ RTL_FILES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
+
+# The revision code instantiates tie cells, which the bench's own Verilator
+# cell models do not cover.
+TB_CELLS_VERILATOR += tests/tie_cell_models.sv
 -include flow/flow.mk
 -include tests/checks.mk
 -include tests/timing.mk
