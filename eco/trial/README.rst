@@ -130,10 +130,13 @@ changes, and its time is added to ``run_times.txt`` in the trial's folder.
 4. Trial run
 ============
 
-The trial was run on a copy of a release 1.2 base layout with spares,
-built before the revision pairs were kept together (BEIGEL-FLP Design
-Review, E3), with ``ECO_BASE`` and ``ECO_TRIAL`` naming folders outside the
-project. The router ran at 4 threads and the GDS steps at 4 processes.
+The trial was first run on the database of run 015, the working build of
+release 1.2, whose final database has the same checksum as the release's,
+with ``ECO_BASE`` and ``ECO_TRIAL`` naming folders outside the project. The
+router ran at 4 threads and the GDS steps at 4 processes. The figures below
+are from that run. The trial on the database rebuilt from the tag ``v1.2``
+gave the same ECO database and is recorded in the BEIGEL-FLP Run 017
+record.
 
 4.1 Steps
 ---------
@@ -251,18 +254,19 @@ flow.
   loads each, so other copies of them were used, and every clock leaf of
   the SPI block drives 8 sinks. Leaving one load free on clock leaves and
   reset buffers would keep the nearest nets usable.
-- In the base that the trial used, the revision pairs of bits 1 and 2 were
-  interleaved and bits 6 and 7 stood 4.8 um apart. The moves routed without
-  trouble. The release keeps the pairs within 10 um (BEIGEL-FLP Design
-  Review, E3).
-- Equiv against a resynthesis cannot decide the law conversion's
-  multipliers, so a metal ECO needs the release's netlist with the edits as
-  its reference (section 4.3).
-- The project's own equivalence job cannot take a final netlist of release
-  1.2: ``scripts/fold_gate_copies.py`` stops at the clock gate copy
-  ``u_core/u_mbist/u_clock_gate/u_cell_copy_1``, whose scan enable reaches
-  ``scan_en`` through another inverter pair than its original's. It fails on
-  the base as well, so it could not stand in for equiv here.
+- The revision pairs of bits 1 and 2 are interleaved, and bits 6 and 7
+  stand 4.8 um apart. The moves routed without trouble, and the release
+  holds each pair within 10 um (BEIGEL-FLP Design Review, E3).
+- Sign-off's equiv against a resynthesis of the changed RTL cannot decide
+  the law conversion's multipliers, so its reference is the release's
+  netlist with the edits (section 4.3). The changed RTL itself is compared
+  by sign-off's rtl check and proved by the project's equivalence job.
+- The project's own equivalence job stopped on a final netlist of release
+  1.2 at the clock gate copy ``u_core/u_mbist/u_clock_gate/u_cell_copy_1``,
+  whose scan enable reaches ``scan_en`` through another mix of buffers and
+  inverters than its original's. The fold now traces both kinds, and
+  ``make eco-trial-eq`` proves the trial's layout netlist equal to the
+  changed RTL.
 - The edit list names nets of one base. Nets that repair or the clock tree
   numbered are named by a pin of the base, but a base laid out again must
   be checked against the list, which the flow does before any edit.
