@@ -858,3 +858,24 @@ are judged by sign-off on the layout of release 1.2 with the same bars as
   unmatched.
 - The scan chains and the memory BIST are unchanged, which the scan shift
   and BIST simulations on the final netlist show.
+
+15.7 Results
+------------
+
+The groups were built as planned. In run 015 (BEIGEL-FLP Run 015 record)
+and the release run 016 on the same layout, the 117 groups stand in their
+planned places with every input tied, the revision code reads 0x01 from
+its 16 tie cells, and sign-off passed with setup slack of +0.585 ns and
+hold slack of +0.081 ns (release 1.1: +0.501 and +0.080 ns), 72.34 mW in
+the core at the typical corner in the peak window (71.59 mW before), and
+2.590 ns of insertion and 0.363 ns of skew. The hazards of section 15.6
+held, after the scan check, the equivalence job's fold of clock gate
+copies, the timing simulation and the views' timing check were taught the
+spare flops and the open outputs.
+
+A trial metal change (BEIGEL-FLP Run 017 record) set the revision code to
+0x02 and added a register bit that inverts law bit 15, with one spare flop
+and seven spare gates of six kinds in groups 1.39 mm apart. Sign-off's
+frozen check found no cell added, removed, resized or moved and 33 nets
+rerouted, and equiv, rtl, DRC, LVS and slack passed; every layer below
+Metal1 was equal to the released stream.
