@@ -28,6 +28,12 @@ on the same GDS in run 013. The pad currents and the port margins were read
 from the sign-off outputs by the project's own checks. Version 1.1 differs
 from 1.0.1 in clock gates that lower the core's power (BEIGEL-FLP
 Specification, section 14), not in function, pinout or timing budgets.
+Version 1.2 adds spare cells and a revision code (section 8). Sections 8
+to 10 give its release run, run 016 (BEIGEL-FLP Run 016 record); the
+supply currents, pad figures, port margins and clock arrivals of sections
+2 to 5 are still those of run 014 and were not taken again from run 016,
+whose power in the peak window is 0.75 mW higher and whose worst setup
+slack is 84 ps larger.
 
 2. Supplies and Pads
 ====================
@@ -507,40 +513,41 @@ covered by scan test. ``eco/trial`` holds a trial change made this way
 9. Verification Status
 ======================
 
-Run 014 rebuilt the chip from a clean checkout of the release commit, tagged
-``v1.1``, with an empty build folder. The sign-off command (version 1.6d)
-judged it in the func, shift and bist modes at all three corners with its
-release bars, and the project's own checks, the antenna deck, the timing
-simulation, the corner power runs, the hand-off views and their read-back
-ran on the same build. The kit's extra DRC rules ran on the same GDS in
-run 013, the working run of 1.1. The results that concern integration are
-listed below.
+Run 016 rebuilt the chip from a clean checkout of the release commit,
+tagged ``v1.2``, with an empty build folder. The sign-off command (version
+1.6d) judged it in the func, shift and bist modes at all three corners with
+its release bars, and the project's own checks, the antenna deck, the
+timing simulation, the corner power runs, the hand-off views and their
+read-back ran on the same build. The kit's extra DRC rules ran on the same
+GDS in run 015, the working run of 1.2. The results that concern
+integration are listed below.
 
-.. table:: Results of run 014
+.. table:: Results of run 016
 
    =====================================  ===================================  ======================================
    Check                                  Result                               Conditions
    =====================================  ===================================  ======================================
    sign-off verdict                       SIGNOFF PASS                         release bars
-   setup slack, all modes and corners     +0.501 ns                            func and bist, slow corner
-   hold slack, all modes and corners      +0.080 ns                            shift, fast corner
+   setup slack, all modes and corners     +0.585 ns                            func and bist, slow corner
+   hold slack, all modes and corners      +0.081 ns                            shift, fast corner
    frame period, sustained workload       2.232 ms (262,310 cycles)            specification's limit 2.5 ms
-   power in the peak window               75.03, 91.47, 112.12 mW              slow, typical, fast corner
-   core power in the peak window          71.59 mW                             typical, goal 78.3 mW
-   static drop, 1.25 times the peak       0.48% (6.32 mV)                      fast corner, limit 2%
-   current density, 1.25 times the peak   35.9% of the LEF limit               fast corner, limit 70%
+   power in the peak window               75.66, 92.22, 113.01 mW              slow, typical, fast corner
+   core power in the peak window          72.34 mW                             typical, goal 78.3 mW
+   static drop, 1.25 times the peak       0.50% (6.66 mV)                      fast corner, limit 2%
+   current density, 1.25 times the peak   36.6% of the LEF limit               fast corner, limit 70%
    LVS                                    clean
-   DRC, main and density rules            no marker                            run 014
-   DRC, extra rules                       no marker                            run 013, same GDS
-   kit's antenna deck                     no marker                            final GDS, 31 rules
-   core_clk insertion and skew            2.682 ns and 0.418 ns                slow corner, limits 3.5 and 0.6 ns
+   DRC, main and density rules            no marker                            run 016
+   DRC, extra rules                       no marker                            run 015, same GDS
+   kit's antenna deck                     no marker                         final GDS
+   core_clk insertion and skew            2.590 ns and 0.363 ns                slow corner, limits 3.5 and 0.6 ns
    gate-level runs, 9 bench tests         pass on the synthesized and final    without cell delays, 4 start states
                                           netlists
-   timing simulation, final netlist       6 of 6 runs pass                     slow and fast SDF: reset and first
+   timing simulation, final netlist       6 of 6 runs pass                          slow and fast SDF: reset and first
                                                                                frame, scan shift, memory BIST
    scan shift, 4 chains                   no wrong bit                         final netlist, without cell delays
    memory BIST                            no fail flag                         final netlist, kit memory models
    final netlist against the RTL          proved equal                         equivalence checker
+   spare groups and revision code         117 groups as planned, 0x01          final layout, make spare-check
    line and branch coverage               99.1% and 98.1%                      RTL benches
    =====================================  ===================================  ======================================
 
@@ -558,12 +565,12 @@ measured.
 10. Open Items
 ==============
 
-The items below are open at release 1.1 (run 014).
+The items below are open at release 1.2 (run 016).
 
 .. table:: Open items
 
    ===  ==================================  ====================================================================
-   No.  Item                                Status at release 1.1
+   No.  Item                                Status at release 1.2
    ===  ==================================  ====================================================================
    1    law delay reference and sign        The element with the longest path is the reference at delay 0
                                             (BEIGEL-FLP Specification, section 3.6, and BEIGEL-FLP Design
@@ -577,6 +584,9 @@ The items below are open at release 1.1 (run 014).
                                             timing simulation ran with the fix of the next commit, which keeps
                                             the antenna diodes in the timing netlist (BEIGEL-FLP Run 014
                                             record, section 1).
+   3    spare flops near full nets          Clock leaves and reset buffers drive up to the fanout limit of 8,
+                                            so an ECO flop may take its clock or reset from a net farther away
+                                            (BEIGEL-FLP Run 017 record, section 3).
    ===  ==================================  ====================================================================
 
 The hand-off timing models and the kit's extra DRC rules, open at release

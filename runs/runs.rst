@@ -34,7 +34,12 @@ Run 014, the release of version 1.1, rebuilt the layout of run 013 from a
 clean checkout of the release commit, and its release run compared its
 figures with that file. Run 015 is the working run of release 1.2, with
 spare cells; its ``--record`` wrote the figures that ``signoff.csv`` now
-holds, and its DRC column is left open until the extra rules have run.
+holds; its DRC with the extra rules passed on the same GDS. Run 016, the
+release of version 1.2, rebuilt the layout of run 015 from a clean
+checkout of the tag, and its release run compared its figures with that
+file. Run 017 is a trial metal-only ECO on run 016's database, judged by
+sign-off's frozen, equiv, rtl, DRC (main and density rules), LVS and slack
+checks.
 
 .. table:: Runs by stage
 
@@ -74,5 +79,7 @@ holds, and its DRC column is left open until the extra rules have run.
    014  sign-off          +0.501      0            +0.080      n/a         0          53.4%  014
    015  placed            +0.95       0            n/a         n/a         n/a        53.8%  015
    015  ECO, func         +0.585      0            +0.080      n/a         0          53.8%  015
-   015  sign-off          +0.585      0            +0.081      n/a         n/a        53.8%  015
+   015  sign-off          +0.585      0            +0.081      n/a         0          53.8%  015
+   016  sign-off          +0.585      0            +0.081      n/a         0          53.8%  016
+   017  trial ECO         +0.585      0            +0.081      n/a         0          53.8%  017
    ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========
