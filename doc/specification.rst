@@ -879,3 +879,197 @@ and seven spare gates of six kinds in groups 1.39 mm apart. Sign-off's
 frozen check found no cell added, removed, resized or moved and 33 nets
 rerouted, and equiv, rtl, DRC, LVS and slack passed; every layer below
 Metal1 was equal to the released stream.
+
+16. Production Test
+===================
+
+Release 1.3 adds stuck-at scan patterns for the four chains of section 8,
+their coverage, and the supply figures of the test modes. The design, its
+pinout, clocks and frame time are those of release 1.2. The patterns are
+made by the project's own pattern generator and fault simulator (``dft/``)
+from the netlist written from the routed database, with the chains as
+stitched, and are rebuilt by ``make patterns``.
+
+16.1 Test set-up
+----------------
+
+The tester holds the pins as listed below. In test mode the clock muxes pass
+``core_clk`` to the echo, SPI and law domains, and the reset bypass of every
+synchronizer hands ``rst_n`` to the flops directly.
+
+.. table:: Pins in test mode
+
+   ==================  ============  ============  ============  ==============================================
+   Pin                 Shift         Capture       Reset         Use
+   ==================  ============  ============  ============  ==============================================
+   test_mode           1             1             1             clock muxes and reset bypass to test
+   scan_en             1             0             1             scan flop select and clock gate test enable
+   core_clk            20 MHz        one pulse     stopped low   every domain through the clock muxes
+   rst_n               1             1             low pulse     asynchronous reset of every flop
+   echo_clk, spi_clk   0             0             0             not used in test mode
+   echo_data[3:0]      scan_in       pattern       pattern       chain inputs during shift
+   law_data[3:0]       scan_out      strobed       not strobed   chain outputs during shift
+   other inputs        held          pattern       pattern       echo_data[11:4], echo_valid, echo_first,
+                                                                 trigger, spi_cs_n, spi_mosi
+   other outputs       not strobed   strobed       not strobed   law_data[15:4], law_valid, spi_miso, irq, busy
+   law_clk             copy of core_clk                          not strobed
+   ==================  ============  ============  ============  ==============================================
+
+Every pin has a pad of one direction (``pad_in`` or ``pad_out``), so no pad
+changes direction in test mode. The clock gates open in shift through their
+test enable, and in capture only where their functional enable is high.
+
+16.2 Tester cycle and procedures
+--------------------------------
+
+The tester cycle is 50 ns, as ``constraints/shift.sdc`` times it. Where
+``core_clk`` pulses in a cycle, it rises at 0 ns and falls at 25 ns. Inputs
+change at 5 ns, inside the 0 to 10 ns input window of the constraints, and
+outputs are strobed at 45 ns, after their 10 ns output budget.
+
+Before the first pattern, ``rst_n`` is held low for four cycles with
+``core_clk`` pulsing and ``scan_en`` high, then released for two more. A
+pattern then takes S + 1 cycles, where S = 2,633 is the longest chain. In
+cycles 0 to S - 1 the load is shifted in while the previous pattern's
+unload is strobed, with a shift edge at the start of cycles 1 to S. After
+the S-th edge, the flop at chain position p holds load bit S - 1 - p. The
+last cycle differs by kind.
+
+- Capture: ``scan_en`` falls at 5 ns of cycle S, the other inputs take the
+  pattern's values and the outputs are strobed at 45 ns. The pulse at the
+  start of the next cycle is the capture edge, and ``scan_en`` rises at
+  5 ns of that cycle.
+- Reset: ``scan_en`` stays high and ``rst_n`` falls at 5 ns of cycle S. No
+  pulse starts the next cycle, and ``rst_n`` rises at its 5 ns, 45 ns
+  before the next shift edge.
+
+A final unload of S cycles follows the last pattern. The capture cycle is
+timed at 50 ns with the shift by the shift mode of section 7, whose hold
+checks between the domain trees hold for the capture edge too. The reset
+pulse comes with the clock stopped low, so it meets no clock edge, and
+it is the only pattern that moves ``rst_n``.
+
+16.3 Fault model
+----------------
+
+The faults are a stuck-at 0 and a stuck-at 1 on every pin of every standard
+cell of the netlist, tie cells and spare cells included. Pad cells and the
+SRAM macros are not standard cells and carry none, and the netlist holds no
+fill, tap, decap or antenna cells, which have no logic pin. A fault on an
+output pin holds the whole net, and one on an input pin holds that pin
+only. Faults are collapsed by equivalence: two faults of a cell whose
+faulty functions are equal are one, and on a net with a single load the
+driver's fault is one with the load's. Coverage is counted on the collapsed
+list, with the uncollapsed counts beside it.
+
+The classes and how each counts are given below.
+
+.. table:: Fault classes
+
+   =====  ==============================================================  =================
+   Class  Meaning                                                         Counted as
+   =====  ==============================================================  =================
+   DT     detected by a capture or reset pattern                          detected
+   DC     detected by the shift: it changes a bit of every load or        detected
+          unload (scan path pins, clock tree, scan enable, reset
+          stuck low)
+   PT     possibly detected: the good unload is known and the faulty      undetected
+          one unknown
+   AU     no test exists under the test set-up, or no path reaches a      undetected
+          scan flop or an output (the SRAM inputs, the functional sides
+          of the test muxes, the SPI latch)
+   AB     aborted by the solver                                           undetected
+   NT     not detected and not tried                                      undetected
+   UR     proved redundant                                                left out
+   UC     untestable by construction: tie cells at their own value,       left out, counted
+          pins tied to that value, unused spare cells, the unchosen       apart
+          revision ties, outputs without a load
+   =====  ==============================================================  =================
+
+The test coverage is (DT + DC) / (all - UC - UR), and the fault coverage
+(DT + DC) / all. The target is a test coverage of at least 95%.
+
+16.4 Model
+----------
+
+The pattern generator works on one frame: the state of every scan flop
+and the pins are its inputs, and the value each scan flop takes at the
+capture edge and the strobed outputs are its observation points. It
+models the netlist as follows.
+
+- Scan flops take D, or SCD where SCE is high, when their clock pulses,
+  and hold otherwise. ``RESET_B`` low clears the state at once.
+- A clock gate passes the pulse where GATE or SCE is high when its clock is
+  low. A clock pin is treated as a pulse, which a stuck pin of either value
+  stops. The clock muxes select on ``test_mode``. The law divider's output
+  enters the law clock mux as data, on its unselected input, and gives no
+  pulse, so the divider flop is tested as a plain scan flop.
+- The lockup latches are transparent, as in the shift. A lockup latch held
+  closed stops its chain (DC), and one held open can only race (PT).
+- X sources are the SRAM outputs, the SPI latch ``spi_armed`` and the
+  unscanned spare flops. Values are three-valued, every X is carried to the
+  unload and the strobe, and a bit that is X in the good circuit is written
+  as X and masked at the tester. The SRAM inputs have no observation, so
+  logic that feeds only them is AU. Memory faults and the macros' pins are
+  left to the memory BIST.
+- The synchronizer flops are scanned like any other, since every domain
+  has ``core_clk`` in test mode. The asynchronous inputs are driven by the
+  tester as ordinary inputs, timed against ``core_clk``.
+- The BIST sequencer is scanned logic. Its compare paths take the SRAM
+  outputs and are masked where these reach them.
+
+Random patterns come first, with the faults that each detects dropped.
+Faults left are given to a SAT solver on the three-valued frame, which
+either finds a test, proves that none exists under the set-up (AU), or
+stops at its conflict limit (AB). Tests of several faults are merged into
+one pattern where their values agree, and the free bits are filled at
+random. A reverse-order fault simulation then removes patterns that add
+no detection. The seed and the thread count are fixed, and the set does
+not depend on the thread count.
+
+16.5 Pattern file
+-----------------
+
+The pattern file is text. A header gives the shift length, each chain's
+length with its scan input and output, the constant pins, and the names
+of the forced inputs and strobed outputs in order. Each pattern then gives
+its kind (capture or reset), four load lines of S bits in shift order, the
+forced inputs, the strobed outputs (capture only) and four unload lines of
+S characters in strobe order, with X for a masked bit. For a chain shorter
+than S, the first load bits pass out of the chain and the last unload
+characters are X. The file's checksum is recorded with the coverage.
+
+16.6 Checks
+-----------
+
+Every pattern is simulated on the final netlist through the pins, with the
+chains loaded and unloaded serially as by the tester, and at least 20
+patterns serially with the slow and the fast SDF of the layout. At least
+20 faults that the generator counts as detected are planted one at a time
+in a copy of the netlist, and the simulation must fail on each. CI runs
+the generator with a short budget on the placed netlist, a few patterns in
+simulation, and one planted fault.
+
+16.7 Tester time
+----------------
+
+A pattern set of N patterns takes 6 + N (S + 1) + S tester cycles of 50 ns
+at 20 MHz, with the set-up and the final unload. The memory BIST runs in
+the functional mode at ``core_clk`` of 8.51 ns, in about 48,700 cycles for
+the 11 macros, after an SPI write of CONTROL and before a read of
+BIST_RESULT (section 8).
+
+16.8 Supply in the test modes
+-----------------------------
+
+The power of the shift mode is taken from the patterns' own loads and
+unloads at 20 MHz, with the clock gates held open by ``scan_en``. The
+capture cycle is given on its own, as the one cycle of 50 ns in which most
+flops can switch at one edge, beside the shift average. The bist mode is
+taken from a simulation of the BIST on the final netlist. Each is given
+at the slow, typical and fast corners. Static drop and current density are
+checked at 1.25 times each mode's peak against the functional mode's
+limits: 2% of the lowest supply (1.08 V) and 70% of the LEF current
+limits. The drop analysis is static, as no dynamic drop analysis is
+available to the project. Where a limit is missed, the pattern fill or
+the shift frequency changes before the design does.
