@@ -24,7 +24,9 @@ FRAMES = {
     "shift":   {"test_mode": 1, "scan_en": 1, "rst_n": 1, "core_clk": 1, "echo_clk": 0, "spi_clk": 0},
     "capture": {"test_mode": 1, "scan_en": 0, "rst_n": 1, "core_clk": 1, "echo_clk": 0, "spi_clk": 0},
     "reset":   {"test_mode": 1, "scan_en": 1, "rst_n": 0, "core_clk": 0, "echo_clk": 0, "spi_clk": 0},
+    "chain":   {"test_mode": 1, "scan_en": 1, "rst_n": 1, "core_clk": 0, "echo_clk": 0, "spi_clk": 0},
 }
+SETUP_INPUTS = {"spi_cs_n": "1"}
 CLASS_ORDER = ["DT", "DC", "PT", "AU", "AB", "NT", "UR", "UC"]
 
 
@@ -194,7 +196,7 @@ class Engine:
         with open(pattern_path, "w") as handle:
             for pattern in patterns:
                 handle.write(pattern + "\n")
-        command = [self.engine, self.models["chain" if frame in ("shift", "reset") else "capture"],
+        command = [self.engine, self.models["capture" if frame == "capture" else "chain"],
                    fault_path, pattern_path, result_path, str(self.threads)]
         if good:
             command.append(good_path)
@@ -231,14 +233,30 @@ def frame_pattern(design, frame, state_bits, port_values):
     return "".join(values)
 
 
-def random_pattern(design, frame, generator, state_fill=None):
+def random_pattern(design, frame, generator, state_fill=None, ports_unknown=False):
     names = design.model.input_names
     if state_fill is None:
         states = [str(generator.getrandbits(1)) for _ in names]
     else:
         states = [state_fill] * len(names)
-    ports = {name: str(generator.getrandbits(1)) for name in names if not name.startswith("state:")}
+    ports = {name: "X" if ports_unknown else str(generator.getrandbits(1))
+             for name in names if not name.startswith("state:")}
     return frame_pattern(design, frame, states, ports)
+
+
+def chain_pattern(design):
+    """Flush pattern: 0011 along every chain, no capture."""
+    names = design.model.input_names
+    states = ["0"] * len(names)
+    position = {}
+    for chain in design.chains:
+        for index, name in enumerate(chain["flops"]):
+            position["state:" + name] = index
+    for index, name in enumerate(names):
+        if name in position:
+            states[index] = str((position[name] // 2) % 2)
+    ports = {name: SETUP_INPUTS.get(name, "0") for name in names if not name.startswith("state:")}
+    return frame_pattern(design, "chain", states, ports)
 
 
 # ---------------------------------------------------------------------------
@@ -417,7 +435,9 @@ def main():
     # Chain test: faults that change a shift
     step = time.time()
     candidates = open_faults()
-    patterns = [random_pattern(design, "shift", generator) for _ in range(128)]
+    # The other inputs are unknown here, since the tester holds them at
+    # the last forced values during the shift.
+    patterns = [random_pattern(design, "shift", generator, ports_unknown=True) for _ in range(128)]
     results, _ = engine.run("shift", [(faults.site[index], faults.engine_stuck[index]) for index in candidates],
                             patterns, "chain")
     for index, (detected, possible) in zip(candidates, results):
@@ -495,15 +515,24 @@ def main():
     first_pattern = {}
     for index in targets:
         final_status[index] = None
+    chains = [chain_pattern(design)]
+    targets_chain = [index for index in representatives if status[index] in ("DT", "DC")]
+    chain_results, chain_goods = engine.run("chain", [(faults.site[index], faults.engine_stuck[index])
+                                                      for index in targets_chain], chains, "final_chain", good=True)
+    for index, (detected, _) in zip(targets_chain, chain_results):
+        if detected >= 0:
+            first_pattern[index] = 0
     reset_results, reset_goods = engine.run("reset", site_list, resets, "final_reset", good=True)
     capture_results, capture_goods = engine.run("capture", site_list, captures, "final_capture", good=True)
     for index, (detected_reset, _), (detected_capture, possible) in zip(targets, reset_results, capture_results):
-        if detected_reset >= 0:
+        if index in first_pattern:
             final_status[index] = "DT"
-            first_pattern[index] = detected_reset
+        elif detected_reset >= 0:
+            final_status[index] = "DT"
+            first_pattern[index] = len(chains) + detected_reset
         elif detected_capture >= 0:
             final_status[index] = "DT"
-            first_pattern[index] = len(resets) + detected_capture
+            first_pattern[index] = len(chains) + len(resets) + detected_capture
         else:
             final_status[index] = "NT"
             detail[index] = "NT lost in compaction"
@@ -524,9 +553,9 @@ def main():
     step = time.time()
     input_ports = [name for name in design.model.input_names
                    if not name.startswith("state:") and name not in FRAMES["capture"]]
-    patterns = resets + captures
-    goods = reset_goods + capture_goods
-    kinds = ["reset"] * len(resets) + ["capture"] * len(captures)
+    patterns = chains + resets + captures
+    goods = chain_goods + reset_goods + capture_goods
+    kinds = ["chain"] * len(chains) + ["reset"] * len(resets) + ["capture"] * len(captures)
     pattern_path = os.path.join(arguments.out, "patterns.pat")
     write_patterns(pattern_path, design, patterns, goods, kinds, input_ports)
     digest = hashlib.sha256(open(pattern_path, "rb").read()).hexdigest()
@@ -608,8 +637,15 @@ def report(arguments, design, faults, representatives, members, final_status, de
     for cause, count in sorted(construction.items()):
         lines.append("%7d  %s" % (count, cause))
     lines.append("")
+    lines.append("Detected by the shift (DC) by pin (collapsed)")
+    roles = collections.Counter(faults.entries[index][1] for index in representatives if final_status[index] == "DC")
+    for pin, count in sorted(roles.items(), key=lambda item: (-item[1], item[0])):
+        lines.append("%7d  %s" % (count, pin))
+    lines.append("")
     reset_count = kinds.count("reset")
-    lines.append("patterns       %d (%d reset, %d capture)" % (len(patterns), reset_count, len(patterns) - reset_count))
+    chain_count = kinds.count("chain")
+    lines.append("patterns       %d (%d chain, %d reset, %d capture)"
+                 % (len(patterns), chain_count, reset_count, kinds.count("capture")))
     lines.append("shift cycles   %d per pattern, %d tester cycles a pattern with its capture cycle"
                  % (shift, shift + 1))
     lines.append("tester cycles  %d, %.1f ms at 20 MHz" % (tester_cycles, tester_cycles * 50e-9 * 1e3))

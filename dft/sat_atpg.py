@@ -103,6 +103,12 @@ class Generator:
             for source in self.model.fanins[node]:
                 self.fanouts[source].append(node)
         self.observed = set(design.observe)
+        self.memory = set()
+        for net, loads in design.loads.items():
+            if any(design.by_name[name].cell.startswith("RM_IHPSG13") for name, _ in loads):
+                node = design.placeholders.get(net)
+                if node is not None:
+                    self.memory.add(node)
 
     # -----------------------------------------------------------------------
     # One fault
@@ -139,7 +145,7 @@ class Generator:
             return "ABORT", None
         outputs = [node for node in forward if node in self.observed]
         if not outputs:
-            return "NOPATH", None
+            return ("MEMORY" if forward & self.memory else "NOPATH"), None
         position = self.design.position
         cnf = Cnf()
         good = {}
@@ -180,7 +186,9 @@ class Generator:
             if answer is None:
                 return "ABORT", None
             if not answer:
-                return ("UNSAT" if not assumptions else "CONFLICT"), None
+                if assumptions:
+                    return "CONFLICT", None
+                return ("UNSAT_MEMORY" if forward & self.memory else "UNSAT"), None
             model_values = set(literal for literal in solver.get_model() if literal > 0)
         values = {}
         for node, (one, zero) in inputs.items():
@@ -220,8 +228,12 @@ class Generator:
                         cubes.append(values)
                     elif answer == "UNSAT":
                         outcome[index] = ("AU", "AU no test under the test set-up")
+                    elif answer == "UNSAT_MEMORY":
+                        outcome[index] = ("AU", "AU no test under the test set-up, reaches SRAM inputs")
                     elif answer == "NOPATH":
                         outcome[index] = ("AU", "AU no path to a scan flop or an output")
+                    elif answer == "MEMORY":
+                        outcome[index] = ("AU", "AU reaches only SRAM inputs")
                     else:
                         outcome[index] = ("AB", "AB aborted")
                 merged = []

@@ -16,7 +16,10 @@ hand-off added T1 to T4, and a review of the power plan of release 1.1
 (BEIGEL-FLP Specification, section 14) added P1 to P5. A review of the
 spare cell and revision plan of release 1.2 (section 15), by an engineer
 who did not write it, measured on the first layout with spares, added E1
-to E4. Each finding that held is listed in the
+to E4. A review of the production test plan of release 1.3 (section 16),
+by an engineer who did not write it, read against the requirements, the
+constraints and the final netlist, with faults planted in copies of the
+netlist, added D1 to D11. Each finding that held is listed in the
 table below with its failing case, its severity, the fix and the test or run
 that covers it.
 
@@ -103,6 +106,32 @@ that covers it.
         4.8 um apart) and were checked only before repair and routing                 the 10 um on the final layout
    E4   the spare picture drew the 256x32 macros 392.24 x 101.00 um, the    low       sizes read from the SRAM LEFs                               make spare-picture
         LEF gives 416.64 x 118.78 um
+   D1   logic that reaches only the SRAMs' functional ports (1,203 cells),  high      AU with its own cause, section 16.9 lists what scan and     two faults planted in copies of the final
+        A_CLK-only clock leaves, and the functional sides of the test                 BIST leave, and the production program ends with a          netlist (an A_ADDR[4] driver, an A_CLK-only
+        muxes are tested by neither scan nor the BIST: a stuck A_ADDR[4]              functional test (table load and read-back, one frame)       leaf): BIST passed, the frame after it failed;
+        driver left BIST_RESULT at 0 and broke every frame                                                                                        the functional test is not graded by fault
+                                                                                                                                                  simulation
+   D2   DC given by pin role would count SCE stuck at 1, a clock gate's     high      DC only where a fault simulation of shift cycles finds the  coverage report's DC rows by pin (no SCE stuck
+        GATE or SCE and the scan_en tree at its shift value as detected,              fault, with the other inputs unknown, the rest are capture  at 1 among them), a planted SCE stuck-at-1 fault
+        although the shift is unchanged (SCE of law_valid_out at 1 passed             targets                                                     in make patterns-faults
+        the scan check)
+   D3   UC by "pins tied to that value" could take in the pins that         medium    UC only where a tie cell holds the pin, a fault hidden      coverage report's UC rows by cause
+        test_mode holds, and the conditions of UR were not stated                     only by test_mode is AU, no fault is classed UR
+   D4   the inputs' values during the shift were not given: with the SPI    low       section 16.1 gives them (the last forced values), the       class of that fault in the fault list (DT by the
+        reset bypass stuck, the serial flops' reset follows spi_cs_n                  generator takes them as unknown in the shift                chain pattern, whose forced values hold spi_cs_n
+                                                                                                                                                  high)
+   D5   the chain list numbers the lockup latches, so "position p"          low       positions count flops only, section 16.2 says so            the generator's trace of each chain against the
+        differed from the flop count by up to two                                                                                                 chain list, in every make patterns
+   D6   no chain pattern came before the capture patterns, so a broken      low       pattern 0 is a chain pattern (0011 load, no capture)        make patterns-sim
+        chain showed only inside capture unloads
+   D7   law_clk carries core_clk in test mode and is not strobed            low       listed in section 16.9, open                                none
+   D8   the SRAMs make random accesses at every shift edge, which the plan  low       section 16.1 states it, the shift power takes the macros'   make test-power
+        did not say                                                                   accesses from the patterns' own simulation
+   D9   the plan called the spare flops X sources, had the BIST compare     low       section 16.4 corrected                                      none
+        the SRAM outputs, and had rst_n fall with the clock low
+   D10  the BIST cycle count was given as about 48,600 and about 48,700     low       48,668 cycles, as simulated on the final netlist            make check-bist-netlist
+   D11  a metal revision that uses a spare flop adds a register off the     low       section 16.10: the chains are traced again and the          the generator's chain trace
+        chains                                                                        patterns made again after a revision
    ===  ==================================================================  ========  ==========================================================  ================================================
 
 The formula of S5 is the one this specification fixes. It still has to be

@@ -397,7 +397,7 @@ domains.
 The BIST sequencer runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down
 r1 w0, r0) through each macro's BIST port at speed, one macro at a time in
 index order, so that BIST power stays below the functional peak. It is
-started over SPI, takes about 48,600 cycles for all 11 macros, and reports a
+started over SPI, takes 48,668 cycles for all 11 macros, and reports a
 fail flag for each macro. Every macro holds zeros afterwards, so the geometry
 table must be loaded again.
 
@@ -912,12 +912,18 @@ synchronizer hands ``rst_n`` to the flops directly.
    other inputs        held          pattern       pattern       echo_data[11:4], echo_valid, echo_first,
                                                                  trigger, spi_cs_n, spi_mosi
    other outputs       not strobed   strobed       not strobed   law_data[15:4], law_valid, spi_miso, irq, busy
-   law_clk             copy of core_clk                          not strobed
+   law_clk             core_clk      core_clk      stopped       not strobed
    ==================  ============  ============  ============  ==============================================
 
 Every pin has a pad of one direction (``pad_in`` or ``pad_out``), so no pad
 changes direction in test mode. The clock gates open in shift through their
 test enable, and in capture only where their functional enable is high.
+During the shift the inputs other than ``scan_in`` keep the values of the
+last pattern's forced inputs (the set-up values before the first pattern,
+all 0 but ``spi_cs_n`` at 1), and the pattern generator takes them as
+unknown there. The SRAM macros are clocked at every shift edge with
+whatever enables the chains hold, so they make random accesses. Their
+outputs are masked, and their contents are not used by any pattern.
 
 16.2 Tester cycle and procedures
 --------------------------------
@@ -933,21 +939,28 @@ pattern then takes S + 1 cycles, where S = 2,633 is the longest chain. In
 cycles 0 to S - 1 the load is shifted in while the previous pattern's
 unload is strobed, with a shift edge at the start of cycles 1 to S. After
 the S-th edge, the flop at chain position p holds load bit S - 1 - p. The
-last cycle differs by kind.
+last cycle differs by kind. Positions count the flops of a chain only, so
+the lockup latches (two in chain 0, one in chain 3) have none, although
+the scan stage's chain list numbers them.
 
 - Capture: ``scan_en`` falls at 5 ns of cycle S, the other inputs take the
   pattern's values and the outputs are strobed at 45 ns. The pulse at the
   start of the next cycle is the capture edge, and ``scan_en`` rises at
   5 ns of that cycle.
-- Reset: ``scan_en`` stays high and ``rst_n`` falls at 5 ns of cycle S. No
-  pulse starts the next cycle, and ``rst_n`` rises at its 5 ns, 45 ns
-  before the next shift edge.
+- Reset: ``scan_en`` stays high and ``rst_n`` falls at 5 ns of cycle S,
+  while the clock is still high after the S-th shift edge. No pulse starts
+  the next cycle, and ``rst_n`` rises at its 5 ns, 45 ns before the next
+  shift edge.
+- Chain: as a reset pattern, but ``rst_n`` stays high, so the unload
+  returns the load. It is the first pattern of the set, with the chains
+  loaded 0011 from scan_in on, and it shows a broken chain before any
+  capture pattern is judged.
 
 A final unload of S cycles follows the last pattern. The capture cycle is
 timed at 50 ns with the shift by the shift mode of section 7, whose hold
 checks between the domain trees hold for the capture edge too. The reset
-pulse comes with the clock stopped low, so it meets no clock edge, and
-it is the only pattern that moves ``rst_n``.
+pattern is the only one that moves ``rst_n``, and no clock edge comes
+while it is low or in the 45 ns after its release.
 
 16.3 Fault model
 ----------------
@@ -970,8 +983,9 @@ The classes and how each counts are given below.
    Class  Meaning                                                         Counted as
    =====  ==============================================================  =================
    DT     detected by a capture or reset pattern                          detected
-   DC     detected by the shift: it changes a bit of every load or        detected
-          unload (scan path pins, clock tree, scan enable, reset
+   DC     detected by the shift: a fault simulation of shift cycles,      detected
+          with the other inputs unknown, finds it changing a shifted
+          bit (scan path pins, clock tree, SCE stuck at 0, reset
           stuck low)
    PT     possibly detected: the good unload is known and the faulty      undetected
           one unknown
@@ -982,12 +996,20 @@ The classes and how each counts are given below.
    NT     not detected and not tried                                      undetected
    UR     proved redundant                                                left out
    UC     untestable by construction: tie cells at their own value,       left out, counted
-          pins tied to that value, unused spare cells, the unchosen       apart
-          revision ties, outputs without a load
+          pins that a tie cell holds at that value, unused spare cells,   apart
+          the unchosen revision ties, outputs without a load
    =====  ==============================================================  =================
 
 The test coverage is (DT + DC) / (all - UC - UR), and the fault coverage
-(DT + DC) / all. The target is a test coverage of at least 95%.
+(DT + DC) / all. The target is a test coverage of at least 95%. A stuck
+SCE at 1, a clock gate's GATE or SCE pin and a fault of the ``scan_en``
+tree at its shift value leave the shift intact, so they are DC only where
+the fault simulation finds it, and capture targets otherwise. Only a tie
+cell makes a fault UC: ``test_mode`` is held by the tester, not tied, so a
+fault that only its value hides is AU. No fault is classed UR, because a
+proof of redundancy needs every pin and X source free, which the
+generator does not try, so the test coverage does not credit redundant
+logic.
 
 16.4 Model
 ----------
@@ -1006,17 +1028,19 @@ models the netlist as follows.
   pulse, so the divider flop is tested as a plain scan flop.
 - The lockup latches are transparent, as in the shift. A lockup latch held
   closed stops its chain (DC), and one held open can only race (PT).
-- X sources are the SRAM outputs, the SPI latch ``spi_armed`` and the
-  unscanned spare flops. Values are three-valued, every X is carried to the
-  unload and the strobe, and a bit that is X in the good circuit is written
-  as X and masked at the tester. The SRAM inputs have no observation, so
-  logic that feeds only them is AU. Memory faults and the macros' pins are
-  left to the memory BIST.
+- X sources are the SRAM outputs and the SPI latch ``spi_armed``. The
+  unscanned spare flops are X too, but their outputs have no load. Values
+  are three-valued, every X is carried to the unload and the strobe, and a
+  bit that is X in the good circuit is written as X and masked at the
+  tester. The SRAM inputs have no observation, so logic that reaches only
+  them is AU with its own cause. The memory BIST tests the cells and the
+  BIST port of each macro, not its functional port (section 16.9).
 - The synchronizer flops are scanned like any other, since every domain
   has ``core_clk`` in test mode. The asynchronous inputs are driven by the
   tester as ordinary inputs, timed against ``core_clk``.
-- The BIST sequencer is scanned logic. Its compare paths take the SRAM
-  outputs and are masked where these reach them.
+- The BIST sequencer is scanned logic. It compares the read registers of
+  the banks, which are scanned flops whose D pins take the SRAM outputs,
+  so those D pins are AU for the scan patterns.
 
 Random patterns come first, with the faults that each detects dropped.
 Faults left are given to a SAT solver on the three-valued frame, which
@@ -1055,9 +1079,9 @@ simulation, and one planted fault.
 
 A pattern set of N patterns takes 6 + N (S + 1) + S tester cycles of 50 ns
 at 20 MHz, with the set-up and the final unload. The memory BIST runs in
-the functional mode at ``core_clk`` of 8.51 ns, in about 48,700 cycles for
-the 11 macros, after an SPI write of CONTROL and before a read of
-BIST_RESULT (section 8).
+the functional mode at ``core_clk`` of 8.51 ns, in 48,668 cycles for the
+11 macros as simulated on the final netlist, after an SPI write of
+CONTROL and before a read of BIST_RESULT (section 8).
 
 16.8 Supply in the test modes
 -----------------------------
@@ -1073,3 +1097,37 @@ limits: 2% of the lowest supply (1.08 V) and 70% of the LEF current
 limits. The drop analysis is static, as no dynamic drop analysis is
 available to the project. Where a limit is missed, the pattern fill or
 the shift frequency changes before the design does.
+
+16.9 Logic outside scan and BIST
+--------------------------------
+
+Some logic is tested by neither the scan patterns nor the memory BIST. The
+logic that reaches only the SRAMs' functional ports (A_ADDR, A_DIN, A_BM,
+A_MEN, A_WEN, A_REN) has no scan observation, and the BIST drives the BIST
+port. A_CLK and A_BIST_CLK are one net in the RTL (section 5), but the
+clock tree feeds them from different leaf buffers in 10 of the 11 macros,
+and a leaf that clocks only A_CLK is not seen by the BIST. The functional
+sides of the test muxes are not selected in test mode: the echo and SPI
+clock roots, the law divider's path into the law clock mux, the reset
+synchronizers' outputs, ``spi_armed``, and the functional drivers of
+``law_data[3:0]``. The law_clk pad path carries a copy of ``core_clk``
+and is not strobed.
+
+These faults are AU. The production program therefore ends with a
+functional test after the BIST: the geometry table is loaded over SPI
+and read back, and one frame of a stored case runs with the tester's echo
+data and its 8,192 law words are compared. Its coverage is not graded by
+fault simulation. A stuck-at 0 on an A_ADDR[4] driver of capture macros 0
+and 1 (``_057466_``) and on the A_CLK-only leaf of capture macro 1
+(``clkbuf_leaf_151_clock_hub_tap_out``) were each planted in a copy of the
+final netlist: the BIST passed with BIST_RESULT 0 on both, and the frame
+after it failed with over 14,000 wrong law words.
+
+16.10 Metal revisions
+---------------------
+
+A metal revision that uses a spare flop adds a register that no chain
+holds, and one that moves a scanned flop's inputs changes the frames. After
+a revision the chains are traced again from the new netlist and the
+patterns are made again. The generator traces the chains itself and stops
+where they differ from the scan stage's chain list.
