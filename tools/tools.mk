@@ -40,6 +40,16 @@ SIM_TCHK_TABLE    = -tchk_report $(1) -tchk_report_limit 100
 SIM_SDF_COMPLETE := ^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\); INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, 0 unresolved\); TIMINGCHECK ([0-9]+) \(\3 applied\);.* parse errors 0;.* 0 infeasible$$
 SIM_TCHK_CLEAN   := ^\[tchk\] timing checks \(notifier x-injection ON, unit 1ps\): 0 violation\(s\)
 
+# Simulator threads of one run, for runs that go side by side, each pinned
+# to a CPU of its own. $(1) is the thread count.
+SIM_THREADS       = --threads $(1)
+
+# Activity of a gate-level run for the test-mode power: $(1) the SAIF file,
+# $(2) the instance path of the chip, $(3) the start of the count in
+# simulator ticks (1 ps with the benches' 1ns/1ps). The count runs to the
+# end of the run.
+SIM_ACTIVITY      = --activity $(1) --activity-scope $(2) --activity-from $(3)
+
 # Delays for simulation: the router writes the reset and set arcs, which
 # its timing leaves out, as 0 unless it is asked to work them out.
 PNR_SDF_FLAGS    := -compute_unused_arcs
