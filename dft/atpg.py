@@ -637,10 +637,10 @@ def report(arguments, design, faults, representatives, members, final_status, de
     for cause, count in sorted(construction.items()):
         lines.append("%7d  %s" % (count, cause))
     lines.append("")
-    lines.append("Detected by the shift (DC) by pin (collapsed)")
-    roles = collections.Counter(faults.entries[index][1] for index in representatives if final_status[index] == "DC")
-    for pin, count in sorted(roles.items(), key=lambda item: (-item[1], item[0])):
-        lines.append("%7d  %s" % (count, pin))
+    lines.append("Detected by the shift (DC) by pin and stuck value (collapsed)")
+    roles = collections.Counter(faults.entries[index][1:] for index in representatives if final_status[index] == "DC")
+    for (pin, stuck), count in sorted(roles.items(), key=lambda item: (-item[1], item[0])):
+        lines.append("%7d  %-8s stuck at %d" % (count, pin, stuck))
     lines.append("")
     reset_count = kinds.count("reset")
     chain_count = kinds.count("chain")

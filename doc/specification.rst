@@ -1057,7 +1057,7 @@ not depend on the thread count.
 The pattern file is text. A header gives the shift length, each chain's
 length with its scan input and output, the constant pins, and the names
 of the forced inputs and strobed outputs in order. Each pattern then gives
-its kind (capture or reset), four load lines of S bits in shift order, the
+its kind (chain, reset or capture), four load lines of S bits in shift order, the
 forced inputs, the strobed outputs (capture only) and four unload lines of
 S characters in strobe order, with X for a masked bit. For a chain shorter
 than S, the first load bits pass out of the chain and the last unload
