@@ -28,6 +28,7 @@ TB_CELLS_VERILATOR += tests/tie_cell_models.sv
 -include tests/checks.mk
 -include tests/timing.mk
 -include tests/power.mk
+-include tests/test_power.mk
 -include tests/patterns.mk
 -include dft/dft.mk
 -include eco/eco.mk
