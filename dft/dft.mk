@@ -31,7 +31,7 @@ $(ATPG_ENGINE): dft/faultsim.cpp
 patterns: $(ATPG_NETLIST) $(ATPG_ENGINE)
 	@test -s $(ATPG_CHAINS) || { echo "FAIL: $(ATPG_CHAINS) is missing"; exit 1; }
 	@mkdir -p $(ATPG_DIR)
-	@key=$$(cat $(ATPG_NETLIST) $(ATPG_CHAINS) $(ATPG_LIBERTY) $(ATPG_SOURCES) | sha256sum | cut -c1-64)-$(ATPG_SEED)-$(ATPG_THREADS)-$(ATPG_ARGS); \
+	@key="$$(cat $(ATPG_NETLIST) $(ATPG_CHAINS) $(ATPG_LIBERTY) $(ATPG_SOURCES) | sha256sum | cut -c1-64)-$(ATPG_SEED)-$(ATPG_THREADS)-$(ATPG_ARGS)"; \
 	if [ -s $(ATPG_DIR)/summary.json ] && [ "$$(cat $(ATPG_DIR)/inputs.key 2>/dev/null)" = "$$key" ]; then \
 	    echo "patterns: up to date"; \
 	else \
