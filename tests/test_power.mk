@@ -29,14 +29,15 @@ TEST_POWER_VOLTS_fast_1p32V_m40C := 1.32
 # The shift and capture windows come from the ATPG patterns applied to the
 # final netlist: the S shift cycles of one pattern and the cycle of its
 # capture edge, the TEST_POWER_CAPTURE-th of a run that starts at pattern
-# TEST_POWER_FIRST, by default the middle of the set. The runs read a copy
+# TEST_POWER_FIRST. By default the captured pattern is the one whose capture
+# changes the most flops (dft/capture_changes.py). The runs read a copy
 # of the pattern file, taken by the survey run, so that every window is
 # placed on the patterns that it simulates. TEST_POWER_SHIFT_BENCH=scan
 # takes the scan check's bench instead, which shifts random words and never
 # captures. Its capture window is then the shift cycle after the shift window.
 TEST_POWER_SHIFT_BENCH ?= patterns
 TEST_POWER_PATTERNS    ?= $(BUILD)/atpg/patterns.pat
-TEST_POWER_FIRST       ?=
+TEST_POWER_FIRST       ?= $$($(PYTHON) dft/capture_changes.py --before $$(( $(TEST_POWER_CAPTURE) - 1 )) $(@D)/patterns.pat)
 TEST_POWER_CAPTURE     ?= 2
 TEST_POWER_TESTER_NS   := 50
 
@@ -122,7 +123,8 @@ ifeq ($(TEST_POWER_SHIFT_BENCH),scan)
 else
 	@test -s $(TEST_POWER_PATTERNS) || { echo "test-power: FAIL, $(TEST_POWER_PATTERNS) is missing"; exit 1; }
 	cp $(TEST_POWER_PATTERNS) $(@D)/patterns.pat
-	@total=$$(awk '$$1 == "patterns" { print $$2; exit }' $(@D)/patterns.pat); first=$(TEST_POWER_FIRST); \
+	@total=$$(awk '$$1 == "patterns" { print $$2; exit }' $(@D)/patterns.pat); first=$(TEST_POWER_FIRST) \
+	    || { echo "test-power: FAIL, no capture pattern chosen"; exit 1; }; \
 	printf '%s\n' +patterns=$(abspath $(@D))/patterns.pat +first=$${first:-$$(( total / 2 ))} \
 	    +count=$$(( $(TEST_POWER_CAPTURE) + 2 )) > $(@D)/args.f; \
 	echo "test-power: $(TEST_POWER_PATTERNS), sha256 $$(sha256sum $(@D)/patterns.pat | cut -c1-16)," \
