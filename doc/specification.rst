@@ -1131,3 +1131,104 @@ holds, and one that moves a scanned flop's inputs changes the frames. After
 a revision the chains are traced again from the new netlist and the
 patterns are made again. The generator traces the chains itself and stops
 where they differ from the scan stage's chain list.
+
+16.11 Results
+-------------
+
+In run 018, the release run of 1.3 (BEIGEL-FLP Run 018 record), ``make
+patterns`` gave the set below from the netlist of the final layout. The
+same file, with the same checksum, came from the working build at 6 and
+at 8 threads.
+
+.. table:: Pattern set and coverage of run 018
+
+   ==========================  ==============================================================
+   Figure                      Value
+   ==========================  ==============================================================
+   faults                      555,302 on 277,651 pins, 392,955 collapsed
+   DT, DC                      273,492 and 100,532
+   AU, AB                      6,782 and 65
+   UC                          12,084 (10,764 spare cells, 1,304 ties and tied pins,
+                               16 outputs without a load)
+   PT, NT, UR                  none
+   test coverage               98.20%
+   fault coverage              95.18%
+   patterns                    1,725 (1 chain, 1 reset, 1,723 capture)
+   tester cycles               4,546,289, 227.3 ms at 20 MHz
+   memory BIST                 48,668 cycles, 0.414 ms at 8.51 ns, 2.43 ms at 20 MHz
+   generation time             224 s at 8 threads beside the sign-off run (model 10 s,
+                               random 24 s, SAT 120 s, files 48 s)
+   ==========================  ==============================================================
+
+Of the undetected faults, 3,457 reach only the SRAMs' functional inputs,
+3,303 have no test under the set-up (mostly behind the SRAM outputs in the
+banks and the search, and the read registers' D pins), 22 reach no scan
+flop or output, and 65 were aborted in the search unit and the reset
+block. Five faults that the generator counts as undetectable show the
+kinds, from the netlist:
+
+- ``u_core/g_scan_out[0].u_mux/u_cell`` S stuck at 1 (AU). S is
+  ``test_mode``, which the tester holds at 1, so the fault changes nothing
+  in test mode. In operation it would put chain 0 on ``law_data[0]``.
+- ``u_core/u_clock_reset/u_law_clk_mux/u_cell`` A0 stuck at 0 or 1 (AU).
+  A0 is the law divider's output, which the mux passes only in operation.
+  The divider flop itself is scanned and tested.
+- ``_057363_`` A stuck at 0 (AU, reaches only SRAM inputs). It decodes the
+  fit's address into the capture bank's address mux (``_057456_``), whose
+  output goes only to the address pins of the capture macros.
+- ``u_core/u_spi/u_armed`` GATE stuck at 0 or 1 (AU). The latch's output
+  goes only to the functional input of the serial reset bypass, which
+  ``test_mode`` deselects.
+- ``u_core/u_regs/u_revision/g_bit[0].u_low`` L_LO stuck at 0 or 1 (UC).
+  It is the unchosen tie cell of revision bit 0, with its output open.
+
+Every pattern passed on the final netlist through the pins, loaded and
+unloaded serially (17,674,009 compared bits, 266 s in 8 jobs). The chain
+pattern, the reset pattern and 19 capture patterns spread over the set
+passed serially with the slow and the fast SDF of the shift mode, with
+every arc annotated and no timing check violated (574 s). Each of 24
+faults that the generator counts as detected, over 16 units and both
+stuck values, was planted alone in a copy of the netlist, and the run of
+its first detecting pattern failed on every one.
+
+16.12 Supply in the test modes, results
+---------------------------------------
+
+``make test-power`` gave the figures below on the final layout of release
+1.3, with the pattern set of section 16.11. The shift window is the 2,633
+shift cycles that load pattern 1403, and the capture window the one cycle
+of its capture edge, the capture that changes the most flops of the set
+(3,239). The bist window is the March of law bank macro 7 (5,123 cycles),
+which drew slightly more than capture macro 0. Core power leaves the pads
+apart, and drop and current density are taken at 1.25 times each window's
+power.
+
+.. table:: Test modes by corner
+
+   ==========  ======================  ===========  ===========  ===================  ============
+   Window      Corner                  Core power   Pads         Drop, 1.25x (VSS)    Density,
+                                                                                      1.25x
+   ==========  ======================  ===========  ===========  ===================  ============
+   shift       slow, 1.08 V, 125 °C    32.50 mW     11.92 mW     2.41 mV              13.3%
+   shift       typical, 1.20 V, 25 °C  39.28 mW     14.50 mW     2.61 mV              14.5%
+   shift       fast, 1.32 V, -40 °C    49.22 mW     17.41 mW     2.94 mV              16.3%
+   capture     slow                    30.46 mW     13.22 mW     2.37 mV              13.2%
+   capture     typical                 37.54 mW     16.08 mW     2.63 mV              14.7%
+   capture     fast                    46.62 mW     19.30 mW     2.95 mV              16.4%
+   bist        slow                    22.68 mW     5.99 mW      1.60 mV              13.7%
+   bist        typical                 28.68 mW     7.29 mW      1.78 mV              15.6%
+   bist        fast                    40.87 mW     8.75 mW      2.18 mV              17.5%
+   ==========  ======================  ===========  ===========  ===================  ============
+
+Every mode is well inside the limits of 21.6 mV and 70%, and below the
+functional peak (72.34 mW in the core at the typical corner), so neither
+the fill nor the shift frequency needs to change. The capture cycle draws
+less than the shift average, because in capture the clock gates follow
+their functional enables, while in the shift ``scan_en`` holds them open
+and the SRAMs make an access at every edge. The drop is static: each
+window's average current is fed at the supply pads, and the current at
+the capture edge itself, which a dynamic analysis would need, is not
+analysed. The activity comes from simulation without cell delays, so
+glitch power is left out, and the SRAM power rests on the kit's Liberty.
+The chain was held against sign-off's own functional window first
+(92.18 mW against 92.22 mW, drop and density within 0.05%).

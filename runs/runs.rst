@@ -39,7 +39,9 @@ release of version 1.2, rebuilt the layout of run 015 from a clean
 checkout of the tag, and its release run compared its figures with that
 file. Run 017 is a trial metal-only ECO on run 016's database, judged by
 sign-off's frozen, equiv, rtl, DRC (main and density rules), LVS and slack
-checks.
+checks. Run 018, the release of version 1.3, rebuilt the layout of run 016 from
+a clean checkout of the tag, with the same database checksum, and made
+and simulated the stuck-at patterns.
 
 .. table:: Runs by stage
 
@@ -82,4 +84,5 @@ checks.
    015  sign-off          +0.585      0            +0.081      n/a         0          53.8%  015
    016  sign-off          +0.585      0            +0.081      n/a         0          53.8%  016
    017  trial ECO         +0.585      0            +0.081      n/a         0          53.8%  017
+   018  sign-off          +0.585      0            +0.081      n/a         0          53.8%  018
    ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========
