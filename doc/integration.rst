@@ -19,21 +19,20 @@ core runs on ``core_clk`` at 117.5 MHz (8.51 ns).
 
 The ports, protocols and registers are specified in the BEIGEL-FLP Interface
 Specification, and the pad order in the BEIGEL-FLP Pinout. The figures in
-these notes come from run 014, the release run of version 1.1 (BEIGEL-FLP
-Run 014 record), at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and
+these notes come from run 018, the release run of version 1.3 (BEIGEL-FLP
+Run 018 record), at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and
 fast (1.32 V, -40 °C) corners, unless a section names another source. Run
-014 rebuilt the chip from a clean checkout of the release commit and ran the
-sign-off command on it with its release bars; the kit's extra DRC rules ran
-on the same GDS in run 013. The pad currents and the port margins were read
-from the sign-off outputs by the project's own checks. Version 1.1 differs
-from 1.0.1 in clock gates that lower the core's power (BEIGEL-FLP
-Specification, section 14), not in function, pinout or timing budgets.
-Version 1.2 adds spare cells and a revision code (section 8). Sections 8
-to 10 give its release run, run 016 (BEIGEL-FLP Run 016 record); the
-supply currents, pad figures, port margins and clock arrivals of sections
-2 to 5 are still those of run 014 and were not taken again from run 016,
-whose power in the peak window is 0.75 mW higher and whose worst setup
-slack is 84 ps larger.
+018 rebuilt the chip from a clean checkout of the tag ``v1.3`` and ran the
+sign-off command on it with its release bars. The pad currents and the port
+margins were read from the sign-off outputs by the project's own checks.
+Version 1.1 differs from 1.0.1 in clock gates that lower the core's power
+(BEIGEL-FLP Specification, section 14), not in function, pinout or timing
+budgets. Version 1.2 adds spare cells and a revision code (section 8).
+Version 1.3 adds the production test of section 6 and changes neither the
+RTL nor the layout. The final database of run 018 has the checksum of that
+of run 016, the release run of 1.2, and its GDS equals one built from the
+tag ``v1.2``. The kit's extra DRC rules were therefore not run again. They
+passed on the same GDS in run 015.
 
 2. Supplies and Pads
 ====================
@@ -62,38 +61,41 @@ power-up was specified or checked.
 2.2 Core supply current
 -----------------------
 
-The figures of this section come from run 014, the release run of version
-1.1, whose layout is that of run 013 (BEIGEL-FLP Run 013 and Run 014
-records). Sign-off measured 91.47 mW in the peak window of the sustained
-workload, the 40 us after its third trigger, in which a search, the
-readout of the frame before it and the capture of the frame after it all
-run. The core logic and macros draw 71.59 mW of it, and the pads 19.88 mW;
-release 1.0.1 drew 106.83 mW, 86.95 mW of it in the core. The same window
-was analysed at the slow and fast corners by ``make power-corners``, each
-in a run of the sign-off command's power and grid checks alone, with the
-same activity. The supply currents of the three corners are listed below.
+The figures of this section come from run 018, the release run of version
+1.3, whose layout is that of release 1.2 (BEIGEL-FLP Run 018 record).
+Sign-off measured 92.22 mW in the peak window of the sustained workload,
+the 40 us after its third trigger, in which a search, the readout of the
+frame before it and the capture of the frame after it all run. The core
+logic and macros draw 72.34 mW of it, and the pads 19.88 mW, as in release
+1.2 (run 016). Release 1.0.1 drew 106.83 mW, 86.95 mW of it in the core.
+The same window was analysed at the slow and fast corners by ``make
+power-corners``, each in a run of the sign-off command's power and grid
+checks alone, with the same activity. The supply currents of the three
+corners are listed below.
 
 .. table:: Core supply in the peak window by corner
 
    ================================  ===============  ===============  ===============
    Figure                            slow, 1.08 V     typ, 1.20 V      fast, 1.32 V
    ================================  ===============  ===============  ===============
-   power, whole chip                 75.03 mW         91.47 mW         112.12 mW
-   core cells and macros             58.68 mW         71.59 mW         88.26 mW
+   power, whole chip                 75.66 mW         92.22 mW         113.01 mW
+   core cells and macros             59.31 mW         72.34 mW         89.16 mW
    of it in the SRAM macros          3.63 mW          4.34 mW          6.13 mW
-   of it in the clock network        13.27 mW         16.57 mW         20.52 mW
-   pads                              16.35 mW         19.88 mW         23.86 mW
-   current of each core rail         54.3 mA          59.7 mA          66.9 mA
-   worst static drop                 0.38% (4.13 mV)  0.38% (4.54 mV)  0.38% (5.05 mV)
+   of it in the clock network        13.70 mW         17.12 mW         21.22 mW
+   pads                              16.34 mW         19.88 mW         23.85 mW
+   current of each core rail         54.9 mA          60.3 mA          67.5 mA
+   worst static drop                 0.40% (4.35 mV)  0.40% (4.78 mV)  0.40% (5.33 mV)
    ================================  ===============  ===============  ===============
 
-The fast corner draws the most core current, 66.9 mA a rail at the peak
-(81.0 mA in release 1.0.1) and 83.6 mA at 1.25 times it. Over a whole frame
-the core draws 69.24 mW at the typical corner, 57.7 mA a rail, and between
-frames 10.03 mW, 8.4 mA a rail (run 013's power breakdown; the other
-corners were not broken down by window). The static grid analysis of
-sign-off feeds the core grid at the ten pads. The current that it finds at
-each pad connection is listed below for the three corners.
+The fast corner draws the most core current, 67.5 mA a rail at the peak
+(81.0 mA in release 1.0.1) and 84.4 mA at 1.25 times it. Over a whole
+frame the core of release 1.1 drew 69.24 mW at the typical corner, 57.7 mA
+a rail, and between frames 10.03 mW, 8.4 mA a rail (run 013's power
+breakdown, on the layout before the spare cells). The breakdown by window
+was not made again for release 1.2 or 1.3, and never at the other corners.
+The static grid analysis of sign-off feeds the core grid at the ten pads.
+The current that it finds at each pad connection is listed below for the
+three corners.
 
 .. table:: Core supply pads in the peak window
 
@@ -101,16 +103,16 @@ each pad connection is listed below for the three corners.
    Pin  Edge   Net  Pad instance                           slow    typ     fast
                                                            (mA)    (mA)    (mA)
    ===  =====  ===  =====================================  ======  ======  ======
-   8    south  VDD  ``g_pad_vdd[0].u_pad/g_vdd.u_cell``    21.60   23.73   26.48
-   9    south  VSS  ``g_pad_vss[0].u_pad/g_vss.u_cell``    20.00   21.98   24.52
-   36   east   VDD  ``g_pad_vdd[1].u_pad/g_vdd.u_cell``    10.20   11.19   12.51
-   37   east   VSS  ``g_pad_vss[1].u_pad/g_vss.u_cell``    10.53   11.55   12.93
-   44   north  VSS  ``g_pad_vss[2].u_pad/g_vss.u_cell``    6.05    6.63    7.44
-   45   north  VDD  ``g_pad_vdd[2].u_pad/g_vdd.u_cell``    7.81    8.56    9.60
-   46   north  VSS  ``g_pad_vss[3].u_pad/g_vss.u_cell``    6.61    7.26    8.22
-   47   north  VDD  ``g_pad_vdd[3].u_pad/g_vdd.u_cell``    7.26    7.98    9.04
-   52   west   VDD  ``g_pad_vdd[4].u_pad/g_vdd.u_cell``    7.47    8.21    9.24
-   53   west   VSS  ``g_pad_vss[4].u_pad/g_vss.u_cell``    11.14   12.24   13.76
+   8    south  VDD  ``g_pad_vdd[0].u_pad/g_vdd.u_cell``    21.98   24.13   26.92
+   9    south  VSS  ``g_pad_vss[0].u_pad/g_vss.u_cell``    20.37   22.38   24.96
+   36   east   VDD  ``g_pad_vdd[1].u_pad/g_vdd.u_cell``    10.14   11.12   12.44
+   37   east   VSS  ``g_pad_vss[1].u_pad/g_vss.u_cell``    10.45   11.46   12.83
+   44   north  VSS  ``g_pad_vss[2].u_pad/g_vss.u_cell``    6.11    6.69    7.50
+   45   north  VDD  ``g_pad_vdd[2].u_pad/g_vdd.u_cell``    7.88    8.63    9.68
+   46   north  VSS  ``g_pad_vss[3].u_pad/g_vss.u_cell``    6.67    7.32    8.28
+   47   north  VDD  ``g_pad_vdd[3].u_pad/g_vdd.u_cell``    7.34    8.07    9.13
+   52   west   VDD  ``g_pad_vdd[4].u_pad/g_vdd.u_cell``    7.59    8.33    9.37
+   53   west   VSS  ``g_pad_vss[4].u_pad/g_vss.u_cell``    11.32   12.43   13.97
    ===  =====  ===  =====================================  ======  ======  ======
 
 A pad's current is the current that leaves its bond pad, summed over the
@@ -121,11 +123,11 @@ logic, carry 37% to 40% of their net's current, and each of the others 11%
 to 21%. The specification's estimate of 22 mA for each VDD pad
 (BEIGEL-FLP Specification, section 11) assumed an even split. The
 specification sets its grid limits at 1.25 times the peak workload, and at
-that scale the south VDD pad carries 33.1 mA at the fast corner (40.3 mA
+that scale the south VDD pad carries 33.7 mA at the fast corner (40.3 mA
 in release 1.0.1). All pad connections stay within the specification's
-current density limit; the worst is a single TopVia2 cut between a VSS pad
-connection and the ring, at 28.7% of the LEF limit at the fast corner
-(35.9% at 1.25 times; BEIGEL-FLP Power Integrity, section 4).
+current density limit. The worst is a single TopVia2 cut between a VSS pad
+connection and the ring, at 29.3% of the LEF limit at the fast corner and
+36.6% at 1.25 times (BEIGEL-FLP Power Integrity, section 4).
 
 Glitch power is left out, because the switching activity comes from a
 simulation without cell delays. The grid analysis is static, with ideal
@@ -149,7 +151,7 @@ edge places two IO supply pairs among the law outputs to hold them down
 ---------------
 
 The 44 signal pads are of the two kinds listed below. Their order is given in
-the BEIGEL-FLP Pinout, section 1, and matches the placed pads of run 014.
+the BEIGEL-FLP Pinout, section 1, and matches the placed pads of run 018.
 
 .. table:: Signal pads
 
@@ -242,7 +244,8 @@ Interface Specification, section 7).
 =========
 
 The clocks are listed below with the mean arrival of each at its registers,
-from its pin at the slow corner.
+from its pin at the slow corner. The arrivals were measured in run 008, the
+release run of 1.0, and were not measured again on the later layouts.
 
 .. table:: Clocks
 
@@ -265,15 +268,15 @@ of the law domain taken to its pad, and the law port registers and the pad
 see the same edge. ``spi_clk`` idles low (SPI mode 0). The constraints take
 each input clock at a 50% duty cycle, with a hold uncertainty of 50 ps.
 
-The core was signed off at 117.5 MHz only. In run 014, the release run
-of version 1.1, the setup slack is +0.501 ns at the slow corner. The
+The core was signed off at 117.5 MHz only. In run 018, the release run
+of version 1.3, the setup slack is +0.585 ns at the slow corner. The
 project's clock check measured the ``core_clk`` tree of the final database
 over its 9,982 sinks, the 22 macro clock pins included. The latest sink is
-2.682 ns from the pad pin, within the specification's limit of 3.5 ns,
-and the skew over all sinks is 0.418 ns against the limit of 0.6 ns
-(1.730 and 0.282 ns at the typical corner, 1.193 and 0.206 ns at the fast
-one). Sign-off timing uses the
-propagated tree and meets setup and hold with it.
+2.590 ns from the pad pin, within the specification's limit of 3.5 ns,
+and the skew over all sinks is 0.363 ns against the limit of 0.6 ns
+(1.701 and 0.285 ns at the typical corner, 1.182 and 0.231 ns at the fast
+one). Sign-off timing uses the propagated tree and meets setup and hold
+with it.
 
 With ``test_mode`` high, ``core_clk`` clocks all domains through the clock
 muxes, and ``echo_clk`` and ``spi_clk`` are not used.
@@ -283,26 +286,26 @@ muxes, and ``echo_clk`` and ``spi_clk`` are not used.
 
 Each port budget counts from the clock edge at its pin. The budgets and the
 worst margin that sign-off found on each in any corner are listed below, from
-the func mode of run 014. The bist mode gives the same figures. In release
-1.0.1 the echo port's setup margin (+0.416 ns) was the smallest of the chip;
-in 1.1 the worst path runs inside the core, and the echo port keeps
-+1.963 ns.
+the func mode of run 018. The bist mode gives the same figures. In release
+1.0.1 the echo port's setup margin (+0.416 ns) was the smallest of the chip.
+Since 1.1 the worst path runs inside the core, and in 1.3 the echo port
+keeps +2.063 ns, as in 1.2.
 
 .. table:: Port budgets and margins
 
    =================================  ========  =====================================  ===================  ==================
    Ports                              Clock     Budget at the pins                     Setup margin         Hold margin
    =================================  ========  =====================================  ===================  ==================
-   echo_data, echo_valid, echo_first  echo_clk  inputs change 1.0 ns to 4.5 ns after   +1.963 ns (slow)     +1.607 ns (fast)
+   echo_data, echo_valid, echo_first  echo_clk  inputs change 1.0 ns to 4.5 ns after   +2.063 ns (slow)     +1.576 ns (fast)
                                                 the rising edge
-   law_data, law_valid                law_clk   receiver setup 7.7 ns, hold 0 ns       +5.494 ns (slow)     +0.389 ns (fast)
-   spi_mosi                           spi_clk   inputs change 0 ns to 20 ns after the  +24.810 ns (slow)    +0.771 ns (fast)
+   law_data, law_valid                law_clk   receiver setup 7.7 ns, hold 0 ns       +5.383 ns (slow)     +0.399 ns (fast)
+   spi_mosi                           spi_clk   inputs change 0 ns to 20 ns after the  +24.437 ns (slow)    +0.909 ns (fast)
                                                 rising edge
-   spi_cs_n                           spi_clk   as spi_mosi                            +27.046 ns (slow),   +0.278 ns (fast),
+   spi_cs_n                           spi_clk   as spi_mosi                            +26.813 ns (slow),   +0.287 ns (fast),
                                                                                        recovery             removal
-   spi_miso                           spi_clk   host setup 20 ns, hold 0 ns            +20.706 ns (slow)    +2.351 ns (fast)
-   rst_n, trigger                     none      8.51 ns from the pin to the register   +2.665 ns (slow)     not timed
-   irq, busy                          none      8.51 ns from the register to the pin   +2.274 ns (slow)     not timed
+   spi_miso                           spi_clk   host setup 20 ns, hold 0 ns            +21.213 ns (slow)    +2.242 ns (fast)
+   rst_n, trigger                     none      8.51 ns from the pin to the register   +3.259 ns (slow)     not timed
+   irq, busy                          none      8.51 ns from the register to the pin   +1.891 ns (slow)     not timed
    =================================  ========  =====================================  ===================  ==================
 
 The margins give the requirements at the pins below. They are derived from
@@ -314,15 +317,15 @@ and were not timed separately.
    =================================  ==================================================================
    Ports                              Requirement against the rising clock edge at the pins
    =================================  ==================================================================
-   echo_data, echo_valid, echo_first  setup 3.54 ns, hold -0.61 ns
-   spi_mosi                           setup 5.19 ns, hold -0.77 ns
-   spi_cs_n                           falls at least 2.95 ns before the first rising edge of spi_clk
-   law_data, law_valid                change from 0.44 ns to 3.32 ns after law_clk rises
-   spi_miso                           changes from 2.40 ns to 7.79 ns after spi_clk rises
+   echo_data, echo_valid, echo_first  setup 3.44 ns, hold -0.58 ns
+   spi_mosi                           setup 5.56 ns, hold -0.91 ns
+   spi_cs_n                           falls at least 3.19 ns before the first rising edge of spi_clk
+   law_data, law_valid                change from 0.45 ns to 3.43 ns after law_clk rises
+   spi_miso                           changes from 2.29 ns to 7.29 ns after spi_clk rises
    =================================  ==================================================================
 
 A receiver that samples the law port on the next rising edge of ``law_clk``
-thus has 13.70 ns of setup and 0.44 ns of hold at the pins. Board skew
+thus has 13.59 ns of setup and 0.45 ns of hold at the pins. Board skew
 between ``law_clk`` and the data lines adds to these figures and was not
 analysed. ``rst_n`` and ``trigger`` pass synchronizers, and ``trigger`` must
 be high for at least 20 ns and low for at least 20 ns (BEIGEL-FLP Interface
@@ -332,7 +335,7 @@ Specification, section 4). ``irq`` and ``busy`` are registered in
 The outputs that follow ``core_clk`` change at the times below after its
 rising edge at the pin, clock latency included, with the constraints'
 driver on ``core_clk`` and 10 pF on each output. The times are flat timing
-of run 014's final database, the earliest and latest of either edge of
+of run 018's final database, the earliest and latest of either edge of
 each output. ``law_clk`` falls after the rising edge of ``core_clk`` that
 ends its high phase.
 
@@ -341,8 +344,8 @@ ends its high phase.
    ===================  ===============================  ===============================
    Ports                Earliest, fast corner            Latest, slow corner
    ===================  ===============================  ===============================
-   law_clk              3.14 ns                          9.26 ns
-   irq, busy            2.90 ns                          9.01 ns
+   law_clk              3.20 ns                          9.43 ns
+   irq, busy            2.92 ns                          9.46 ns
    ===================  ===============================  ===============================
 
 The hand-off timing models hold every port figure of this section as flat
@@ -365,12 +368,15 @@ high, ``core_clk`` clocks all domains, the resets come straight from
 scan outputs, and the ``law_clk`` pin carries ``core_clk``. Sign-off treats
 ``test_mode`` as static, and it must change only while the clocks are
 stopped. The clock gates take ``scan_en`` on their test enable, which keeps
-the gated clocks running while the chains shift.
+the gated clocks running while the chains shift. Every pin keeps its pad
+direction in test mode.
 
-The four chains are listed below, from the chain list that the scan stage of
-run 014 wrote. A lockup latch joins chain sections on different clock trees.
-It holds a place in the list but adds no shift cycle, and a chain of n flops
-needs n shifts.
+6.1 Scan chains
+---------------
+
+The four chains are listed below, from the chain list of the scan stage.
+A lockup latch joins chain sections on different clock trees. It adds no
+shift cycle, so a chain of n flops needs n shifts.
 
 .. table:: Scan chains
 
@@ -383,34 +389,134 @@ needs n shifts.
    3      echo_data[3]  law_data[3]   2,633  1
    =====  ============  ============  =====  ==============
 
-The scan test enters test mode and shifts in the order below.
+6.2 Tester set-up
+-----------------
 
-1. Set ``test_mode`` to 1 while the clocks are stopped.
-2. Run ``core_clk`` at the shift period of 50 ns with ``rst_n`` low, and set
-   ``scan_en`` to 1 while ``rst_n`` is still low, so that no capture edge
-   falls between the reset and the first shift.
-3. Release ``rst_n``. It must stay high through shift and capture, because in
-   test mode it resets the flops directly.
-4. Shift with ``scan_en`` high. Drive ``echo_data[3:0]`` after the falling
-   edge of ``core_clk`` and strobe ``law_data[3:0]`` before the next rising
-   edge. A bit reaches the scan output after as many shifts as its chain has
-   flops.
-5. Capture with ``scan_en`` low and one ``core_clk`` pulse.
+The tester holds the pins as listed below, with a cycle of 50 ns (20 MHz).
+Where ``core_clk`` pulses in a cycle, it rises at 0 ns and falls at 25 ns.
+Inputs change at 5 ns and outputs are strobed at 45 ns, inside the shift
+mode's budgets of 0 ns to 10 ns after the rising edge for inputs and 10 ns
+of setup for outputs.
 
-The shift mode times every port against ``core_clk`` at the pins. Inputs
-change 0 ns to 10 ns after the rising edge, and outputs are strobed with
-10 ns of setup and 0 ns of hold. The worst margins in shift mode of run 014
-are +9.047 ns of setup (slow corner, ``rst_n`` recovery) and +0.080 ns of
-hold (fast corner, from the echo FIFO's storage to the capture writer). At
-the ports the smallest hold margins are +0.145 ns on ``echo_data`` (the
-scan inputs), +0.210 ns on ``trigger``, +0.222 ns on ``spi_mosi`` and
-+0.275 ns on ``scan_en`` (fast corner).
+.. table:: Pins in test mode
 
-The shift test of run 014 passed a walking one and a random word through
-each chain of the final netlist, without cell delays, and found no wrong bit
-among 7,972 for each chain. The capture cycle is timed in shift mode, but no
-capture pattern was generated or simulated. The fault coverage is not
-known.
+   ==================  ============  ============  ============
+   Pin                 Shift         Capture       Reset
+   ==================  ============  ============  ============
+   test_mode           1             1             1
+   scan_en             1             0             1
+   core_clk            20 MHz        one pulse     stopped
+   rst_n               1             1             low pulse
+   echo_clk, spi_clk   0             0             0
+   echo_data[3:0]      scan inputs   pattern       pattern
+   law_data[3:0]       scan outputs  strobed       not strobed
+   other inputs        held          pattern       pattern
+   other outputs       not strobed   strobed       not strobed
+   ==================  ============  ============  ============
+
+The test is applied in the order below (BEIGEL-FLP Specification, section
+16.2).
+
+1. Set ``test_mode`` to 1 while the clocks are stopped, with ``echo_clk``
+   and ``spi_clk`` at 0, ``spi_cs_n`` at 1 and the other inputs at 0.
+2. Set ``scan_en`` to 1 and hold ``rst_n`` low for four cycles with
+   ``core_clk`` pulsing, then release it for two more.
+3. Apply the patterns in file order. Each takes 2,634 cycles: 2,633 shift
+   cycles that load it while the previous pattern's unload is strobed, and
+   one cycle in which a capture pattern drops ``scan_en`` and strobes the
+   outputs, a reset pattern pulses ``rst_n`` with the clock stopped, and
+   the chain pattern only stops the clock.
+4. Shift the last unload out in 2,633 more cycles.
+
+``rst_n`` must stay high except in a reset pattern, because in test mode it
+resets the flops directly. The shift mode's worst margins in run 018 were
++8.569 ns of setup (slow corner, ``rst_n`` recovery) and +0.081 ns of hold
+(fast corner, on the scan path between two registers of the surface fit).
+
+6.3 Patterns and coverage
+-------------------------
+
+The stuck-at patterns are made by ``make patterns`` from the netlist of the
+final layout, at a fixed seed and 8 threads, in about two minutes
+(BEIGEL-FLP Specification, section 16). The set is not kept in the
+repository. Its checksum and coverage are listed below, and the release run
+rebuilds the same file.
+
+.. table:: Pattern set of release 1.3
+
+   ==============================  ==================================================================
+   Figure                          Value
+   ==============================  ==================================================================
+   pattern file                    ``build/atpg/patterns.pat``, 1,725 patterns (1 chain, 1 reset,
+                                   1,723 capture)
+   sha256                          deb39a889acefdb1148b710fdec7392a7789b08a2da9e58bc7910bb29545acf1
+   faults                          555,302 on 277,651 cell pins, 392,955 after collapsing
+   test coverage                   98.20%, detected over all faults less those untestable by
+                                   construction
+   fault coverage                  95.18%, detected over all faults
+   shift cycles                    2,633 a pattern, 2,634 with its last cycle
+   tester cycles                   4,546,289 (227.3 ms at 20 MHz)
+   ==============================  ==================================================================
+
+The coverage report (``build/atpg/coverage.txt``) counts each fault class
+by unit and cause. Of the 6,847 undetected faults, 3,457 reach only the
+SRAMs' functional inputs and most of the rest lie behind the SRAM outputs,
+which the patterns take as unknown, or on the functional side of the test
+muxes. The logic that neither the patterns nor the memory BIST test is
+listed in the BEIGEL-FLP Specification, section 16.9. The production
+program therefore ends with a functional test after the BIST (section 7):
+the geometry table is loaded and read back over SPI, and one frame of a
+stored case is run and its 8,192 law words compared.
+
+6.4 Test program and tester time
+---------------------------------
+
+The production program, its clocks and its tester time are listed below.
+The scan patterns run at the shift period of 50 ns. The memory BIST runs
+in the functional mode and takes 48,668 ``core_clk`` cycles, which is
+0.414 ms at 8.51 ns and 2.43 ms where the tester gives ``core_clk`` at
+20 MHz only. The functional frame needs ``core_clk`` at 117.5 MHz to meet
+its frame time, but its laws are the same at a lower clock.
+
+.. table:: Production program
+
+   ===  =================================  ===============  ==========================================
+   No.  Step                               Clock            Time
+   ===  =================================  ===============  ==========================================
+   1    scan patterns (``make patterns``)  20 MHz           227.3 ms, 4,546,289 cycles
+   2    memory BIST over SPI (section 7)   8.51 ns          0.414 ms, 48,668 cycles, and SPI accesses
+   3    table load and read-back, one      8.51 ns          one frame (2.232 ms a frame sustained),
+        frame compared                                      and 256 table words over SPI each way,
+                                                            not timed here
+   ===  =================================  ===============  ==========================================
+
+6.5 Supply in the test modes
+----------------------------
+
+The test modes draw less than the functional peak. The figures below are
+at the fast corner, which draws the most, from ``make test-power`` on the
+layout of release 1.3 (BEIGEL-FLP Specification, section 16.12, which
+gives all three corners). The shift window loads pattern 1403 at 20 MHz
+with the clock gates open, the capture window is the single cycle of its
+capture edge, which changes the most flops of the set, and the bist
+window is the March of one 512x64 macro. Drop and current density are
+taken at 1.25 times each window's power.
+
+.. table:: Core supply in the test modes, fast corner
+
+   ==================  ===========  ===========  ==============  ==============
+   Window              Core power   Pads         Drop, 1.25x     Density, 1.25x
+   ==================  ===========  ===========  ==============  ==============
+   shift               49.22 mW     17.41 mW     2.94 mV         16.3%
+   capture cycle       46.62 mW     19.30 mW     2.95 mV         16.4%
+   bist                40.87 mW     8.75 mW      2.18 mV         17.5%
+   functional peak     89.16 mW     23.85 mW     6.66 mV         36.6%
+   ==================  ===========  ===========  ==============  ==============
+
+The limits are 2% of 1.08 V (21.6 mV) and 70% of the LEF limit. The drop
+is static, and the current of the capture edge itself is not analysed.
+In the shift the SRAMs make an access at every edge, which is in these
+figures.
 
 7. Memory BIST
 ==============
@@ -471,10 +577,12 @@ Specification, section 5, as listed below.
    =======  ==============  =================================================  ===============================
 
 The memory models of the kit do not read back wrong data. The BIST runs of
-run 014 therefore show the sequencing and the result path, not a detected
-fault. The fail flag was shown on the final netlist with one BIST data input
-of the geometry table macro tied low, which set bit 6. The power drawn during
-the BIST was not measured.
+run 018 therefore show the sequencing and the result path, not a detected
+fault. The fail flag was shown in run 008, the release run of 1.0, on its
+final netlist with one BIST data input of the geometry table macro tied
+low, which set bit 6. This self-test was not run again on the later
+layouts. The power drawn during the BIST is given in the BEIGEL-FLP
+Specification, section 16.12.
 
 8. Spare Cells and Metal Revisions
 ==================================
@@ -489,10 +597,10 @@ tie cells, and every output is open. The groups are named
 ``spare_g000`` to ``spare_g116``, and each cell adds its kind, for example
 ``spare_g038_mux2``. Their places are listed in the flow's spare plan.
 
-The low byte of the ID register is the revision code, 0x01 in release 1.2.
-Each bit has a tie-high and a tie-low cell within 10 um of each other, and
-the bit's gate is joined to one of them, so a metal revision can change
-the code by moving that wire.
+The low byte of the ID register is the revision code, 0x01 in releases 1.2
+and 1.3. Each bit has a tie-high and a tie-low cell within 10 um of each
+other, and the bit's gate is joined to one of them, so a metal revision can
+change the code by moving that wire.
 
 A late fix is made as a metal-only ECO on the released database. The fix
 is written as a patch to a copy of the RTL and as an edit list, which joins
@@ -513,16 +621,17 @@ covered by scan test. ``eco/trial`` holds a trial change made this way
 9. Verification Status
 ======================
 
-Run 016 rebuilt the chip from a clean checkout of the release commit,
-tagged ``v1.2``, with an empty build folder. The sign-off command (version
-1.6d) judged it in the func, shift and bist modes at all three corners with
-its release bars, and the project's own checks, the antenna deck, the
-timing simulation, the corner power runs, the hand-off views and their
-read-back ran on the same build. The kit's extra DRC rules ran on the same
-GDS in run 015, the working run of 1.2. The results that concern
-integration are listed below.
+Run 018 rebuilt the chip from a clean checkout of the release commit
+1246521, tagged ``v1.3``, with an empty build folder. The sign-off command
+(version 1.6d) judged it in the func, shift and bist modes at all three
+corners with its release bars, and the project's own checks, the antenna
+deck, the timing simulation, the corner power runs, the hand-off views and
+their read-back, and the stuck-at patterns and their simulation ran on the
+same build. Its layout is that of release 1.2 (run 016), and the kit's
+extra DRC rules ran on the same GDS in run 015, the working run of 1.2. The
+results that concern integration are listed below.
 
-.. table:: Results of run 016
+.. table:: Results of run 018
 
    =====================================  ===================================  ======================================
    Check                                  Result                               Conditions
@@ -536,15 +645,20 @@ integration are listed below.
    static drop, 1.25 times the peak       0.50% (6.66 mV)                      fast corner, limit 2%
    current density, 1.25 times the peak   36.6% of the LEF limit               fast corner, limit 70%
    LVS                                    clean
-   DRC, main and density rules            no marker                            run 016
+   DRC, main and density rules            no marker                            run 018
    DRC, extra rules                       no marker                            run 015, same GDS
-   kit's antenna deck                     no marker                         final GDS
+   kit's antenna deck                     no marker                            final GDS, 31 rules
    core_clk insertion and skew            2.590 ns and 0.363 ns                slow corner, limits 3.5 and 0.6 ns
    gate-level runs, 9 bench tests         pass on the synthesized and final    without cell delays, 4 start states
                                           netlists
-   timing simulation, final netlist       6 of 6 runs pass                          slow and fast SDF: reset and first
+   timing simulation, final netlist       6 of 6 runs pass                     slow and fast SDF: reset and first
                                                                                frame, scan shift, memory BIST
    scan shift, 4 chains                   no wrong bit                         final netlist, without cell delays
+   stuck-at patterns                      1,725 patterns, test coverage        final netlist, make patterns
+                                          98.20%
+   pattern simulation                     every pattern passes, 24 of 24       final netlist, without cell delays,
+                                          planted faults found                 21 patterns also with slow and fast
+                                                                               SDF
    memory BIST                            no fail flag                         final netlist, kit memory models
    final netlist against the RTL          proved equal                         equivalence checker
    spare groups and revision code         117 groups as planned, 0x01          final layout, make spare-check
@@ -553,11 +667,12 @@ integration are listed below.
 
 The following were not run:
 
-- power in the bist and shift modes, and with glitches,
+- power with glitches, and the power of the test modes on the release
+  build itself (``make test-power`` is not in the tag and ran on a build
+  with the same database, BEIGEL-FLP Specification, section 16.12),
 - a dynamic drop analysis and the current peaks of outputs switching
   together,
-- any analysis of the IO supply,
-- scan capture patterns and a fault coverage figure.
+- any analysis of the IO supply.
 
 No package or bond plan has been defined, and no silicon has been
 measured.
@@ -565,12 +680,12 @@ measured.
 10. Open Items
 ==============
 
-The items below are open at release 1.2 (run 016).
+The items below are open at release 1.3 (run 018).
 
 .. table:: Open items
 
    ===  ==================================  ====================================================================
-   No.  Item                                Status at release 1.2
+   No.  Item                                Status at release 1.3
    ===  ==================================  ====================================================================
    1    law delay reference and sign        The element with the longest path is the reference at delay 0
                                             (BEIGEL-FLP Specification, section 3.6, and BEIGEL-FLP Design
@@ -579,11 +694,11 @@ The items below are open at release 1.2 (run 016).
    2    timing simulation                   The mission runs leave out the checks of the synchronizers' first
                                             stages and of the scan inputs, and have no derates or clock
                                             uncertainty. The hold of ``spi_miso`` at the fast corner is not
-                                            checked there. At the tag ``v1.1`` its netlist step stops on the
-                                            partly annotated output net of the ``test_mode`` pad; run 014's
+                                            checked there. At the tag ``v1.1`` its netlist step stopped on the
+                                            partly annotated output net of the ``test_mode`` pad, and run 014's
                                             timing simulation ran with the fix of the next commit, which keeps
                                             the antenna diodes in the timing netlist (BEIGEL-FLP Run 014
-                                            record, section 1).
+                                            record, section 1). Run 018 ran it from the tag ``v1.3``.
    3    spare flops near full nets          Clock leaves and reset buffers drive up to the fanout limit of 8,
                                             so an ECO flop may take its clock or reset from a net farther away
                                             (BEIGEL-FLP Run 017 record, section 3).
