@@ -332,7 +332,10 @@ def write_patterns(path, design, patterns, goods, kinds, input_ports):
     shift = max(len(chain["flops"]) for chain in design.chains)
     observe_capture = {name: index for index, name in enumerate(design.observe_names)}
     input_index = {name: index for index, name in enumerate(design.model.input_names)}
-    with open(path, "w") as handle:
+    # The file is written under a temporary name and renamed once complete,
+    # so that a reader never sees a cut set.
+    partial = path + ".part"
+    with open(partial, "w") as handle:
         handle.write("# Stuck-at patterns of BEIGEL-FLP, written by dft/atpg.py\n")
         handle.write("format beigel-stuck-at 1\n")
         handle.write("shift_cycles %d\n" % shift)
@@ -356,6 +359,7 @@ def write_patterns(path, design, patterns, goods, kinds, input_ports):
                                                       for name in design.output_ports))
             for chain, text in enumerate(unloads):
                 handle.write("unload %d %s\n" % (chain, text))
+    os.replace(partial, path)
 
 
 # ---------------------------------------------------------------------------

@@ -35,7 +35,7 @@ patterns: $(ATPG_NETLIST) $(ATPG_ENGINE)
 	if [ -s $(ATPG_DIR)/summary.json ] && [ "$$(cat $(ATPG_DIR)/inputs.key 2>/dev/null)" = "$$key" ]; then \
 	    echo "patterns: up to date"; \
 	else \
-	    rm -f $(ATPG_DIR)/inputs.key $(ATPG_DIR)/summary.json; \
+	    rm -f $(ATPG_DIR)/inputs.key $(ATPG_DIR)/summary.json $(ATPG_DIR)/patterns.pat $(ATPG_DIR)/faults.txt; \
 	    $(PYTHON) dft/atpg.py --netlist $(ATPG_NETLIST) --liberty $(ATPG_LIBERTY) --chains $(ATPG_CHAINS) \
 	        --engine $(ATPG_ENGINE) --out $(ATPG_DIR) --threads $(ATPG_THREADS) --seed $(ATPG_SEED) $(ATPG_ARGS) \
 	        > $(ATPG_DIR)/atpg.log 2>&1 || { tail -20 $(ATPG_DIR)/atpg.log; echo "FAIL: pattern generation"; exit 1; }; \
