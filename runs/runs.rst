@@ -41,7 +41,10 @@ file. Run 017 is a trial metal-only ECO on run 016's database, judged by
 sign-off's frozen, equiv, rtl, DRC (main and density rules), LVS and slack
 checks. Run 018, the release of version 1.3, rebuilt the layout of run 016 from
 a clean checkout of the tag, with the same database checksum, and made
-and simulated the stuck-at patterns.
+and simulated the stuck-at patterns. Run 019 rebuilt release 1.3 on a new
+machine from a clean checkout of a later commit with no design change, to
+the same database checksum and figures, and ran the test-mode power and
+the views whose figures the documents now give.
 
 .. table:: Runs by stage
 
@@ -85,4 +88,5 @@ and simulated the stuck-at patterns.
    016  sign-off          +0.585      0            +0.081      n/a         0          53.8%  016
    017  trial ECO         +0.585      0            +0.081      n/a         0          53.8%  017
    018  sign-off          +0.585      0            +0.081      n/a         0          53.8%  018
+   019  sign-off          +0.585      0            +0.081      n/a         0          53.8%  019
    ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========
