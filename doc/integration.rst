@@ -668,11 +668,21 @@ results that concern integration are listed below.
 The following were not run:
 
 - power with glitches, and the power of the test modes on the release
-  build itself (``make test-power`` is not in the tag and ran on a build
-  with the same database, BEIGEL-FLP Specification, section 16.12),
+  build itself (``make test-power`` is not in the tag; it ran on a working
+  build and in run 019, a clean checkout of commit 41b6617, both with the
+  release database, BEIGEL-FLP Specification, section 16.12),
 - a dynamic drop analysis and the current peaks of outputs switching
   together,
 - any analysis of the IO supply.
+
+Run 019 rebuilt the chip on another machine from a clean checkout of
+commit 41b6617, which adds the test-mode power rules and documents to the
+tag and changes no design, layout flow or constraint file. Its final
+database has the checksum of run 018's, and sign-off with the release
+bars, the own checks, the antenna deck, the timing simulation, the corner
+power runs, the views and the patterns with their simulations gave the
+figures of the table above (BEIGEL-FLP Run 019 record). The BEIGEL-FLP
+Power Integrity and Hand-off Views sheets give run 019's figures.
 
 No package or bond plan has been defined, and no silicon has been
 measured.

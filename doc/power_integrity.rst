@@ -17,14 +17,17 @@ most 25 um, because the kit wants a slit in top metal wider than 30 um.
 This sheet gives the static drop of each rail and the DC current density
 of every ring, strap, via and pad connection in the peak window of the
 workload, at the typical corner and at the fast corner, which draws the
-most core current. The figures come from the outputs of sign-off run 014,
-the release run of version 1.1 (sign-off version 1.6d), and the final
-layout of that run: the typical corner from its whole sign-off run, the
-slow and fast corners from runs of its power and grid checks alone (``make
-power-corners``). Release 1.1 draws less core current than release 1.0.1
-(runs 009 and 010), whose figures are given beside in the text. The current
-of each supply pad is given in the BEIGEL-FLP Integration Notes, section
-2.2.
+most core current. The figures come from the outputs of run 019 (sign-off
+version 1.6d), a rebuild of release 1.3 from a clean checkout of commit
+41b6617, and the final layout of that run, whose database has the checksum
+of those of runs 016 and 018, the release runs of 1.2 and 1.3: the typical
+corner from its whole sign-off run, the slow and fast corners from runs of
+its power and grid checks alone (``make power-corners``). Every figure of
+the three corners that run 018 recorded equals run 019's. Release 1.1 (run
+014) drew 0.75 mW less in the core, before the spare cells of release 1.2,
+and release 1.0.1 (runs 009 and 010) more; their figures are given beside
+in the text. The current of each supply pad is given in the BEIGEL-FLP
+Integration Notes, section 2.2.
 
 2. Workload
 ===========
@@ -36,26 +39,27 @@ capture of the frame after all run. Its bounds are the testbench's
 functional mode with extracted parasitics and the same switching activity
 at each corner. The figures of the window are listed below.
 
-.. table:: Peak window of run 014 by corner
+.. table:: Peak window of run 019 by corner
 
    ==================================  ============  ============  ============
    Figure                              slow          typical       fast
    ==================================  ============  ============  ============
    supply, temperature                 1.08 V, 125C  1.20 V, 25C   1.32 V, -40C
-   power, whole chip                   75.03 mW      91.47 mW      112.12 mW
-   of it in pads                       16.35 mW      19.88 mW      23.86 mW
-   core cells and macros               58.68 mW      71.59 mW      88.26 mW
+   power, whole chip                   75.66 mW      92.22 mW      113.01 mW
+   of it in pads                       16.34 mW      19.88 mW      23.85 mW
+   core cells and macros               59.31 mW      72.34 mW      89.16 mW
    of it in SRAM macros                3.63 mW       4.34 mW       6.13 mW
-   of it in the clock network          13.27 mW      16.57 mW      20.52 mW
+   of it in the clock network          13.70 mW      17.12 mW      21.22 mW
    of it in leakage                    0.10 mW       0.02 mW       0.05 mW
-   current of each rail                54.3 mA       59.7 mA       66.9 mA
-   current at 1.25 times the peak      67.9 mA       74.6 mA       83.6 mA
+   current of each rail                54.9 mA       60.3 mA       67.5 mA
+   current at 1.25 times the peak      68.6 mA       75.4 mA       84.4 mA
    ==================================  ============  ============  ============
 
-The window runs from 3,255,421 ns to 3,295,421 ns. The fast corner draws
-the most core current, 12% more than the typical one, and the sections below
-give its figures beside the typical ones. Release 1.0.1 drew 81.0 mA a rail
-at the fast corner's peak.
+The window runs from 3,255,421 ns to 3,295,421 ns (3,255,420 ns in the
+corner runs, which round it to the nanosecond). The fast corner draws the
+most core current, 12% more than the typical one, and the sections below
+give its figures beside the typical ones. At the fast corner's peak release
+1.1 drew 66.9 mA a rail and release 1.0.1 81.0 mA.
 
 3. Static Drop
 ==============
@@ -73,18 +77,18 @@ of every cell and macro inside the core rows.
    ====  =======  ================  ================  ==============  ==============  ===================
    Rail  Corner   Worst, peak       Worst, 1.25x      Mean, peak      Mean, 1.25x     Worst pin (um)
    ====  =======  ================  ================  ==============  ==============  ===================
-   VDD   typical  4.54 mV (0.38%)   5.68 mV (0.47%)   3.13 mV         3.91 mV         1487.7, 1077.7
-   VSS   typical  4.51 mV (0.38%)   5.63 mV (0.47%)   3.19 mV         3.98 mV         1060.3, 952.6
-   VDD   fast     5.05 mV (0.38%)   6.32 mV (0.48%)   3.50 mV         4.37 mV         1495.4, 1077.8
-   VSS   fast     5.03 mV (0.38%)   6.28 mV (0.48%)   3.56 mV         4.45 mV         1060.3, 952.6
+   VDD   typical  4.69 mV (0.39%)   5.86 mV (0.49%)   3.17 mV         3.97 mV         1205.3, 956.3
+   VSS   typical  4.78 mV (0.40%)   5.98 mV (0.50%)   3.23 mV         4.03 mV         2017.9, 1020.6
+   VDD   fast     5.23 mV (0.40%)   6.54 mV (0.50%)   3.55 mV         4.43 mV         1205.3, 956.3
+   VSS   fast     5.33 mV (0.40%)   6.66 mV (0.50%)   3.60 mV         4.51 mV         2017.9, 1020.6
    ====  =======  ================  ================  ==============  ==============  ===================
 
-Both rails meet the limit at both corners, the worse one (VDD at the fast
-corner) at 29% of it (release 1.0.1: 37%). The slow corner drops 4.13 mV on
-VDD at the peak. A cell sees the sum of the two drops, which is 9.01 mV
-(0.75%) at the typical corner, at (1487.1, 1080.4) um, and 10.03 mV (0.76%)
-at the fast corner, at (1495.4, 1080.7) um. The limits are per rail, so
-this sum is not judged.
+Both rails meet the limit at both corners, the worse one (VSS at the fast
+corner) at 31% of it (release 1.1: 29%, release 1.0.1: 37%). The slow
+corner drops 4.26 mV on VDD and 4.35 mV on VSS at the peak. A cell sees the
+sum of the two drops, which is 9.40 mV (0.78%) at the typical corner and
+10.47 mV (0.79%) at the fast corner, both at (1492.6, 952.2) um. The limits
+are per rail, so this sum is not judged.
 
 The map below shows the VDD drop at the peak at the typical corner. Each
 point is the mean drop of the cell pins in a 10 um square. Macros are grey,
@@ -95,8 +99,9 @@ the red cross marks the worst pin.
 .. image:: ir_drop.png
    :width: 600
 
-The worst drop of both rails lies among the search lanes near the middle of
-the core. Every supply pad is joined to the ring: the west and east pads
+The worst drop of both rails lies in the south half of the core, between
+the two profile SRAMs and the geometry table, with a VDD low at the pin of
+a filler cell and a VSS low further east. Every supply pad is joined to the ring: the west and east pads
 by TopMetal2 straps onto the TopMetal1 rail of the pad cells, the north and
 south pads by the straps of ``flow/pdn.tcl`` onto their own rails. In run
 006, before the north and south straps, the core edge beside the south VDD
@@ -129,32 +134,33 @@ typical corner and at the fast corner.
    Shape              Layer      Net  Worst, typical   typical   fast      fast      Place (um)
                                       at peak          peak      peak      1.25x
    =================  =========  ===  ===============  ========  ========  ========  ===============
-   core ring          TopMetal1  VSS  0.217 mA/um      1.4%      1.6%      2.0%      2599.8, 2101.7
-   core ring          TopMetal2  VDD  0.632 mA/um      4.0%      4.4%      5.5%      1367.5, 330.3
-   straps             TopMetal1  VDD  0.606 mA/um      4.0%      4.5%      5.6%      1332.8, 331.3
-   straps             TopMetal2  VSS  0.354 mA/um      2.2%      2.5%      3.1%      346.2, 2088.9
-   SRAM straps        Metal5     VDD  0.086 mA/um      4.3%      4.8%      6.0%      1324.7, 443.5
-   pad connections    TopMetal1  VSS  0.707 mA/um      4.7%      5.3%      6.6%      1469.2, 318.0
-   pad connections    TopMetal2  VDD  0.524 mA/um      3.3%      3.7%      4.6%      1335.0, 286.5
-   pad connections    TopVia2    VSS  2.574 mA/cut     25.7%     28.7%     35.9%     1469.3, 343.3
-   rails              Metal1     VSS  0.162 mA/um      16.2%     18.0%     22.5%     2555.4, 907.2
-   vias               Via1       VSS  0.0114 mA/cut    2.8%      3.2%      3.9%      1484.0, 763.6
-   vias               Via2       VDD  0.0054 mA/cut    1.4%      1.5%      1.9%      929.6, 563.2
-   vias               Via3       VDD  0.0054 mA/cut    1.4%      1.5%      1.9%      929.6, 563.2
-   vias               Via4       VDD  0.0092 mA/cut    2.3%      2.6%      3.2%      1334.8, 441.3
-   vias               TopVia1    VDD  0.0361 mA/cut    2.6%      2.9%      3.6%      1332.8, 441.3
-   vias               TopVia2    VSS  0.204 mA/cut     2.0%      2.3%      2.8%      1484.0, 345.3
-   via stack metal    TopMetal1  VSS  0.382 mA/um      2.5%      2.9%      3.6%      309.0, 2059.6
+   core ring          TopMetal1  VSS  0.214 mA/um      1.4%      1.6%      2.0%      2599.8, 2086.6
+   core ring          TopMetal2  VDD  0.650 mA/um      4.1%      4.5%      5.7%      1367.5, 330.3
+   straps             TopMetal1  VDD  0.616 mA/um      4.1%      4.6%      5.7%      1332.8, 331.3
+   straps             TopMetal2  VSS  0.359 mA/um      2.2%      2.5%      3.2%      346.2, 2088.9
+   SRAM straps        Metal5     VDD  0.089 mA/um      4.5%      5.0%      6.2%      1324.7, 443.5
+   pad connections    TopMetal1  VSS  0.720 mA/um      4.8%      5.4%      6.7%      1469.2, 318.0
+   pad connections    TopMetal2  VDD  0.534 mA/um      3.3%      3.7%      4.7%      1335.0, 286.5
+   pad connections    TopVia2    VSS  2.627 mA/cut     26.3%     29.3%     36.6%     1469.3, 343.3
+   rails              Metal1     VDD  0.168 mA/um      16.8%     18.1%     22.7%     1524.4, 948.8
+   vias               Via1       VSS  0.0132 mA/cut    3.3%      3.6%      4.5%      1484.0, 952.6
+   vias               Via2       VSS  0.0060 mA/cut    1.5%      1.6%      2.1%      1484.0, 952.6
+   vias               Via3       VSS  0.0060 mA/cut    1.5%      1.6%      2.1%      1484.0, 952.6
+   vias               Via4       VDD  0.0095 mA/cut    2.4%      2.7%      3.3%      1334.8, 441.3
+   vias               TopVia1    VDD  0.0374 mA/cut    2.7%      3.0%      3.7%      1332.8, 441.3
+   vias               TopVia2    VSS  0.207 mA/cut     2.1%      2.3%      2.9%      1484.0, 345.3
+   via stack metal    TopMetal1  VSS  0.388 mA/um      2.6%      2.9%      3.6%      309.0, 2059.6
    =================  =========  ===  ===============  ========  ========  ========  ===============
 
-Of 989,060 wire segments and vias, none is over the limit at any corner.
+Of 999,784 wire segments and vias, none is over the limit at any corner.
 The worst is a single-cut TopVia2 of a strap onto the VSS ring at the south
-VSS pad, at 35.9% of the LEF limit at 1.25 times the peak of the fast
-corner (43.9% in release 1.0.1); these straps use single-cut vias, each judged alone. It carried
-24.5% at the typical peak in run 008, before the wide straps were split
-into straps of at most 25 um, which gave each of them fewer cuts. A Metal1
-rail beside the east side of the ring follows at 22.5%, and every other
-kind stays under 10%. The stack metal figure is that of a via's TopMetal1
+VSS pad, at 36.6% of the LEF limit at 1.25 times the peak of the fast
+corner (35.9% in release 1.1, 43.9% in release 1.0.1); these straps use
+single-cut vias, each judged alone. It carried 24.5% at the typical peak in
+run 008, before the wide straps were split into straps of at most 25 um,
+which gave each of them fewer cuts. A Metal1 rail near the worst drop, in
+the south half of the core, follows at 22.7%, and every other kind stays
+under 10%. The stack metal figure is that of a via's TopMetal1
 enclosure under a pad connection, which lies on the pad cell's wider
 TopMetal1 rail, so the true density there is lower.
 
@@ -165,14 +171,16 @@ The analysis leaves out the following:
 
 * Metal inside pad cells, bond pads and macros, which belongs to their own
   views. Its connections are counted but not judged. The largest currents
-  are 9.34 mA on TopMetal2 in the pad cells, 20.30 mA on TopMetal2 in the
-  bond pads and 6.81 mA on TopMetal1 in the pad cells, at the fast corner.
-* The pads' own current (19.88 mW typical, 23.86 mW fast), which does not
+  are 9.49 mA on TopMetal2 in the pad cells, 20.64 mA on TopMetal2 in the
+  bond pads and 6.92 mA on TopMetal1 in the pad cells, at the fast corner.
+* The pads' own current (19.88 mW typical, 23.85 mW fast), which does not
   enter the drop.
 * The IO supplies IOVDD and IOVSS, which feed no core cell.
 * Dynamic drop. The drop is static, at the mean current of the window, with
   ideal supplies at the bond pads and no package or bond wire.
-* Power in the shift and bist modes, and outside the peak window.
+* Power in the shift, capture and bist modes, which ``make test-power``
+  gives apart (BEIGEL-FLP Integration Notes, section 6.5), and outside the
+  peak window.
 
 6. Reproduction
 ===============

@@ -1231,4 +1231,7 @@ the capture edge itself, which a dynamic analysis would need, is not
 analysed. The activity comes from simulation without cell delays, so
 glitch power is left out, and the SRAM power rests on the kit's Liberty.
 The chain was held against sign-off's own functional window first
-(92.18 mW against 92.22 mW, drop and density within 0.05%).
+(92.18 mW against 92.22 mW, drop and density within 0.05%). Run 019, a
+rebuild of release 1.3 in a clean checkout of commit 41b6617 with the
+release database, gave every figure of the table again, and the same
+calibration (BEIGEL-FLP Run 019 record).

@@ -18,40 +18,42 @@ the bist mode shares, and no model is written for the shift mode.
 
 The files of the set are listed in the table below. The run is the layout
 run whose final database the views were written from. The views of run
-014, the release run of version 1.1, were written and read back in the
-clean checkout of the release commit 2e4aadb (tag ``v1.1``) that run 014
-signed off. The views of version 1.0.1 (run 010) differ from these in the
-gated clocks of release 1.1 and everything that the layout took from them;
-those of version 1.0 (run 008) also in the pad straps, the fill and the
-timing models.
+019 were written and read back in a clean checkout of commit 41b6617, a
+rebuild of release 1.3 whose final database has the checksum of those of
+runs 016 and 018, the release runs of 1.2 and 1.3, where the views were
+also written and read back with the same results. The views of version
+1.1 (run 014) differ from these in the spare cells of release 1.2 and
+everything that the layout took from them; those of version 1.0.1 (run
+010) also in the gated clocks of release 1.1, and those of version 1.0
+(run 008) also in the pad straps, the fill and the timing models.
 
 .. table:: Hand-off views
 
    ===============================  ===============  ==========  ===========================================  ===
    File                             Corner           Mode        Method                                       Run
    ===============================  ===============  ==========  ===========================================  ===
-   beigel_flp.gds                   all              all         final GDS with seal ring and fill, copied    014
-   beigel_flp.lef                   all              all         abstract of the router, used layers blocked  014
-   beigel_flp.v                     all              all         netlist of the router, no supply pins        014
-   beigel_flp.pg.v                  all              all         the same netlist with supply pins            014
-   functional.sdc                   all              func, bist  clocks, port budgets and crossings, copied   014
-   func.sdc                         all              func        sources functional.sdc, copied               014
-   shift.sdc                        all              shift       copied                                       014
-   bist.sdc                         all              bist        sources functional.sdc, copied               014
-   beigel_flp_slow_1p08V_125C.spef  slow_1p08V_125C  all         one extraction, capacitance times 1.12       014
-   beigel_flp_typ_1p20V_25C.spef    typ_1p20V_25C    all         one extraction, capacitance times 1          014
-   beigel_flp_fast_1p32V_m40C.spef  fast_1p32V_m40C  all         one extraction, capacitance times 0.88       014
-   beigel_flp_slow_1p08V_125C.lib   slow_1p08V_125C  func        generated, router's model and flat timing    014
-   beigel_flp_typ_1p20V_25C.lib     typ_1p20V_25C    func        generated, router's model and flat timing    014
-   beigel_flp_fast_1p32V_m40C.lib   fast_1p32V_m40C  func        generated, router's model and flat timing    014
+   beigel_flp.gds                   all              all         final GDS with seal ring and fill, copied    019
+   beigel_flp.lef                   all              all         abstract of the router, used layers blocked  019
+   beigel_flp.v                     all              all         netlist of the router, no supply pins        019
+   beigel_flp.pg.v                  all              all         the same netlist with supply pins            019
+   functional.sdc                   all              func, bist  clocks, port budgets and crossings, copied   019
+   func.sdc                         all              func        sources functional.sdc, copied               019
+   shift.sdc                        all              shift       copied                                       019
+   bist.sdc                         all              bist        sources functional.sdc, copied               019
+   beigel_flp_slow_1p08V_125C.spef  slow_1p08V_125C  all         one extraction, capacitance times 1.12       019
+   beigel_flp_typ_1p20V_25C.spef    typ_1p20V_25C    all         one extraction, capacitance times 1          019
+   beigel_flp_fast_1p32V_m40C.spef  fast_1p32V_m40C  all         one extraction, capacitance times 0.88       019
+   beigel_flp_slow_1p08V_125C.lib   slow_1p08V_125C  func        generated, router's model and flat timing    019
+   beigel_flp_typ_1p20V_25C.lib     typ_1p20V_25C    func        generated, router's model and flat timing    019
+   beigel_flp_fast_1p32V_m40C.lib   fast_1p32V_m40C  func        generated, router's model and flat timing    019
    ===============================  ===============  ==========  ===========================================  ===
 
 The GDS is the file that sign-off read, and its hash is compared with the
-one in sign-off's report. Both netlists hold the 78,690 cells with logic,
-the pads and the nine antenna diodes among them, and leave out the core
-and pad fillers, the corners and the bond pads. The abstract carries the
-signal pins on Metal5 and the supply pins on TopMetal2, as the final DEF
-places them.
+one in sign-off's report. Both netlists hold the 80,508 cells with logic,
+the pads, the spare cells and the seven antenna diodes among them, and
+leave out the core and pad fillers, the corners and the bond pads. The
+abstract carries the signal pins on Metal5 and the supply pins on
+TopMetal2, as the final DEF places them.
 
 2. Parasitics
 =============
@@ -82,10 +84,11 @@ lines::
     beigel_flp_typ_1p20V_25C.spef     *C_UNIT 1 PF      *R_UNIT 1 OHM
     beigel_flp_fast_1p32V_m40C.spef   *C_UNIT 0.88 PF   *R_UNIT 1 OHM
 
-Their total wire capacitance is 687.34, 613.70 and 540.05 pF, and each
-file equals sign-off's parasitics of its corner in every line but the date.
-The 44 nets between the ports, the bond pads and the pad cells have no
-parasitics, in sign-off's files too.
+Their total wire capacitance is 669.80, 598.03 and 526.27 pF (run 019;
+687.34, 613.70 and 540.05 pF in run 014), and each file equals sign-off's
+parasitics of its corner in every line but the date. The 44 nets between
+the ports, the bond pads and the pad cells have no parasitics, in sign-off's
+files too (counted on run 014).
 
 Two other methods were measured on run 006 and not used. The router's own
 extraction gave 3% more capacitance than sign-off's over the chip and up to
@@ -154,8 +157,9 @@ and gave the same slack within 0.1 ps on the slow model.
 chip's own bound on them, 8.51 ns from the register's clock pin, leaves the
 latency out and is met inside the chip. A board that reads the func
 constraints with the model therefore finds that bound about one latency
-short, and ``busy`` fails it by 0.170 ns through the slow model. The board
-times ``irq`` and ``busy`` as asynchronous levels from their arcs.
+short, and ``busy`` and ``irq`` fail it by 0.657 and 0.269 ns through the
+slow model (run 019). The board times ``irq`` and ``busy`` as asynchronous
+levels from their arcs.
 
 ``rst_n`` and ``trigger`` are asynchronous and have no arc. The router's
 setup arcs on them took the latency of the capturing clock off a path whose
@@ -186,74 +190,74 @@ model is compared with a flat figure of the same meaning, as follows:
 
 The check fails where a figure through a model is better than flat
 timing's by any amount, and where a flat figure has none through the model,
-except for an input bounded by a maximum delay alone. On run 014 flat
-timing gives sign-off's worst slack within 1 ps in every mode and corner,
+except for an input bounded by a maximum delay alone. On run 019 flat
+timing gives sign-off's worst slack to 0.1 ps in every mode and corner,
 and each of 216 port figures of sign-off's timing within 9 ps.
 
 The figures of each port are given in the table below, in ns. They were
-timed on the final database of run 014 and on the models generated from
+timed on the final database of run 019 and on the models generated from
 it. Each cell gives the flat figure and the figure through the model,
 the worst over the port's bits for both. The reference is the clock that
 the figure is measured from, and a bound slack is the slack under the
 chip's maximum delay bound.
 
-.. table:: Port figures, flat and through the models (run 014)
+.. table:: Port figures, flat and through the models (run 019)
 
    ==========  ========================  ===========  ===============  ===============  ===============
    Port        Figure                    Reference    slow             typ              fast
    ==========  ========================  ===========  ===============  ===============  ===============
-   busy        latest after clock        core_clk     9.006 / 9.016    5.502 / 5.512    3.716 / 3.726  
-   busy        earliest after clock      core_clk     7.680 / 7.670    4.517 / 4.506    2.962 / 2.952  
-   busy        bound slack               none         2.275 / -0.209   4.750 / 3.187    5.956 / 4.905  
-   core_clk    period less least period  core_clk     0.500 / 0.490    3.559 / 3.549    5.279 / 5.269  
-   core_clk    high pulse width slack    core_clk     4.248 / 3.363    4.301 / 3.685    4.262 / 3.907  
-   core_clk    low pulse width slack     core_clk     3.153 / 2.957    3.517 / 3.383    3.752 / 3.662  
-   echo_clk    period less least period  echo_clk     5.869 / 5.859    7.361 / 7.351    8.204 / 8.194  
-   echo_clk    high pulse width slack    echo_clk     5.197 / 5.131    5.135 / 5.098    5.087 / 5.054  
-   echo_clk    low pulse width slack     echo_clk     3.966 / 3.842    4.343 / 4.252    4.584 / 4.524  
-   echo_data   bound slack               core_clk     7.638 / no arc   9.509 / no arc   10.546 / no arc
-   echo_data   setup slack               echo_clk     1.963 / 1.953    3.198 / 3.182    3.890 / 3.879  
-   echo_data   hold slack                echo_clk     2.485 / 2.475    1.906 / 1.896    1.608 / 1.598  
-   echo_first  setup slack               echo_clk     2.076 / 2.065    3.268 / 3.253    3.935 / 3.925  
-   echo_first  hold slack                echo_clk     2.561 / 2.550    1.943 / 1.933    1.625 / 1.615  
-   echo_valid  setup slack               echo_clk     2.000 / 1.989    3.222 / 3.207    3.906 / 3.895  
-   echo_valid  hold slack                echo_clk     2.641 / 2.630    1.989 / 1.979    1.652 / 1.642  
-   irq         latest after clock        core_clk     8.968 / 8.978    5.486 / 5.496    3.691 / 3.701  
-   irq         earliest after clock      core_clk     7.513 / 7.503    4.404 / 4.394    2.897 / 2.887  
-   irq         bound slack               none         2.303 / -0.171   4.757 / 3.202    5.972 / 4.931  
-   law_clk     latest after clock        law_clk      9.256 / 9.266    5.698 / 5.708    3.865 / 3.875  
-   law_clk     earliest after clock      law_clk      8.052 / 8.041    4.752 / 4.742    3.143 / 3.133  
-   law_data    latest after clock        law_div_clk  12.111 / 12.589  7.490 / 7.790    5.066 / 5.282  
-   law_data    earliest after clock      law_div_clk  10.417 / 9.939   6.244 / 5.944    4.112 / 3.896  
-   law_data    setup slack               law_clk      5.496 / 5.486    6.737 / 6.727    7.412 / 7.402  
-   law_data    hold slack                law_clk      1.591 / 1.581    0.794 / 0.784    0.390 / 0.380  
-   law_valid   latest after clock        law_div_clk  12.082 / 12.559  7.449 / 7.748    5.007 / 5.223  
-   law_valid   earliest after clock      law_div_clk  10.572 / 10.094  6.325 / 6.025    4.160 / 3.944  
-   law_valid   setup slack               law_clk      5.525 / 5.515    6.778 / 6.768    7.471 / 7.461  
-   law_valid   hold slack                law_clk      1.747 / 1.737    0.875 / 0.865    0.438 / 0.428  
-   rst_n       bound slack               core_clk     3.944 / no arc   5.650 / no arc   6.582 / no arc 
-   rst_n       bound slack               echo_clk     3.451 / no arc   5.346 / no arc   6.390 / no arc 
-   rst_n       bound slack               law_div_clk  2.664 / no arc   4.865 / no arc   6.069 / no arc 
-   rst_n       bound slack               spi_clk      44.754 / no arc  46.731 / no arc  47.821 / no arc
-   rst_n       bound slack               spi_cs_clk   4.057 / no arc   5.718 / no arc   6.630 / no arc 
-   spi_clk     period less least period  spi_clk      44.150 / 44.140  45.863 / 45.853  46.790 / 46.780
-   spi_clk     high pulse width slack    spi_clk      25.331 / 25.237  25.227 / 25.174  25.149 / 25.105
-   spi_clk     low pulse width slack     spi_clk      24.010 / 23.884  24.372 / 24.283  24.599 / 24.540
-   spi_cs_n    setup slack               spi_clk      27.049 / 27.039  27.617 / 27.602  27.947 / 27.937
-   spi_cs_n    hold slack                spi_clk      0.839 / 0.829    0.485 / 0.479    0.279 / 0.269  
-   spi_miso    latest after clock        spi_clk      7.792 / 7.802    4.749 / 4.759    3.182 / 3.192  
-   spi_miso    earliest after clock      spi_clk      6.324 / 6.314    3.665 / 3.655    2.402 / 2.392  
-   spi_miso    setup slack               spi_clk      20.708 / 20.698  23.751 / 23.741  25.318 / 25.308
-   spi_miso    hold slack                spi_clk      6.274 / 6.264    3.615 / 3.605    2.352 / 2.342  
-   spi_mosi    setup slack               spi_clk      24.810 / 24.800  26.216 / 26.200  27.003 / 26.993
-   spi_mosi    hold slack                spi_clk      1.921 / 1.911    1.165 / 1.155    0.772 / 0.762  
-   trigger     bound slack               core_clk     4.066 / no arc   5.735 / no arc   6.648 / no arc 
+   busy        latest after clock        core_clk     9.455 / 9.465    5.802 / 5.812    3.943 / 3.953
+   busy        earliest after clock      core_clk     8.115 / 8.105    4.804 / 4.794    3.155 / 3.145
+   busy        bound slack               none         1.892 / -0.657   4.506 / 2.887    5.777 / 4.679
+   core_clk    period less least period  core_clk     0.572 / 0.562    3.444 / 3.434    5.132 / 5.122
+   core_clk    high pulse width slack    core_clk     4.301 / 3.377    4.288 / 3.693    4.252 / 3.911
+   core_clk    low pulse width slack     core_clk     3.211 / 3.015    3.557 / 3.437    3.778 / 3.696
+   echo_clk    period less least period  echo_clk     5.926 / 5.916    7.443 / 7.433    8.276 / 8.266
+   echo_clk    high pulse width slack    echo_clk     5.193 / 5.125    5.137 / 5.099    5.092 / 5.058
+   echo_clk    low pulse width slack     echo_clk     4.011 / 3.851    4.368 / 4.258    4.602 / 4.528
+   echo_data   bound slack               core_clk     7.668 / no arc   9.535 / no arc   10.570 / no arc
+   echo_data   setup slack               echo_clk     2.063 / 2.053    3.262 / 3.247    3.936 / 3.926
+   echo_data   hold slack                echo_clk     2.422 / 2.412    1.870 / 1.860    1.588 / 1.578
+   echo_first  setup slack               echo_clk     2.182 / 2.171    3.328 / 3.312    3.973 / 3.963
+   echo_first  hold slack                echo_clk     2.464 / 2.454    1.892 / 1.882    1.595 / 1.585
+   echo_valid  setup slack               echo_clk     2.236 / 2.226    3.359 / 3.344    3.995 / 3.985
+   echo_valid  hold slack                echo_clk     2.415 / 2.405    1.862 / 1.852    1.576 / 1.566
+   irq         latest after clock        core_clk     9.067 / 9.077    5.553 / 5.563    3.734 / 3.744
+   irq         earliest after clock      core_clk     7.554 / 7.543    4.433 / 4.423    2.920 / 2.910
+   irq         bound slack               none         2.159 / -0.269   4.672 / 3.136    5.924 / 4.888
+   law_clk     latest after clock        law_clk      9.434 / 9.443    5.804 / 5.814    3.931 / 3.941
+   law_clk     earliest after clock      law_clk      8.200 / 8.190    4.838 / 4.827    3.197 / 3.187
+   law_data    latest after clock        law_div_clk  12.397 / 12.878  7.655 / 7.957    5.166 / 5.384
+   law_data    earliest after clock      law_div_clk  10.610 / 10.129  6.358 / 6.056    4.182 / 3.965
+   law_data    setup slack               law_clk      5.384 / 5.374    6.676 / 6.666    7.376 / 7.366
+   law_data    hold slack                law_clk      1.621 / 1.611    0.810 / 0.800    0.400 / 0.390
+   law_valid   latest after clock        law_div_clk  12.177 / 12.659  7.504 / 7.806    5.046 / 5.264
+   law_valid   earliest after clock      law_div_clk  10.661 / 10.180  6.376 / 6.074    4.194 / 3.977
+   law_valid   setup slack               law_clk      5.604 / 5.594    6.827 / 6.817    7.496 / 7.486
+   law_valid   hold slack                law_clk      1.672 / 1.662    0.828 / 0.818    0.412 / 0.402
+   rst_n       bound slack               core_clk     4.668 / no arc   6.127 / no arc   6.930 / no arc
+   rst_n       bound slack               echo_clk     4.291 / no arc   5.873 / no arc   6.731 / no arc
+   rst_n       bound slack               law_div_clk  3.259 / no arc   5.239 / no arc   6.335 / no arc
+   rst_n       bound slack               spi_clk      44.060 / no arc  46.308 / no arc  47.584 / no arc
+   rst_n       bound slack               spi_cs_clk   3.579 / no arc   5.442 / no arc   6.492 / no arc
+   spi_clk     period less least period  spi_clk      44.238 / 44.228  45.886 / 45.876  46.815 / 46.805
+   spi_clk     high pulse width slack    spi_clk      25.317 / 25.224  25.218 / 25.165  25.143 / 25.099
+   spi_clk     low pulse width slack     spi_clk      23.974 / 23.853  24.350 / 24.264  24.586 / 24.529
+   spi_cs_n    setup slack               spi_clk      26.814 / 26.804  27.478 / 27.462  27.859 / 27.849
+   spi_cs_n    hold slack                spi_clk      0.854 / 0.844    0.494 / 0.488    0.288 / 0.278
+   spi_miso    latest after clock        spi_clk      7.287 / 7.297    4.470 / 4.480    3.040 / 3.050
+   spi_miso    earliest after clock      spi_clk      5.948 / 5.938    3.469 / 3.459    2.293 / 2.283
+   spi_miso    setup slack               spi_clk      21.213 / 21.203  24.030 / 24.020  25.460 / 25.450
+   spi_miso    hold slack                spi_clk      5.898 / 5.888    3.419 / 3.409    2.243 / 2.233
+   spi_mosi    setup slack               spi_clk      24.437 / 24.427  25.985 / 25.970  26.848 / 26.838
+   spi_mosi    hold slack                spi_clk      2.251 / 2.241    1.367 / 1.356    0.909 / 0.900
+   trigger     bound slack               core_clk     4.046 / no arc   5.723 / no arc   6.647 / no arc
    ==========  ========================  ===========  ===============  ===============  ===============
 
 Every figure through a model is worse than flat timing's, most of them by
 the 10 ps margin. The least margin is 6 ps, on the hold of ``spi_cs_n`` at
 the typical corner, where the router's arc was 4 ps too good before the
-margin. The pulse width arcs of the router are 0.03 to 0.9 ns pessimistic.
+margin. The pulse width arcs of the router are 0.03 to 0.92 ns pessimistic.
 The ``irq`` and ``busy`` bound is listed but not judged, as said above.
 
 The check covers the board of the func constraints only. At other clock
@@ -266,26 +270,26 @@ transitions, pin capacitances and limits are not compared.
 
 Every view is read back by a tool, and each read-back must fail on a broken
 copy of its view (``make views-selftest`` and ``views-eq-selftest``). The
-read-backs and their results on the views of run 014 are listed in the
+read-backs and their results on the views of run 019 are listed in the
 table below.
 
 .. table:: Read-back of the views
 
    =============  ========================  =====================  ===================================  ==============================================
-   Target         View                      Tool                   Compared with                        Result, run 014
+   Target         View                      Tool                   Compared with                        Result, run 019
    =============  ========================  =====================  ===================================  ==============================================
    views-liberty  three models              router's timer         ports of the final database          44 pins and 80 arcs at each corner
    views-lef      abstract                  router                 die and ports of the final database  2940.00 x 2940.00 um, 48 pins
    views-gds      GDS                       KLayout                die of the final DEF, sign-off hash  top cell beigel_flp, 0,0 to 2940,2940 um
-   views-netlist  supply netlist            router with LEF views  cells and supplies of the database   78,690 cells, every supply pin equal
-   views-timing   netlist, parasitics, SDC  router's timer         sign-off's worst slack               9 mode and corner pairs within 1 ps
+   views-netlist  supply netlist            router with LEF views  cells and supplies of the database   80,508 cells, every supply pin equal
+   views-timing   netlist, parasitics, SDC  router's timer         sign-off's worst slack               9 mode and corner pairs to 0.1 ps  
    views-ports    models, func.sdc          router's timer         flat port figures of the same kind   none better than flat timing (section 3)
    views-eq       netlist                   equivalence checker    RTL                                  equivalent
    =============  ========================  =====================  ===================================  ==============================================
 
 ``make views`` runs all but the equivalence, which ``make views-check``
 adds. The equivalence runs in ``BUILD/eq`` and needs the synthesis stages
-of ``BUILD``. It held ``scan_en`` and ``test_mode`` at 0 and let the nine
+of ``BUILD``. It held ``scan_en`` and ``test_mode`` at 0 and let the seven
 antenna diodes off as cells that only load a net. In run 009 each broken
 copy failed its read-back: a truncated model, abstract, GDS, supply netlist
 and parasitics file each failed to read, and the equivalence checker
