@@ -310,7 +310,7 @@ module frame_control (
             trig_refused <= 1'b0;
             bist_refused <= 1'b0;
         end else begin
-            frame_done   <= readout_done && readout_active && !pipeline_abort;
+            frame_done   <= readout_done && readout_active;
             trig_refused <= trigger_rise && !accept;
             bist_refused <= bist_request && !grant_bist;
         end
@@ -319,7 +319,7 @@ module frame_control (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_count <= '0;
-        end else if (readout_done && readout_active && !pipeline_abort) begin
+        end else if (readout_done && readout_active) begin
             frame_count <= frame_count + 16'd1;
         end
     end

@@ -185,8 +185,10 @@ module law_readout (
                     end
                 end
 
+                // The frame is done at the law_div_clk edge that launches its
+                // last word, so a later abort cannot take back a sent frame.
                 STREAM: begin
-                    if (div_phase && final_word) begin
+                    if (!div_phase && final_word) begin
                         state <= IDLE;
                         done  <= 1'b1;
                     end
