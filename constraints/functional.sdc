@@ -84,9 +84,12 @@ set_output_delay -clock law_clk -min 0.0 $law_outputs
 # SPI port (spi_clk)
 # ---------------------------------------------------------------------------
 
+# A mode 0 host changes spi_mosi and spi_cs_n on the falling edge of
+# spi_clk, and the chip samples them on the rising edge, so their budget
+# counts from the falling edge.
 set spi_budget [expr {0.4 * $spi_period}]
-set_input_delay  -clock spi_clk -max $spi_budget [get_ports {spi_mosi spi_cs_n}]
-set_input_delay  -clock spi_clk -min 0.0         [get_ports {spi_mosi spi_cs_n}]
+set_input_delay  -clock spi_clk -clock_fall -max $spi_budget [get_ports {spi_mosi spi_cs_n}]
+set_input_delay  -clock spi_clk -clock_fall -min 0.0         [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock spi_clk -max $spi_budget [get_ports spi_miso]
 set_output_delay -clock spi_clk -min 0.0         [get_ports spi_miso]
 
