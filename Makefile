@@ -26,6 +26,7 @@ include tools/tools.mk
 TB_CELLS_VERILATOR += tests/tie_cell_models.sv
 -include flow/flow.mk
 -include tests/checks.mk
+-include tests/unit/unit.mk
 -include tests/timing.mk
 -include tests/power.mk
 -include tests/test_power.mk

@@ -450,8 +450,9 @@ check-antenna-selftest:
 # ---------------------------------------------------------------------------
 .PHONY: checks checks-selftest
 checks: check-lanes check-xprop check-xprop-netlist check-scan check-bist-netlist check-em check-clock \
-        power-report integration-figures check-eq spare-check
+        power-report integration-figures check-eq spare-check check-frame-completion
 
 checks-selftest: check-lanes-selftest check-xprop-selftest check-scan-selftest check-bist-selftest \
                  check-em-selftest check-clock-selftest power-report-selftest \
-                 integration-figures-selftest eq-fold-selftest check-antenna-selftest spare-check-selftest
+                 integration-figures-selftest eq-fold-selftest check-antenna-selftest spare-check-selftest \
+                 check-frame-completion-selftest
