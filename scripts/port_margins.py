@@ -10,7 +10,8 @@
 # removal) margin over the corners is given with its corner, and, where the
 # group has a clock budget, the requirement at the pins that the margin
 # leaves (budget, margin and clock period; the uncertainty is inside the
-# margin). A corner folder or a group without a path fails, and so does a
+# margin). A delay given against the falling edge counts from half the
+# period, as every clock here has a 50% duty cycle. A corner folder or a group without a path fails, and so does a
 # slack row that can't be read.
 import argparse
 import fnmatch
@@ -76,7 +77,7 @@ def budgets(sdc):
             clock = fields[fields.index("-clock") + 1].removeprefix("clocks:")
             side = "max" if "-max" in fields else "min"
             port = fields[-1].removeprefix("ports:")
-            delays[port, side] = (float(fields[1]), clock)
+            delays[port, side] = (float(fields[1]), clock, "-clock_fall" in fields)
     return period, setup_unc, hold_unc, delays
 
 
@@ -146,8 +147,10 @@ def main():
         text += f"{hold[0]:+8.3f} {hold[1]:16} " if hold else f"{'not timed':>8} {'':16} "
         port = setup[2]
         if (port, "max") in delays and hold and (port, "min") in delays:
-            late, clock = delays[port, "max"]
-            early, _ = delays[port, "min"]
+            late, clock, late_fall = delays[port, "max"]
+            early, _, early_fall = delays[port, "min"]
+            late += period[clock] / 2 if late_fall else 0.0
+            early += period[clock] / 2 if early_fall else 0.0
             if "output" in setup_checks[0]:
                 first = hold[0] + hold_unc.get(clock, 0.0) - early
                 last = period[clock] - setup_unc.get(clock, 0.0) - late - setup[0]
