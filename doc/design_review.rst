@@ -94,14 +94,14 @@ that covers it.
    P5   the plan quoted sign-off's core power beside savings taken from a   low       the breakdown reads the Liberty that sign-off reads and     power-breakdown's check against sign-off's
         breakdown 1% higher than sign-off, which read the kit's newer cell            equals its 106.83 mW, the goal is sign-off's figure less    figure
         Liberty                                                                       the pads
-   E1   the scan check stopped before its simulation with "117 cells scan  high      a flop of the spare plan may stay off the chains only       make check-scan on the final netlist (run 015),
+   E1   the scan check stopped before its simulation with "117 cells scan   high      a flop of the spare plan may stay off the chains only       make check-scan on the final netlist (run 015),
         flops on no chain": the spare flops have a scan data pin and no               while its scan enable is on a tie-low net, any other scan   check-scan-selftest with an untied spare and a
         chain                                                                         flop off the chains still fails                             lost mission flop
    E2   the 150 um reach was a straight line to a group; along paths        low       section 15.1 states the measure and gives the path          make spare-check prints the straight-line figure
         around the SRAMs 3.6% of row points are over 150 um from a group              figures, section 15.2 budgets the clock wire of a used
         (197.5 um at most) and 10.6% from a spare flop, and a used flop's             flop (up to 40 fF)
         clock wire was not budgeted
-   E3   the revision pairs were not side by side after legalization (bit   low       section 15.3 says within 10 um; make spare-check holds all  make spare-check on the final layout (run 015),
+   E3   the revision pairs were not side by side after legalization (bit    low       section 15.3 says within 10 um; make spare-check holds all  make spare-check on the final layout (run 015),
         1's pair had bit 2's tie-high between its cells, bits 6 and 7 were            16 cells, the value of every bit, an open other cell and    self-test with the other value and a split pair
         4.8 um apart) and were checked only before repair and routing                 the 10 um on the final layout
    E4   the spare picture drew the 256x32 macros 392.24 x 101.00 um, the    low       sizes read from the SRAM LEFs                               make spare-picture
@@ -129,7 +129,8 @@ that covers it.
         did not say                                                                   accesses from the patterns' own simulation
    D9   the plan called the spare flops X sources, had the BIST compare     low       section 16.4 corrected                                      none
         the SRAM outputs, and had rst_n fall with the clock low
-   D10  the BIST cycle count was given as about 48,600 and about 48,700     low       48,668 cycles, as simulated on the final netlist            make check-bist-netlist
+   D10  the BIST cycle count was given as about 48,600 and about 48,700     low       section 8 gives 48,683 cycles from the starting write to    make check-bist-netlist
+                                                                                      BIST_DONE
    D11  a metal revision that uses a spare flop adds a register off the     low       section 16.10: the chains are traced again and the          the generator's chain trace
         chains                                                                        patterns made again after a revision
    ===  ==================================================================  ========  ==========================================================  ================================================

@@ -214,9 +214,9 @@ about three ``core_clk`` cycles after ``rst_n`` rises. An assertion of
 ``law_clk`` follows ``core_clk``, in reset too, as the BEIGEL-FLP Interface
 Specification, section 3, states.
 
-No minimum reset pulse is specified. The benches hold ``rst_n`` low for 20
-``core_clk`` cycles, and the scan test for 10. Shorter pulses were not
-simulated.
+``rst_n`` must be low for at least 20 ns. The benches hold it low for 20
+``core_clk`` cycles, and the scan test for 10, so pulses shorter than 10
+cycles were not simulated.
 
 3.1 First access after reset
 ----------------------------
@@ -473,8 +473,9 @@ stored case is run and its 8,192 law words compared.
 
 The production program, its clocks and its tester time are listed below.
 The scan patterns run at the shift period of 50 ns. The memory BIST runs
-in the functional mode and takes 48,668 ``core_clk`` cycles, which is
-0.414 ms at 8.51 ns and 2.43 ms where the tester gives ``core_clk`` at
+in the functional mode and takes 48,683 ``core_clk`` cycles from the
+write that starts it to BIST_DONE (BEIGEL-FLP Specification, section 8),
+which is 0.414 ms at 8.51 ns and 2.43 ms where the tester gives ``core_clk`` at
 20 MHz only. The functional frame needs ``core_clk`` at 117.5 MHz to meet
 its frame time, but its laws are the same at a lower clock.
 
@@ -484,7 +485,7 @@ its frame time, but its laws are the same at a lower clock.
    No.  Step                               Clock            Time
    ===  =================================  ===============  ==========================================
    1    scan patterns (``make patterns``)  20 MHz           227.3 ms, 4,546,289 cycles
-   2    memory BIST over SPI (section 7)   8.51 ns          0.414 ms, 48,668 cycles, and SPI accesses
+   2    memory BIST over SPI (section 7)   8.51 ns          0.414 ms, 48,683 cycles, and SPI accesses
    3    table load and read-back, one      8.51 ns          one frame (2.232 ms a frame sustained),
         frame compared                                      and 256 table words over SPI each way,
                                                             not timed here
@@ -552,9 +553,9 @@ The test is run and read as follows.
    0x0000_0004 stops it.
 2. STATUS.BIST_RUNNING is set while the test runs. If a frame was still in
    the pipeline, the test does not start and STATUS.BIST_REFUSED is set.
-3. Wait for STATUS.BIST_DONE, or for ``irq`` with IRQ_ENABLE[3] set. The
-   test took 48,668 ``core_clk`` cycles (0.414 ms) in the bench on the final
-   netlist.
+3. Wait for STATUS.BIST_DONE, or for ``irq`` with IRQ_ENABLE[3] set, which
+   follows it by one ``core_clk`` cycle. The test takes 48,683 ``core_clk``
+   cycles (0.414 ms), as the BEIGEL-FLP Specification, section 8, gives.
 4. Read BIST_RESULT. A value of 0 means that all macros passed, and a set
    bit names a failed macro (table below).
 5. Clear STATUS.BIST_DONE by writing 0x0000_0008 to STATUS, and load the

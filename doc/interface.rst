@@ -26,7 +26,7 @@ BEIGEL-FLP has 44 signal ports. Every input enters through an
    law_data      out  16     east   delay word. Bits 3:0 are scan_out[3:0] in test_mode
    law_valid     out  1      east   high for the 8,192 words of a frame
    core_clk      in   1      south  117.5 MHz core clock, pin 1
-   rst_n         in   1      south  reset, active low, asynchronous
+   rst_n         in   1      south  reset, active low, asynchronous, low for at least 20 ns
    trigger       in   1      south  frame request, rising edge, asynchronous
    spi_clk       in   1      south  SPI clock, mode 0, at most 20 MHz
    spi_cs_n      in   1      south  SPI chip select, active low
@@ -164,7 +164,10 @@ CONTROL.ABORT and CONTROL.BIST_START read 0. Writing 1 to ABORT aborts the
 frame pipeline (BEIGEL-FLP Specification, section 6.1). Writing 1 to
 BIST_START starts the BIST if nothing is in the frame pipeline, and sets
 STATUS.BIST_REFUSED otherwise. STATUS[4:1] are sticky and cleared by writing 1.
-STATUS[0] and STATUS[8] are live. ``irq`` is the OR of STATUS[4:1] masked by
+An event in the cycle of its clear is kept. STATUS[0] and STATUS[8] are live.
+FRAME_COUNT steps 1 ``core_clk`` cycle after the ``law_clk`` rising edge that
+drives the frame's last word, and STATUS.FRAME_DONE is set 2 cycles after
+it. A frame whose last word was driven is counted even if an abort follows. ``irq`` is the OR of STATUS[4:1] masked by
 IRQ_ENABLE[4:1]. The BIST_RESULT bit order follows the macro index of the
 BEIGEL-FLP Specification, section 5 (bits 0 to 3 capture bank, 4 and 5
 profile banks, 6 geometry table, 7 to 10 law bank).
@@ -193,6 +196,8 @@ outcome, are listed in the table below.
                                                 change applies from the next search. The host should change
                                                 RANGE_SCALE only while no frame is in the pipeline
    BIST_START during a frame                    refused, STATUS.BIST_REFUSED set, the frame is unaffected
+   BIST_START during BIST                       refused, STATUS.BIST_REFUSED set, the running BIST is unaffected
+   ABORT and BIST_START in one write            the abort is done, the BIST is refused and STATUS.BIST_REFUSED set
    trigger during BIST                          refused (busy is high)
    SPI geometry access during BIST              answered at once. A write is dropped and a read returns 0, because
                                                 the BIST owns the table

@@ -115,7 +115,7 @@ quotient and then applies its sign. ``>>>`` is an arithmetic (floor) shift.
 -------------------
 
 For element e with samples x[0..127] and window start S_e (geometry word
-192 + e, in samples from the transmit pulse)::
+192 + e, bits 15:0, unsigned 16 bit, in samples from the transmit pulse)::
 
    a[s] = |x[s]|
    k    = lowest s with a[s] = max(a)
@@ -147,12 +147,18 @@ i = 0 ... 255::
 
    step = trunc0(256 (xt_63 - xt_0) / 255)
    x_i  = sat16(xt_0 + ((i step) >>> 8))
-   j    = the segment index, starting at 0 and raised while j < 62 and xt_(j+1) <= x_i
+   j    = the segment index, 0 for i = 0 and carried over from each point to the next,
+          raised while j < 62 and xt_(j+1) <= x_i
    d    = xt_(j+1) - xt_j
    z_i  = zt_j if d <= 0, else sat16(zt_j + trunc0((x_i - xt_j)(zt_(j+1) - zt_j) / d))
 
-The profile is then smoothed by a [1 2 1] / 4 filter on z, with the two end
-points kept. Profile word i holds {x_i, zs_i}.
+The profile is then smoothed on z, from the unsmoothed values, with the two
+end points kept::
+
+   zs_i = (z_(i-1) + 2 z_i + z_(i+1)) >>> 2          for i = 1 ... 254
+   zs_0 = z_0,  zs_255 = z_255
+
+Profile word i holds {x_i, zs_i}.
 
 3.4 CORDIC magnitude
 --------------------
@@ -195,7 +201,7 @@ its signal lines up with the reference. For every element::
 
 DELAY_SCALE is 2^16 (1/64 mm) / (K c_couplant t_LSB), where t_LSB is the
 delay LSB that the beamformer uses. For water (1.48 mm/us) and a 2.5 ns LSB
-it is 2.5642 (0x029072). Word n of a frame on the law port is D(n / 64, n mod
+it is 2.5644 (0x029079). Word n of a frame on the law port is D(n / 64, n mod
 64), rounded down in the division.
 
 4. Frame Schedule and Throughput
@@ -251,8 +257,8 @@ readout of the previous frame has started. The end of the search frees the
 bank, and the frame waits for the law port. A frame is complete when its
 last word has left the law port.
 
-In steady state the frame period is therefore the search time plus a few
-tens of cycles. The sustained workload of the testbench prints it as
+In steady state the frame period is therefore the search time plus about
+170 cycles. The sustained workload of the testbench prints it as
 ``FIGURE frame_cycles N``.
 
 5. Memories
@@ -270,7 +276,8 @@ is listed in the table below, with the index that the BIST result uses.
                                                               bits 12 (s mod 4) + 11 ... 12 (s mod 4), bits 63:48 zero
    4-5    profile banks     RM_IHPSG13_1P_256x32_c2_bm_bist   point i at word i, {x[31:16], z[15:0]}
    6      geometry table    RM_IHPSG13_1P_256x32_c2_bm_bist   words 0-127 focal points {x, z}, 128-191 element positions
-                                                              {x, z}, 192-255 window start in bits 15:0
+                                                              {x, z}, 192-255 window start in bits 15:0 (unsigned 16
+                                                              bit)
    7-10   law bank          RM_IHPSG13_1P_512x64_c2_bm_bist   law l in macro l/32, word 16 (l mod 32) + e/4, element e at
                                                               bits 16 (e mod 4) + 15 ... 16 (e mod 4)
    =====  ================  ================================  ==============================================================
@@ -337,7 +344,9 @@ What each reset does on its own is listed in the table below.
                          bank is free, law_valid is low. Memory contents are kept.
    CONTROL.ABORT         a one-cycle abort of the frame pipeline. Capture, extraction, fit, search, conversion
                          and readout are idle in the next cycle, both profile banks are free, the capture gate
-                         closes, law_valid falls at the next law_clk edge. Registers, the geometry table and
+                         closes. law_valid is low from the first law_clk rising edge after the abort cycle
+                         begins (the core_clk cycle in which busy is high for the abort), and a word driven at
+                         the edge that begins that cycle is a sent word. Registers, the geometry table and
                          FRAME_COUNT are kept.
    spi_cs_n high         holds the SPI shift register and bit counter in reset. They are released by the
                          falling edge of spi_cs_n, because spi_clk does not run between transfers.
@@ -397,8 +406,10 @@ domains.
 The BIST sequencer runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down
 r1 w0, r0) through each macro's BIST port at speed, one macro at a time in
 index order, so that BIST power stays below the functional peak. It is
-started over SPI, takes 48,668 cycles for all 11 macros, and reports a
-fail flag for each macro. Every macro holds zeros afterwards, so the geometry
+started over SPI and reports a fail flag for each macro. BIST_DONE is set,
+and ``busy`` falls, at the 48,683rd ``core_clk`` rising edge after clock 48
+of the CONTROL write that starts it, and ``busy`` is high for the last
+48,678 of those cycles. Every macro holds zeros afterwards, so the geometry
 table must be loaded again.
 
 9. Floorplan
@@ -1079,9 +1090,9 @@ simulation, and one planted fault.
 
 A pattern set of N patterns takes 6 + N (S + 1) + S tester cycles of 50 ns
 at 20 MHz, with the set-up and the final unload. The memory BIST runs in
-the functional mode at ``core_clk`` of 8.51 ns, in 48,668 cycles for the
-11 macros as simulated on the final netlist, after an SPI write of
-CONTROL and before a read of BIST_RESULT (section 8).
+the functional mode at ``core_clk`` of 8.51 ns, in the 48,683 cycles of
+section 8 for the 11 macros, after an SPI write of CONTROL and before a
+read of BIST_RESULT.
 
 16.8 Supply in the test modes
 -----------------------------
@@ -1155,7 +1166,7 @@ at 8 threads.
    fault coverage              95.18%
    patterns                    1,725 (1 chain, 1 reset, 1,723 capture)
    tester cycles               4,546,289, 227.3 ms at 20 MHz
-   memory BIST                 48,668 cycles, 0.414 ms at 8.51 ns, 2.43 ms at 20 MHz
+   memory BIST                 48,683 cycles, 0.414 ms at 8.51 ns, 2.43 ms at 20 MHz
    generation time             224 s at 8 threads beside the sign-off run (model 10 s,
                                random 24 s, SAT 120 s, files 48 s)
    ==========================  ==============================================================
