@@ -92,10 +92,13 @@ low is accepted unless ``busy`` rises within the synchronizer delay (three
 =======================
 
 The port is an SPI slave in mode 0 (clock idle low), most significant bit
-first. ``spi_mosi`` is sampled on the rising edge of ``spi_clk``. ``spi_miso``
-is launched on the rising edge and the host samples it on the next rising
-edge. The input and output delays are at most 40% of the ``spi_clk``
-period each.
+first. ``spi_mosi`` is sampled on the rising edge of ``spi_clk``. The host
+changes ``spi_mosi`` and ``spi_cs_n`` on the falling edge, and may take up
+to 40% of the ``spi_clk`` period after it (20 ns at 20 MHz). ``spi_miso`` is
+launched on the rising edge and the host samples it on the next rising edge,
+with up to 40% of the period for its own input delay and setup. Both
+budgets are met at every corner, the inputs with +0.282 ns at the slow
+corner (BEIGEL-FLP Integration Notes, section 5).
 
 5.1 Transfers
 -------------
