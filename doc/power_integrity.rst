@@ -17,17 +17,15 @@ most 25 um, because the kit wants a slit in top metal wider than 30 um.
 This sheet gives the static drop of each rail and the DC current density
 of every ring, strap, via and pad connection in the peak window of the
 workload, at the typical corner and at the fast corner, which draws the
-most core current. The figures come from the outputs of run 019 (sign-off
-version 1.6d), a rebuild of release 1.3 from a clean checkout of commit
-41b6617, and the final layout of that run, whose database has the checksum
-of those of runs 016 and 018, the release runs of 1.2 and 1.3: the typical
-corner from its whole sign-off run, the slow and fast corners from runs of
-its power and grid checks alone (``make power-corners``). Every figure of
-the three corners that run 018 recorded equals run 019's. Release 1.1 (run
-014) drew 0.75 mW less in the core, before the spare cells of release 1.2,
-and release 1.0.1 (runs 009 and 010) more; their figures are given beside
-in the text. The current of each supply pad is given in the BEIGEL-FLP
-Integration Notes, section 2.2.
+most core current. The figures come from the outputs of run 021 (sign-off
+version 1.6d), the release run of 1.4 from a clean checkout of the tag
+v1.4 (BEIGEL-FLP Run 021 record), and the final layout of that run, whose
+database has the checksum of that of run 020: the typical corner from its
+whole sign-off run, the slow and fast corners from runs of its power and
+grid checks alone (``make power-corners``). Release 1.1 (run 014) drew 0.39 mW less in the core,
+before the spare cells of release 1.2, and release 1.0.1 (runs 009 and 010)
+more; their figures are given beside in the text. The current of each
+supply pad is given in the BEIGEL-FLP Integration Notes, section 2.2.
 
 2. Workload
 ===========
@@ -39,20 +37,20 @@ capture of the frame after all run. Its bounds are the testbench's
 functional mode with extracted parasitics and the same switching activity
 at each corner. The figures of the window are listed below.
 
-.. table:: Peak window of run 019 by corner
+.. table:: Peak window of run 021 by corner
 
    ==================================  ============  ============  ============
    Figure                              slow          typical       fast
    ==================================  ============  ============  ============
    supply, temperature                 1.08 V, 125C  1.20 V, 25C   1.32 V, -40C
-   power, whole chip                   75.66 mW      92.22 mW      113.01 mW
-   of it in pads                       16.34 mW      19.88 mW      23.85 mW
-   core cells and macros               59.31 mW      72.34 mW      89.16 mW
-   of it in SRAM macros                3.63 mW       4.34 mW       6.13 mW
-   of it in the clock network          13.70 mW      17.12 mW      21.22 mW
+   power, whole chip                   75.34 mW      91.87 mW      112.63 mW
+   of it in pads                       16.35 mW      19.89 mW      23.86 mW
+   core cells and macros               58.99 mW      71.98 mW      88.76 mW
+   of it in SRAM macros                3.62 mW       4.34 mW       6.13 mW
+   of it in the clock network          13.61 mW      17.03 mW      21.13 mW
    of it in leakage                    0.10 mW       0.02 mW       0.05 mW
-   current of each rail                54.9 mA       60.3 mA       67.5 mA
-   current at 1.25 times the peak      68.6 mA       75.4 mA       84.4 mA
+   current of each rail                54.6 mA       60.0 mA       67.2 mA
+   current at 1.25 times the peak      68.3 mA       75.0 mA       84.1 mA
    ==================================  ============  ============  ============
 
 The window runs from 3,255,421 ns to 3,295,421 ns (3,255,420 ns in the
@@ -77,17 +75,17 @@ of every cell and macro inside the core rows.
    ====  =======  ================  ================  ==============  ==============  ===================
    Rail  Corner   Worst, peak       Worst, 1.25x      Mean, peak      Mean, 1.25x     Worst pin (um)
    ====  =======  ================  ================  ==============  ==============  ===================
-   VDD   typical  4.69 mV (0.39%)   5.86 mV (0.49%)   3.17 mV         3.97 mV         1205.3, 956.3
-   VSS   typical  4.78 mV (0.40%)   5.98 mV (0.50%)   3.23 mV         4.03 mV         2017.9, 1020.6
-   VDD   fast     5.23 mV (0.40%)   6.54 mV (0.50%)   3.55 mV         4.43 mV         1205.3, 956.3
-   VSS   fast     5.33 mV (0.40%)   6.66 mV (0.50%)   3.60 mV         4.51 mV         2017.9, 1020.6
+   VDD   typical  4.66 mV (0.39%)   5.83 mV (0.49%)   3.18 mV         3.97 mV         1501.0, 933.7
+   VSS   typical  4.68 mV (0.39%)   5.85 mV (0.49%)   3.22 mV         4.03 mV         1500.5, 929.9
+   VDD   fast     5.18 mV (0.39%)   6.47 mV (0.49%)   3.55 mV         4.44 mV         1501.0, 933.7
+   VSS   fast     5.20 mV (0.39%)   6.51 mV (0.49%)   3.60 mV         4.50 mV         1500.5, 929.9
    ====  =======  ================  ================  ==============  ==============  ===================
 
 Both rails meet the limit at both corners, the worse one (VSS at the fast
-corner) at 31% of it (release 1.1: 29%, release 1.0.1: 37%). The slow
-corner drops 4.26 mV on VDD and 4.35 mV on VSS at the peak. A cell sees the
-sum of the two drops, which is 9.40 mV (0.78%) at the typical corner and
-10.47 mV (0.79%) at the fast corner, both at (1492.6, 952.2) um. The limits
+corner) at 30% of it (release 1.1: 29%, release 1.0.1: 37%). The slow
+corner drops 4.24 mV on VDD and 4.26 mV on VSS at the peak. A cell sees the
+sum of the two drops, which is 9.34 mV (0.78%) at the typical corner and
+10.38 mV (0.79%) at the fast corner, both at (1497.4, 930.3) um. The limits
 are per rail, so this sum is not judged.
 
 The map below shows the VDD drop at the peak at the typical corner. Each
@@ -100,9 +98,9 @@ the red cross marks the worst pin.
    :width: 600
 
 The worst drop of both rails lies in the south half of the core, between
-the two profile SRAMs and the geometry table, with a VDD low at the pin of
-a filler cell and a VSS low further east. Every supply pad is joined to the ring: the west and east pads
-by TopMetal2 straps onto the TopMetal1 rail of the pad cells, the north and
+the two profile SRAMs and the geometry table, at the pins of two filler
+cells 4 um apart. Every supply pad is joined to the ring: the west and east
+pads by TopMetal2 straps onto the TopMetal1 rail of the pad cells, the north and
 south pads by the straps of ``flow/pdn.tcl`` onto their own rails. In run
 006, before the north and south straps, the core edge beside the south VDD
 pad stood near 9 mV and the worst drop was 0.79%.
@@ -134,33 +132,33 @@ typical corner and at the fast corner.
    Shape              Layer      Net  Worst, typical   typical   fast      fast      Place (um)
                                       at peak          peak      peak      1.25x
    =================  =========  ===  ===============  ========  ========  ========  ===============
-   core ring          TopMetal1  VSS  0.214 mA/um      1.4%      1.6%      2.0%      2599.8, 2086.6
-   core ring          TopMetal2  VDD  0.650 mA/um      4.1%      4.5%      5.7%      1367.5, 330.3
-   straps             TopMetal1  VDD  0.616 mA/um      4.1%      4.6%      5.7%      1332.8, 331.3
-   straps             TopMetal2  VSS  0.359 mA/um      2.2%      2.5%      3.2%      346.2, 2088.9
-   SRAM straps        Metal5     VDD  0.089 mA/um      4.5%      5.0%      6.2%      1324.7, 443.5
-   pad connections    TopMetal1  VSS  0.720 mA/um      4.8%      5.4%      6.7%      1469.2, 318.0
-   pad connections    TopMetal2  VDD  0.534 mA/um      3.3%      3.7%      4.7%      1335.0, 286.5
-   pad connections    TopVia2    VSS  2.627 mA/cut     26.3%     29.3%     36.6%     1469.3, 343.3
-   rails              Metal1     VDD  0.168 mA/um      16.8%     18.1%     22.7%     1524.4, 948.8
-   vias               Via1       VSS  0.0132 mA/cut    3.3%      3.6%      4.5%      1484.0, 952.6
-   vias               Via2       VSS  0.0060 mA/cut    1.5%      1.6%      2.1%      1484.0, 952.6
-   vias               Via3       VSS  0.0060 mA/cut    1.5%      1.6%      2.1%      1484.0, 952.6
-   vias               Via4       VDD  0.0095 mA/cut    2.4%      2.7%      3.3%      1334.8, 441.3
-   vias               TopVia1    VDD  0.0374 mA/cut    2.7%      3.0%      3.7%      1332.8, 441.3
-   vias               TopVia2    VSS  0.207 mA/cut     2.1%      2.3%      2.9%      1484.0, 345.3
-   via stack metal    TopMetal1  VSS  0.388 mA/um      2.6%      2.9%      3.6%      309.0, 2059.6
+   core ring          TopMetal1  VSS  0.216 mA/um      1.4%      1.6%      2.0%      2599.8, 2086.6
+   core ring          TopMetal2  VDD  0.649 mA/um      4.1%      4.5%      5.7%      1367.5, 330.3
+   straps             TopMetal1  VDD  0.608 mA/um      4.1%      4.5%      5.7%      1332.8, 331.3
+   straps             TopMetal2  VSS  0.354 mA/um      2.2%      2.5%      3.1%      346.2, 2088.9
+   SRAM straps        Metal5     VDD  0.090 mA/um      4.5%      5.0%      6.3%      1324.7, 443.5
+   pad connections    TopMetal1  VSS  0.715 mA/um      4.8%      5.3%      6.6%      1469.2, 318.0
+   pad connections    TopMetal2  VDD  0.529 mA/um      3.3%      3.7%      4.6%      1335.0, 286.5
+   pad connections    TopVia2    VSS  2.608 mA/cut     26.1%     29.1%     36.4%     1469.3, 343.3
+   rails              Metal1     VSS  0.166 mA/um      16.6%     18.5%     23.1%     2550.7, 975.2
+   vias               Via1       VSS  0.0125 mA/cut    3.1%      3.4%      4.3%      1887.2, 952.6
+   vias               Via2       VSS  0.0064 mA/cut    1.6%      1.7%      2.1%      1484.0, 929.9
+   vias               Via3       VSS  0.0064 mA/cut    1.6%      1.7%      2.1%      1484.0, 929.9
+   vias               Via4       VDD  0.0096 mA/cut    2.4%      2.7%      3.3%      1334.8, 441.3
+   vias               TopVia1    VDD  0.0377 mA/cut    2.7%      3.0%      3.8%      1332.8, 441.3
+   vias               TopVia2    VSS  0.205 mA/cut     2.0%      2.3%      2.9%      1484.0, 345.3
+   via stack metal    TopMetal1  VSS  0.383 mA/um      2.6%      2.9%      3.6%      309.0, 2059.6
    =================  =========  ===  ===============  ========  ========  ========  ===============
 
-Of 999,784 wire segments and vias, none is over the limit at any corner.
+Of 1,003,992 wire segments and vias, none is over the limit at any corner.
 The worst is a single-cut TopVia2 of a strap onto the VSS ring at the south
-VSS pad, at 36.6% of the LEF limit at 1.25 times the peak of the fast
+VSS pad, at 36.4% of the LEF limit at 1.25 times the peak of the fast
 corner (35.9% in release 1.1, 43.9% in release 1.0.1); these straps use
 single-cut vias, each judged alone. It carried 24.5% at the typical peak in
 run 008, before the wide straps were split into straps of at most 25 um,
-which gave each of them fewer cuts. A Metal1 rail near the worst drop, in
-the south half of the core, follows at 22.7%, and every other kind stays
-under 10%. The stack metal figure is that of a via's TopMetal1
+which gave each of them fewer cuts. A Metal1 rail near the east core
+edge, in the south half of the core, follows at 23.1%, and every other kind
+stays under 10%. The stack metal figure is that of a via's TopMetal1
 enclosure under a pad connection, which lies on the pad cell's wider
 TopMetal1 rail, so the true density there is lower.
 
@@ -171,9 +169,9 @@ The analysis leaves out the following:
 
 * Metal inside pad cells, bond pads and macros, which belongs to their own
   views. Its connections are counted but not judged. The largest currents
-  are 9.49 mA on TopMetal2 in the pad cells, 20.64 mA on TopMetal2 in the
-  bond pads and 6.92 mA on TopMetal1 in the pad cells, at the fast corner.
-* The pads' own current (19.88 mW typical, 23.85 mW fast), which does not
+  are 9.39 mA on TopMetal2 in the pad cells, 20.58 mA on TopMetal2 in the
+  bond pads and 6.87 mA on TopMetal1 in the pad cells, at the fast corner.
+* The pads' own current (19.89 mW typical, 23.86 mW fast), which does not
   enter the drop.
 * The IO supplies IOVDD and IOVSS, which feed no core cell.
 * Dynamic drop. The drop is static, at the mean current of the window, with

@@ -434,15 +434,17 @@ pipelines. The derivation from the measured area is given in the table below.
    bond pad, seal-ring offset, pad depth, ring margin     355 um per side
    die                                                    2,940 um square
    pad row per edge                                       2,300 um (28 pad widths)
-   utilization after the swap / placed, run 014           51.90% / 53.4%
+   utilization after the swap / placed, run 021           51.88% / 53.9%
    =====================================================  ================
 
-The RTL of release 1.0.1 was frozen at commit 8fee26a; release 1.1
-changed it for the clock gates of section 14 (commit 5c94b52, the last
-change to ``rtl/``). The outline was fixed from the area that run 005 measured after the scan
-swap and before the clock tree: a core of 2,229.6 um by 2,230.2 um (4.972
-mm2) and a die of 2,940 um by 2,940 um (die_area_um2 8,643,600). From then
-on an RTL change needs a reason from a report, a review or a failing test.
+The RTL of release 1.0.1 was frozen at commit 8fee26a. Release 1.1
+changed it for the clock gates of section 14 (commit 5c94b52), release 1.2
+for the revision code of section 15 (commit 6723cc1) and release 1.4 for
+the frame count (commit 043a4e2, the last change to ``rtl/``). The outline
+was fixed from the area that run 005 measured after the scan swap and
+before the clock tree: a core of 2,229.6 um by 2,230.2 um (4.972 mm2) and
+a die of 2,940 um by 2,940 um (die_area_um2 8,643,600). From then on an RTL
+change needs a reason from a report, a review or a failing test.
 
 The two 512x64 banks sit along the north core edge, the capture bank in the
 northwest corner and the law bank in the northeast, where no signal has to
@@ -495,20 +497,20 @@ below.
 
 A clock gate whose registers stand in groups more than 150 um apart gets a
 copy of the gate at the centre of each group of eight or more before the
-tree is built, so that every gated branch stays local. In run 014, the
-release run of version 1.1, the memory BIST gate and the search's gate
-were copied, once and twice. The measured tree of run 014 is listed below,
+tree is built, so that every gated branch stays local. In run 021, the
+release run of version 1.4, the memory BIST gate and the search's gate
+were copied once each. The measured tree of run 021 is listed below,
 over every sink with the macro clock pins (release 1.0.1, run 010: 2.496,
 1.584 and 1.098 ns of insertion and 0.381, 0.243 and 0.199 ns of skew).
 
-.. table:: core_clk tree of run 014
+.. table:: core_clk tree of run 021
 
    ========  ===============  ===============  ==========
    Corner    Latest sink      Earliest sink    Skew
    ========  ===============  ===============  ==========
-   slow      2.682 ns         2.264 ns         0.418 ns
-   typical   1.730 ns         1.448 ns         0.282 ns
-   fast      1.193 ns         0.987 ns         0.206 ns
+   slow      2.498 ns         2.179 ns         0.319 ns
+   typical   1.629 ns         1.376 ns         0.252 ns
+   fast      1.133 ns         0.918 ns         0.215 ns
    ========  ===============  ===============  ==========
 
 Skew is held to 0.6 ns over every ``core_clk`` sink, macro clock pins
@@ -533,12 +535,12 @@ Each north and south supply pad is joined by straps onto its own rail in the
 pad row, TopMetal2 for the outer ring's net and TopMetal1 under the outer
 ring for the inner ring's net, with TopVia2 cuts on the ring. A strap is at
 most 25 um wide, and a wider span is drawn as parallel straps 3 um apart,
-because the kit wants a slit in top metal wider than 30 um. In run 014,
-the release run of version 1.1, the static drop was 0.38% (4.54 mV) on VDD
-and 0.38% (4.51 mV) on VSS in the peak window at the typical corner, and
-0.38% (5.05 mV) at the fast corner, which draws the most current. The
-worst current density was 25.7% of the LEF limit at the typical corner and
-28.7% at the fast corner, on a single-cut TopVia2 at the south VSS pad
+because the kit wants a slit in top metal wider than 30 um. In run 021,
+the release run of version 1.4, the static drop was 0.39% (4.66 mV) on VDD
+and 0.39% (4.68 mV) on VSS in the peak window at the typical corner, and
+0.39% (5.20 mV on VSS) at the fast corner, which draws the most current.
+The worst current density was 26.1% of the LEF limit at the typical corner
+and 29.1% at the fast corner, on a single-cut TopVia2 at the south VSS pad
 (BEIGEL-FLP Power Integrity).
 
 Static drop scales with current, so the limit of 2% at 1.25 times the peak
@@ -781,7 +783,7 @@ channels and the channels between macros are included. Distances are
 straight lines to the group's outline, and the check on the final layout
 allows 150 um. The plan gives 117 groups (115 on the grid and 2 added),
 with 1,521 spare gates and flops and 585 tie cells. In the layout of run
-015 they are 1.89% of the 80,422 standard cells, and the farthest row
+021 they are 1.89% of the 80,437 standard cells, and the farthest row
 point is 142.0 um from a group. A wire around the macros runs further:
 along such paths 3.6% of the row points are more than 150 um from a group
 (197.5 um at most, north of the geometry table), and 10.6% more than
@@ -873,16 +875,17 @@ are judged by sign-off on the layout of release 1.2 with the same bars as
 15.7 Results
 ------------
 
-The groups were built as planned. In run 015 (BEIGEL-FLP Run 015 record)
-and the release run 016 on the same layout, the 117 groups stand in their
-planned places with every input tied, the revision code reads 0x01 from
-its 16 tie cells, and sign-off passed with setup slack of +0.585 ns and
-hold slack of +0.081 ns (release 1.1: +0.501 and +0.080 ns), 72.34 mW in
-the core at the typical corner in the peak window (71.59 mW before), and
-2.590 ns of insertion and 0.363 ns of skew. The hazards of section 15.6
-held, after the scan check, the equivalence job's fold of clock gate
-copies, the timing simulation and the views' timing check were taught the
-spare flops and the open outputs.
+The groups were built as planned (BEIGEL-FLP Run 015 record). In run 021,
+the release run of 1.4 (BEIGEL-FLP Run 021 record), the 117 groups stand
+in their planned places with 2,106 of 2,106 cells and every input tied,
+the revision code reads 0x01 from its 16 tie cells, and sign-off passed
+with setup slack of +0.282 ns at the SPI input and +0.574 ns on the worst
+core path, hold slack of +0.081 ns (release 1.1: +0.501 and +0.080 ns),
+71.98 mW in the core at the typical corner in the peak window (release
+1.1: 71.59 mW), and 2.498 ns of insertion and 0.319 ns of skew. The
+hazards of section 15.6 held, after the scan check, the equivalence job's
+fold of clock gate copies, the timing simulation and the views' timing
+check were taught the spare flops and the open outputs.
 
 A trial metal change (BEIGEL-FLP Run 017 record) set the revision code to
 0x02 and added a register bit that inverts law bit 15, with one spare flop
@@ -1116,11 +1119,11 @@ Some logic is tested by neither the scan patterns nor the memory BIST. The
 logic that reaches only the SRAMs' functional ports (A_ADDR, A_DIN, A_BM,
 A_MEN, A_WEN, A_REN) has no scan observation, and the BIST drives the BIST
 port. A_CLK and A_BIST_CLK are one net in the RTL (section 5), but the
-clock tree feeds them from different leaf buffers in 10 of the 11 macros,
-and a leaf that clocks only A_CLK is not seen by the BIST. The functional
-sides of the test muxes are not selected in test mode: the echo and SPI
-clock roots, the law divider's path into the law clock mux, the reset
-synchronizers' outputs, ``spi_armed``, and the functional drivers of
+clock tree of run 021 feeds them from different leaf buffers in 6 of the
+11 macros, and a leaf that clocks only A_CLK is not seen by the BIST. The
+functional sides of the test muxes are not selected in test mode: the echo
+and SPI clock roots, the law divider's path into the law clock mux, the
+reset synchronizers' outputs, ``spi_armed``, and the functional drivers of
 ``law_data[3:0]``. The law_clk pad path carries a copy of ``core_clk``
 and is not strobed.
 
@@ -1131,8 +1134,9 @@ data and its 8,192 law words are compared. Its coverage is not graded by
 fault simulation. A stuck-at 0 on an A_ADDR[4] driver of capture macros 0
 and 1 (``_057466_``) and on the A_CLK-only leaf of capture macro 1
 (``clkbuf_leaf_151_clock_hub_tap_out``) were each planted in a copy of the
-final netlist: the BIST passed with BIST_RESULT 0 on both, and the frame
-after it failed with over 14,000 wrong law words.
+final netlist of releases 1.2 and 1.3 (runs 016 and 018): the BIST passed
+with BIST_RESULT 0 on both, and the frame after it failed with over 14,000
+wrong law words.
 
 16.10 Metal revisions
 ---------------------
@@ -1146,37 +1150,36 @@ where they differ from the scan stage's chain list.
 16.11 Results
 -------------
 
-In run 018, the release run of 1.3 (BEIGEL-FLP Run 018 record), ``make
-patterns`` gave the set below from the netlist of the final layout. The
-same file, with the same checksum, came from the working build at 6 and
-at 8 threads.
+In run 021, the release run of 1.4 (BEIGEL-FLP Run 021 record), ``make
+patterns`` gave the set below from the netlist of the final layout. Run
+020, on the same layout, wrote a file with the same checksum.
 
-.. table:: Pattern set and coverage of run 018
+.. table:: Pattern set and coverage of run 021
 
    ==========================  ==============================================================
    Figure                      Value
    ==========================  ==============================================================
-   faults                      555,302 on 277,651 pins, 392,955 collapsed
-   DT, DC                      273,492 and 100,532
-   AU, AB                      6,782 and 65
-   UC                          12,084 (10,764 spare cells, 1,304 ties and tied pins,
+   faults                      555,212 on 277,606 pins, 392,880 collapsed
+   DT, DC                      272,942 and 101,115
+   AU, AB                      6,680 and 55
+   UC                          12,088 (10,764 spare cells, 1,308 ties and tied pins,
                                16 outputs without a load)
    PT, NT, UR                  none
-   test coverage               98.20%
-   fault coverage              95.18%
-   patterns                    1,725 (1 chain, 1 reset, 1,723 capture)
-   tester cycles               4,546,289, 227.3 ms at 20 MHz
+   test coverage               98.23%
+   fault coverage              95.21%
+   patterns                    1,646 (1 chain, 1 reset, 1,644 capture)
+   tester cycles               4,338,203, 216.9 ms at 20 MHz
    memory BIST                 48,683 cycles, 0.414 ms at 8.51 ns, 2.43 ms at 20 MHz
-   generation time             224 s at 8 threads beside the sign-off run (model 10 s,
-                               random 24 s, SAT 120 s, files 48 s)
+   generation time             144 s at 8 threads beside the sign-off run (model 14 s,
+                               random 14 s, SAT 81 s, files 24 s)
    ==========================  ==============================================================
 
-Of the undetected faults, 3,457 reach only the SRAMs' functional inputs,
-3,303 have no test under the set-up (mostly behind the SRAM outputs in the
+Of the undetected faults, 3,428 reach only the SRAMs' functional inputs,
+3,230 have no test under the set-up (mostly behind the SRAM outputs in the
 banks and the search, and the read registers' D pins), 22 reach no scan
-flop or output, and 65 were aborted in the search unit and the reset
-block. Five faults that the generator counts as undetectable show the
-kinds, from the netlist:
+flop or output, and 55 were aborted in the search unit, the reset block
+and the scan output mux of chain 0. Five faults that the generator counts
+as undetectable show the kinds, from the netlist:
 
 - ``u_core/g_scan_out[0].u_mux/u_cell`` S stuck at 1 (AU). S is
   ``test_mode``, which the tester holds at 1, so the fault changes nothing
@@ -1184,8 +1187,8 @@ kinds, from the netlist:
 - ``u_core/u_clock_reset/u_law_clk_mux/u_cell`` A0 stuck at 0 or 1 (AU).
   A0 is the law divider's output, which the mux passes only in operation.
   The divider flop itself is scanned and tested.
-- ``_057363_`` A stuck at 0 (AU, reaches only SRAM inputs). It decodes the
-  fit's address into the capture bank's address mux (``_057456_``), whose
+- ``_057540_`` A stuck at 0 (AU, reaches only SRAM inputs). It selects the
+  fit's address into the capture bank's address mux (``_057541_``), whose
   output goes only to the address pins of the capture macros.
 - ``u_core/u_spi/u_armed`` GATE stuck at 0 or 1 (AU). The latch's output
   goes only to the functional input of the serial reset bypass, which
@@ -1194,10 +1197,10 @@ kinds, from the netlist:
   It is the unchosen tie cell of revision bit 0, with its output open.
 
 Every pattern passed on the final netlist through the pins, loaded and
-unloaded serially (17,674,009 compared bits, 266 s in 8 jobs). The chain
+unloaded serially (16,864,478 compared bits, 103 s in 8 jobs). The chain
 pattern, the reset pattern and 19 capture patterns spread over the set
 passed serially with the slow and the fast SDF of the shift mode, with
-every arc annotated and no timing check violated (574 s). Each of 24
+every arc annotated and no timing check violated (385 s). Each of 24
 faults that the generator counts as detected, over 16 units and both
 stuck values, was planted alone in a copy of the netlist, and the run of
 its first detecting pattern failed on every one.
@@ -1205,34 +1208,34 @@ its first detecting pattern failed on every one.
 16.12 Supply in the test modes, results
 ---------------------------------------
 
-``make test-power`` gave the figures below on the final layout of release
-1.3, with the pattern set of section 16.11. The shift window is the 2,633
-shift cycles that load pattern 1403, and the capture window the one cycle
-of its capture edge, the capture that changes the most flops of the set
-(3,239). The bist window is the March of law bank macro 7 (5,123 cycles),
-which drew slightly more than capture macro 0. Core power leaves the pads
-apart, and drop and current density are taken at 1.25 times each window's
-power.
+In run 021, ``make test-power`` gave the figures below on the final layout
+of release 1.4, with the pattern set of section 16.11. The shift window is
+the 2,633 shift cycles that load pattern 1150, and the capture window the
+one cycle of its capture edge, the capture that changes the most flops of
+the set (3,244). The bist window is the March of law bank macro 7 (5,123
+cycles), which drew slightly more than capture macro 0. Core power leaves
+the pads apart, and drop and current density are taken at 1.25 times each
+window's power.
 
 .. table:: Test modes by corner
 
    ==========  ======================  ===========  ===========  ===================  ============
-   Window      Corner                  Core power   Pads         Drop, 1.25x (VSS)    Density,
-                                                                                      1.25x
+   Window      Corner                  Core power   Pads         Drop, 1.25x, worse   Density,
+                                                                 rail                 1.25x
    ==========  ======================  ===========  ===========  ===================  ============
-   shift       slow, 1.08 V, 125 °C    32.50 mW     11.92 mW     2.41 mV              13.3%
-   shift       typical, 1.20 V, 25 °C  39.28 mW     14.50 mW     2.61 mV              14.5%
-   shift       fast, 1.32 V, -40 °C    49.22 mW     17.41 mW     2.94 mV              16.3%
-   capture     slow                    30.46 mW     13.22 mW     2.37 mV              13.2%
-   capture     typical                 37.54 mW     16.08 mW     2.63 mV              14.7%
-   capture     fast                    46.62 mW     19.30 mW     2.95 mV              16.4%
-   bist        slow                    22.68 mW     5.99 mW      1.60 mV              13.7%
-   bist        typical                 28.68 mW     7.29 mW      1.78 mV              15.6%
-   bist        fast                    40.87 mW     8.75 mW      2.18 mV              17.5%
+   shift       slow, 1.08 V, 125 °C    32.28 mW     10.89 mW     2.38 mV (VDD)        13.5%
+   shift       typical, 1.20 V, 25 °C  39.04 mW     13.25 mW     2.57 mV (VDD)        14.7%
+   shift       fast, 1.32 V, -40 °C    48.94 mW     15.90 mW     2.90 mV (VDD)        16.5%
+   capture     slow                    29.79 mW     11.19 mW     2.31 mV (VSS)        12.8%
+   capture     typical                 36.68 mW     13.61 mW     2.56 mV (VSS)        14.2%
+   capture     fast                    45.39 mW     16.34 mW     2.87 mV (VSS)        15.9%
+   bist        slow                    22.49 mW     6.00 mW      1.64 mV (VDD)        13.2%
+   bist        typical                 28.48 mW     7.29 mW      1.81 mV (VDD)        14.1%
+   bist        fast                    40.65 mW     8.75 mW      2.20 mV (VDD)        15.0%
    ==========  ======================  ===========  ===========  ===================  ============
 
 Every mode is well inside the limits of 21.6 mV and 70%, and below the
-functional peak (72.34 mW in the core at the typical corner), so neither
+functional peak (71.98 mW in the core at the typical corner), so neither
 the fill nor the shift frequency needs to change. The capture cycle draws
 less than the shift average, because in capture the clock gates follow
 their functional enables, while in the shift ``scan_en`` holds them open
@@ -1241,8 +1244,5 @@ window's average current is fed at the supply pads, and the current at
 the capture edge itself, which a dynamic analysis would need, is not
 analysed. The activity comes from simulation without cell delays, so
 glitch power is left out, and the SRAM power rests on the kit's Liberty.
-The chain was held against sign-off's own functional window first
-(92.18 mW against 92.22 mW, drop and density within 0.05%). Run 019, a
-rebuild of release 1.3 in a clean checkout of commit 41b6617 with the
-release database, gave every figure of the table again, and the same
-calibration (BEIGEL-FLP Run 019 record).
+The chain was held against sign-off's own functional window of run 021
+(91.84 mW against 91.87 mW, drop and density within 0.04%).

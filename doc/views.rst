@@ -18,11 +18,11 @@ the bist mode shares, and no model is written for the shift mode.
 
 The files of the set are listed in the table below. The run is the layout
 run whose final database the views were written from. The views of run
-019 were written and read back in a clean checkout of commit 41b6617, a
-rebuild of release 1.3 whose final database has the checksum of those of
-runs 016 and 018, the release runs of 1.2 and 1.3, where the views were
-also written and read back with the same results. The views of version
-1.1 (run 014) differ from these in the spare cells of release 1.2 and
+021, the release run of 1.4, were written and read back in a clean
+checkout of the tag v1.4 (BEIGEL-FLP Run 021 record), whose final database
+has the checksum of that of run 020. The views of version 1.3 (runs 018
+and 019) differ from these in the layout and the netlist of release 1.4;
+those of version 1.1 (run 014) also in the spare cells of release 1.2 and
 everything that the layout took from them; those of version 1.0.1 (run
 010) also in the gated clocks of release 1.1, and those of version 1.0
 (run 008) also in the pad straps, the fill and the timing models.
@@ -32,25 +32,25 @@ everything that the layout took from them; those of version 1.0.1 (run
    ===============================  ===============  ==========  ===========================================  ===
    File                             Corner           Mode        Method                                       Run
    ===============================  ===============  ==========  ===========================================  ===
-   beigel_flp.gds                   all              all         final GDS with seal ring and fill, copied    019
-   beigel_flp.lef                   all              all         abstract of the router, used layers blocked  019
-   beigel_flp.v                     all              all         netlist of the router, no supply pins        019
-   beigel_flp.pg.v                  all              all         the same netlist with supply pins            019
-   functional.sdc                   all              func, bist  clocks, port budgets and crossings, copied   019
-   func.sdc                         all              func        sources functional.sdc, copied               019
-   shift.sdc                        all              shift       copied                                       019
-   bist.sdc                         all              bist        sources functional.sdc, copied               019
-   beigel_flp_slow_1p08V_125C.spef  slow_1p08V_125C  all         one extraction, capacitance times 1.12       019
-   beigel_flp_typ_1p20V_25C.spef    typ_1p20V_25C    all         one extraction, capacitance times 1          019
-   beigel_flp_fast_1p32V_m40C.spef  fast_1p32V_m40C  all         one extraction, capacitance times 0.88       019
-   beigel_flp_slow_1p08V_125C.lib   slow_1p08V_125C  func        generated, router's model and flat timing    019
-   beigel_flp_typ_1p20V_25C.lib     typ_1p20V_25C    func        generated, router's model and flat timing    019
-   beigel_flp_fast_1p32V_m40C.lib   fast_1p32V_m40C  func        generated, router's model and flat timing    019
+   beigel_flp.gds                   all              all         final GDS with seal ring and fill, copied    021
+   beigel_flp.lef                   all              all         abstract of the router, used layers blocked  021
+   beigel_flp.v                     all              all         netlist of the router, no supply pins        021
+   beigel_flp.pg.v                  all              all         the same netlist with supply pins            021
+   functional.sdc                   all              func, bist  clocks, port budgets and crossings, copied   021
+   func.sdc                         all              func        sources functional.sdc, copied               021
+   shift.sdc                        all              shift       copied                                       021
+   bist.sdc                         all              bist        sources functional.sdc, copied               021
+   beigel_flp_slow_1p08V_125C.spef  slow_1p08V_125C  all         one extraction, capacitance times 1.12       021
+   beigel_flp_typ_1p20V_25C.spef    typ_1p20V_25C    all         one extraction, capacitance times 1          021
+   beigel_flp_fast_1p32V_m40C.spef  fast_1p32V_m40C  all         one extraction, capacitance times 0.88       021
+   beigel_flp_slow_1p08V_125C.lib   slow_1p08V_125C  func        generated, router's model and flat timing    021
+   beigel_flp_typ_1p20V_25C.lib     typ_1p20V_25C    func        generated, router's model and flat timing    021
+   beigel_flp_fast_1p32V_m40C.lib   fast_1p32V_m40C  func        generated, router's model and flat timing    021
    ===============================  ===============  ==========  ===========================================  ===
 
 The GDS is the file that sign-off read, and its hash is compared with the
-one in sign-off's report. Both netlists hold the 80,508 cells with logic,
-the pads, the spare cells and the seven antenna diodes among them, and
+one in sign-off's report. Both netlists hold the 80,525 cells with logic,
+the pads, the spare cells and the nine antenna diodes among them, and
 leave out the core and pad fillers, the corners and the bond pads. The
 abstract carries the signal pins on Metal5 and the supply pins on
 TopMetal2, as the final DEF places them.
@@ -84,11 +84,11 @@ lines::
     beigel_flp_typ_1p20V_25C.spef     *C_UNIT 1 PF      *R_UNIT 1 OHM
     beigel_flp_fast_1p32V_m40C.spef   *C_UNIT 0.88 PF   *R_UNIT 1 OHM
 
-Their total wire capacitance is 669.80, 598.03 and 526.27 pF (run 019;
+Their total wire capacitance is 677.65, 605.05 and 532.44 pF (run 021;
 687.34, 613.70 and 540.05 pF in run 014), and each file equals sign-off's
 parasitics of its corner in every line but the date. The 44 nets between
 the ports, the bond pads and the pad cells have no parasitics, in sign-off's
-files too (counted on run 014).
+files too (counted on run 021).
 
 Two other methods were measured on run 006 and not used. The router's own
 extraction gave 3% more capacitance than sign-off's over the chip and up to
@@ -157,9 +157,9 @@ and gave the same slack within 0.1 ps on the slow model.
 chip's own bound on them, 8.51 ns from the register's clock pin, leaves the
 latency out and is met inside the chip. A board that reads the func
 constraints with the model therefore finds that bound about one latency
-short, and ``busy`` and ``irq`` fail it by 0.657 and 0.269 ns through the
-slow model (run 019). The board times ``irq`` and ``busy`` as asynchronous
-levels from their arcs.
+short, and ``busy`` and ``irq`` keep only 0.555 and 0.264 ns of it through
+the slow model (run 021). The board times ``irq`` and ``busy`` as
+asynchronous levels from their arcs.
 
 ``rst_n`` and ``trigger`` are asynchronous and have no arc. The router's
 setup arcs on them took the latency of the capturing clock off a path whose
@@ -190,74 +190,74 @@ model is compared with a flat figure of the same meaning, as follows:
 
 The check fails where a figure through a model is better than flat
 timing's by any amount, and where a flat figure has none through the model,
-except for an input bounded by a maximum delay alone. On run 019 flat
+except for an input bounded by a maximum delay alone. On run 021 flat
 timing gives sign-off's worst slack to 0.1 ps in every mode and corner,
-and each of 216 port figures of sign-off's timing within 9 ps.
+and each of 216 port figures of sign-off's timing within 8 ps.
 
 The figures of each port are given in the table below, in ns. They were
-timed on the final database of run 019 and on the models generated from
+timed on the final database of run 021 and on the models generated from
 it. Each cell gives the flat figure and the figure through the model,
 the worst over the port's bits for both. The reference is the clock that
 the figure is measured from, and a bound slack is the slack under the
 chip's maximum delay bound.
 
-.. table:: Port figures, flat and through the models (run 019)
+.. table:: Port figures, flat and through the models (run 021)
 
    ==========  ========================  ===========  ===============  ===============  ===============
    Port        Figure                    Reference    slow             typ              fast
    ==========  ========================  ===========  ===============  ===============  ===============
-   busy        latest after clock        core_clk     9.455 / 9.465    5.802 / 5.812    3.943 / 3.953
-   busy        earliest after clock      core_clk     8.115 / 8.105    4.804 / 4.794    3.155 / 3.145
-   busy        bound slack               none         1.892 / -0.657   4.506 / 2.887    5.777 / 4.679
-   core_clk    period less least period  core_clk     0.572 / 0.562    3.444 / 3.434    5.132 / 5.122
-   core_clk    high pulse width slack    core_clk     4.301 / 3.377    4.288 / 3.693    4.252 / 3.911
-   core_clk    low pulse width slack     core_clk     3.211 / 3.015    3.557 / 3.437    3.778 / 3.696
-   echo_clk    period less least period  echo_clk     5.926 / 5.916    7.443 / 7.433    8.276 / 8.266
-   echo_clk    high pulse width slack    echo_clk     5.193 / 5.125    5.137 / 5.099    5.092 / 5.058
-   echo_clk    low pulse width slack     echo_clk     4.011 / 3.851    4.368 / 4.258    4.602 / 4.528
-   echo_data   bound slack               core_clk     7.668 / no arc   9.535 / no arc   10.570 / no arc
-   echo_data   setup slack               echo_clk     2.063 / 2.053    3.262 / 3.247    3.936 / 3.926
-   echo_data   hold slack                echo_clk     2.422 / 2.412    1.870 / 1.860    1.588 / 1.578
-   echo_first  setup slack               echo_clk     2.182 / 2.171    3.328 / 3.312    3.973 / 3.963
-   echo_first  hold slack                echo_clk     2.464 / 2.454    1.892 / 1.882    1.595 / 1.585
-   echo_valid  setup slack               echo_clk     2.236 / 2.226    3.359 / 3.344    3.995 / 3.985
-   echo_valid  hold slack                echo_clk     2.415 / 2.405    1.862 / 1.852    1.576 / 1.566
-   irq         latest after clock        core_clk     9.067 / 9.077    5.553 / 5.563    3.734 / 3.744
-   irq         earliest after clock      core_clk     7.554 / 7.543    4.433 / 4.423    2.920 / 2.910
-   irq         bound slack               none         2.159 / -0.269   4.672 / 3.136    5.924 / 4.888
-   law_clk     latest after clock        law_clk      9.434 / 9.443    5.804 / 5.814    3.931 / 3.941
-   law_clk     earliest after clock      law_clk      8.200 / 8.190    4.838 / 4.827    3.197 / 3.187
-   law_data    latest after clock        law_div_clk  12.397 / 12.878  7.655 / 7.957    5.166 / 5.384
-   law_data    earliest after clock      law_div_clk  10.610 / 10.129  6.358 / 6.056    4.182 / 3.965
-   law_data    setup slack               law_clk      5.384 / 5.374    6.676 / 6.666    7.376 / 7.366
-   law_data    hold slack                law_clk      1.621 / 1.611    0.810 / 0.800    0.400 / 0.390
-   law_valid   latest after clock        law_div_clk  12.177 / 12.659  7.504 / 7.806    5.046 / 5.264
-   law_valid   earliest after clock      law_div_clk  10.661 / 10.180  6.376 / 6.074    4.194 / 3.977
-   law_valid   setup slack               law_clk      5.604 / 5.594    6.827 / 6.817    7.496 / 7.486
-   law_valid   hold slack                law_clk      1.672 / 1.662    0.828 / 0.818    0.412 / 0.402
-   rst_n       bound slack               core_clk     4.668 / no arc   6.127 / no arc   6.930 / no arc
-   rst_n       bound slack               echo_clk     4.291 / no arc   5.873 / no arc   6.731 / no arc
-   rst_n       bound slack               law_div_clk  3.259 / no arc   5.239 / no arc   6.335 / no arc
-   rst_n       bound slack               spi_clk      44.060 / no arc  46.308 / no arc  47.584 / no arc
-   rst_n       bound slack               spi_cs_clk   3.579 / no arc   5.442 / no arc   6.492 / no arc
-   spi_clk     period less least period  spi_clk      44.238 / 44.228  45.886 / 45.876  46.815 / 46.805
-   spi_clk     high pulse width slack    spi_clk      25.317 / 25.224  25.218 / 25.165  25.143 / 25.099
-   spi_clk     low pulse width slack     spi_clk      23.974 / 23.853  24.350 / 24.264  24.586 / 24.529
-   spi_cs_n    setup slack               spi_clk      26.814 / 26.804  27.478 / 27.462  27.859 / 27.849
-   spi_cs_n    hold slack                spi_clk      0.854 / 0.844    0.494 / 0.488    0.288 / 0.278
-   spi_miso    latest after clock        spi_clk      7.287 / 7.297    4.470 / 4.480    3.040 / 3.050
-   spi_miso    earliest after clock      spi_clk      5.948 / 5.938    3.469 / 3.459    2.293 / 2.283
-   spi_miso    setup slack               spi_clk      21.213 / 21.203  24.030 / 24.020  25.460 / 25.450
-   spi_miso    hold slack                spi_clk      5.898 / 5.888    3.419 / 3.409    2.243 / 2.233
-   spi_mosi    setup slack               spi_clk      24.437 / 24.427  25.985 / 25.970  26.848 / 26.838
-   spi_mosi    hold slack                spi_clk      2.251 / 2.241    1.367 / 1.356    0.909 / 0.900
-   trigger     bound slack               core_clk     4.046 / no arc   5.723 / no arc   6.647 / no arc
+   busy        latest after clock        core_clk     8.242 / 8.252    5.120 / 5.130    3.535 / 3.545
+   busy        earliest after clock      core_clk     6.989 / 6.979    4.149 / 4.139    2.775 / 2.765
+   busy        bound slack               none         2.947 / 0.555    5.084 / 3.568    6.116 / 5.086
+   core_clk    period less least period  core_clk     0.574 / 0.564    3.596 / 3.586    5.220 / 5.210
+   core_clk    high pulse width slack    core_clk     4.263 / 3.408    4.301 / 3.718    4.281 / 3.925
+   core_clk    low pulse width slack     core_clk     3.220 / 3.054    3.611 / 3.474    3.841 / 3.747
+   echo_clk    period less least period  echo_clk     5.515 / 5.505    7.184 / 7.174    8.111 / 8.101
+   echo_clk    high pulse width slack    echo_clk     5.172 / 5.120    5.107 / 5.079    5.059 / 5.032
+   echo_clk    low pulse width slack     echo_clk     3.945 / 3.850    4.322 / 4.258    4.559 / 4.516
+   echo_data   bound slack               core_clk     7.670 / no arc   9.551 / no arc   10.590 / no arc
+   echo_data   setup slack               echo_clk     1.976 / 1.966    3.197 / 3.181    3.887 / 3.877
+   echo_data   hold slack                echo_clk     2.416 / 2.406    1.867 / 1.857    1.582 / 1.572
+   echo_first  setup slack               echo_clk     1.935 / 1.924    3.182 / 3.166    3.882 / 3.872
+   echo_first  hold slack                echo_clk     2.687 / 2.677    2.018 / 2.008    1.670 / 1.660
+   echo_valid  setup slack               echo_clk     1.996 / 1.986    3.216 / 3.200    3.903 / 3.892
+   echo_valid  hold slack                echo_clk     2.627 / 2.617    1.985 / 1.975    1.650 / 1.640
+   irq         latest after clock        core_clk     8.533 / 8.543    5.251 / 5.261    3.571 / 3.581
+   irq         earliest after clock      core_clk     7.131 / 7.121    4.204 / 4.194    2.792 / 2.782
+   irq         bound slack               none         2.609 / 0.264    4.926 / 3.438    6.063 / 5.050
+   law_clk     latest after clock        law_clk      9.198 / 9.208    5.673 / 5.683    3.853 / 3.863
+   law_clk     earliest after clock      law_clk      8.012 / 8.002    4.738 / 4.728    3.137 / 3.127
+   law_data    latest after clock        law_div_clk  11.993 / 12.469  7.402 / 7.700    4.987 / 5.203
+   law_data    earliest after clock      law_div_clk  10.354 / 9.877   6.210 / 5.912    4.099 / 3.884
+   law_data    setup slack               law_clk      5.558 / 5.548    6.802 / 6.792    7.479 / 7.469
+   law_data    hold slack                law_clk      1.583 / 1.573    0.784 / 0.774    0.389 / 0.379
+   law_valid   latest after clock        law_div_clk  12.002 / 12.478  7.408 / 7.706    4.991 / 5.206
+   law_valid   earliest after clock      law_div_clk  10.500 / 10.023  6.287 / 5.989    4.145 / 3.930
+   law_valid   setup slack               law_clk      5.548 / 5.538    6.795 / 6.785    7.476 / 7.466
+   law_valid   hold slack                law_clk      1.728 / 1.718    0.861 / 0.851    0.436 / 0.426
+   rst_n       bound slack               core_clk     4.248 / no arc   5.853 / no arc   6.735 / no arc
+   rst_n       bound slack               echo_clk     3.896 / no arc   5.635 / no arc   6.593 / no arc
+   rst_n       bound slack               law_div_clk  3.450 / no arc   5.364 / no arc   6.412 / no arc
+   rst_n       bound slack               spi_clk      44.708 / no arc  46.712 / no arc  47.828 / no arc
+   rst_n       bound slack               spi_cs_clk   3.121 / no arc   5.159 / no arc   6.303 / no arc
+   spi_clk     period less least period  spi_clk      44.409 / 44.399  46.015 / 46.005  46.937 / 46.927
+   spi_clk     high pulse width slack    spi_clk      25.309 / 25.222  25.212 / 25.162  25.141 / 25.100
+   spi_clk     low pulse width slack     spi_clk      24.013 / 23.892  24.376 / 24.289  24.600 / 24.544
+   spi_cs_n    setup slack               spi_clk      2.393 / 2.383    2.819 / 2.804    3.062 / 3.052
+   spi_cs_n    hold slack                spi_clk      25.402 / 25.392  25.230 / 25.224  25.134 / 25.124
+   spi_miso    latest after clock        spi_clk      6.968 / 6.978    4.275 / 4.285    2.917 / 2.927
+   spi_miso    earliest after clock      spi_clk      5.775 / 5.765    3.365 / 3.355    2.219 / 2.209
+   spi_miso    setup slack               spi_clk      21.532 / 21.522  24.225 / 24.215  25.583 / 25.573
+   spi_miso    hold slack                spi_clk      5.725 / 5.715    3.315 / 3.305    2.169 / 2.159
+   spi_mosi    setup slack               spi_clk      0.283 / 0.273    1.475 / 1.459    2.141 / 2.131
+   spi_mosi    hold slack                spi_clk      26.773 / 26.763  26.077 / 26.067  25.718 / 25.708
+   trigger     bound slack               core_clk     3.910 / no arc   5.646 / no arc   6.602 / no arc
    ==========  ========================  ===========  ===============  ===============  ===============
 
 Every figure through a model is worse than flat timing's, most of them by
 the 10 ps margin. The least margin is 6 ps, on the hold of ``spi_cs_n`` at
 the typical corner, where the router's arc was 4 ps too good before the
-margin. The pulse width arcs of the router are 0.03 to 0.92 ns pessimistic.
+margin. The pulse width arcs of the router are 0.03 to 0.86 ns pessimistic.
 The ``irq`` and ``busy`` bound is listed but not judged, as said above.
 
 The check covers the board of the func constraints only. At other clock
@@ -270,18 +270,18 @@ transitions, pin capacitances and limits are not compared.
 
 Every view is read back by a tool, and each read-back must fail on a broken
 copy of its view (``make views-selftest`` and ``views-eq-selftest``). The
-read-backs and their results on the views of run 019 are listed in the
+read-backs and their results on the views of run 021 are listed in the
 table below.
 
 .. table:: Read-back of the views
 
    =============  ========================  =====================  ===================================  ==============================================
-   Target         View                      Tool                   Compared with                        Result, run 019
+   Target         View                      Tool                   Compared with                        Result, run 021
    =============  ========================  =====================  ===================================  ==============================================
    views-liberty  three models              router's timer         ports of the final database          44 pins and 80 arcs at each corner
    views-lef      abstract                  router                 die and ports of the final database  2940.00 x 2940.00 um, 48 pins
    views-gds      GDS                       KLayout                die of the final DEF, sign-off hash  top cell beigel_flp, 0,0 to 2940,2940 um
-   views-netlist  supply netlist            router with LEF views  cells and supplies of the database   80,508 cells, every supply pin equal
+   views-netlist  supply netlist            router with LEF views  cells and supplies of the database   80,525 cells, every supply pin equal
    views-timing   netlist, parasitics, SDC  router's timer         sign-off's worst slack               9 mode and corner pairs to 0.1 ps  
    views-ports    models, func.sdc          router's timer         flat port figures of the same kind   none better than flat timing (section 3)
    views-eq       netlist                   equivalence checker    RTL                                  equivalent
@@ -289,7 +289,7 @@ table below.
 
 ``make views`` runs all but the equivalence, which ``make views-check``
 adds. The equivalence runs in ``BUILD/eq`` and needs the synthesis stages
-of ``BUILD``. It held ``scan_en`` and ``test_mode`` at 0 and let the seven
+of ``BUILD``. It held ``scan_en`` and ``test_mode`` at 0 and let the nine
 antenna diodes off as cells that only load a net. In run 009 each broken
 copy failed its read-back: a truncated model, abstract, GDS, supply netlist
 and parasitics file each failed to read, and the equivalence checker
