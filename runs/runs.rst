@@ -44,7 +44,12 @@ a clean checkout of the tag, with the same database checksum, and made
 and simulated the stuck-at patterns. Run 019 rebuilt release 1.3 on a new
 machine from a clean checkout of a later commit with no design change, to
 the same database checksum and figures, and ran the test-mode power and
-the views whose figures the documents now give.
+the views whose figures the documents now give. Run 020 is the working
+run of release 1.4, a new layout after the frame count and SPI input
+repairs; its ``--record`` wrote the figures that ``signoff.csv`` now
+holds. Run 021, the release of version 1.4, rebuilt the layout of run 020
+from a clean checkout of the tag, with the same database checksum, and
+compared its figures with that file.
 
 .. table:: Runs by stage
 
@@ -89,4 +94,10 @@ the views whose figures the documents now give.
    017  trial ECO         +0.585      0            +0.081      n/a         0          53.8%  017
    018  sign-off          +0.585      0            +0.081      n/a         0          53.8%  018
    019  sign-off          +0.585      0            +0.081      n/a         0          53.8%  019
+   020  clock tree        +0.515      0            +0.050      n/a         n/a        53.9%  020
+   020  routed            +0.662      0            +0.048      132         0          53.9%  020
+   020  ECO, func         +0.219      0            +0.095      n/a         0          53.9%  020
+   020  ECO, shift        +6.328      0            +0.070      n/a         0          53.9%  020
+   020  sign-off          +0.282      0            +0.081      n/a         n/a        53.9%  020
+   021  sign-off          +0.282      0            +0.081      n/a         0          53.9%  021
    ===  ================  ==========  ===========  ==========  ==========  =========  =====  ========
