@@ -19,20 +19,29 @@ core runs on ``core_clk`` at 117.5 MHz (8.51 ns).
 
 The ports, protocols and registers are specified in the BEIGEL-FLP Interface
 Specification, and the pad order in the BEIGEL-FLP Pinout. The figures in
-these notes come from run 018, the release run of version 1.3 (BEIGEL-FLP
-Run 018 record), at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and
+these notes come from run 021, the release run of version 1.4 (BEIGEL-FLP
+Run 021 record), at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and
 fast (1.32 V, -40 °C) corners, unless a section names another source. Run
-018 rebuilt the chip from a clean checkout of the tag ``v1.3`` and ran the
-sign-off command on it with its release bars. The pad currents and the port
-margins were read from the sign-off outputs by the project's own checks.
-Version 1.1 differs from 1.0.1 in clock gates that lower the core's power
-(BEIGEL-FLP Specification, section 14), not in function, pinout or timing
-budgets. Version 1.2 adds spare cells and a revision code (section 8).
-Version 1.3 adds the production test of section 6 and changes neither the
-RTL nor the layout. The final database of run 018 has the checksum of that
-of run 016, the release run of 1.2, and its GDS equals one built from the
-tag ``v1.2``. The kit's extra DRC rules were therefore not run again. They
-passed on the same GDS in run 015.
+021 built the chip from a clean checkout of the tag ``v1.4`` with an empty
+build folder and ran the sign-off command on it with its release bars. The
+pad currents and the port margins were read from the sign-off outputs by
+the project's own checks.
+
+Version 1.4 has a new layout and two repairs. A frame whose 8,192 words
+have all left the law port is counted even when an abort follows the
+``law_clk`` rising edge that drives its last word. FRAME_COUNT steps one
+``core_clk`` cycle after that edge, and STATUS.FRAME_DONE is set two
+cycles after it (BEIGEL-FLP Interface Specification, section 6). The input
+budget of ``spi_mosi`` and ``spi_cs_n`` counts from the falling edge of
+``spi_clk``, on which a mode 0 host changes them (section 5). The frame
+period is unchanged. Version 1.1 differs from 1.0.1 in clock gates that
+lower the core's power (BEIGEL-FLP Specification, section 14), not in
+function, pinout or timing budgets. Version 1.2 adds spare cells and a
+revision code (section 8), and version 1.3 the production test of section
+6. The final database of run 021 is identical (md5 4797dd9706b5) to that of
+run 020, the working run on the same commits (BEIGEL-FLP Run 020 record).
+The kit's extra DRC rules ran on the same GDS in a run of their own (run
+021 record).
 
 2. Supplies and Pads
 ====================
@@ -61,13 +70,12 @@ power-up was specified or checked.
 2.2 Core supply current
 -----------------------
 
-The figures of this section come from run 018, the release run of version
-1.3, whose layout is that of release 1.2 (BEIGEL-FLP Run 018 record).
-Sign-off measured 92.22 mW in the peak window of the sustained workload,
-the 40 us after its third trigger, in which a search, the readout of the
-frame before it and the capture of the frame after it all run. The core
-logic and macros draw 72.34 mW of it, and the pads 19.88 mW, as in release
-1.2 (run 016). Release 1.0.1 drew 106.83 mW, 86.95 mW of it in the core.
+The figures of this section come from run 021, the release run of version
+1.4 (BEIGEL-FLP Run 021 record). Sign-off measured 91.87 mW in the peak
+window of the sustained workload, the 40 us after its third trigger, in
+which a search, the readout of the frame before it and the capture of the
+frame after it all run. The core logic and macros draw 71.98 mW of it, and
+the pads 19.89 mW. Release 1.0.1 drew 106.83 mW, 86.95 mW of it in the core.
 The same window was analysed at the slow and fast corners by ``make
 power-corners``, each in a run of the sign-off command's power and grid
 checks alone, with the same activity. The supply currents of the three
@@ -78,21 +86,21 @@ corners are listed below.
    ================================  ===============  ===============  ===============
    Figure                            slow, 1.08 V     typ, 1.20 V      fast, 1.32 V
    ================================  ===============  ===============  ===============
-   power, whole chip                 75.66 mW         92.22 mW         113.01 mW
-   core cells and macros             59.31 mW         72.34 mW         89.16 mW
-   of it in the SRAM macros          3.63 mW          4.34 mW          6.13 mW
-   of it in the clock network        13.70 mW         17.12 mW         21.22 mW
-   pads                              16.34 mW         19.88 mW         23.85 mW
-   current of each core rail         54.9 mA          60.3 mA          67.5 mA
-   worst static drop                 0.40% (4.35 mV)  0.40% (4.78 mV)  0.40% (5.33 mV)
+   power, whole chip                 75.34 mW         91.87 mW         112.63 mW
+   core cells and macros             58.99 mW         71.98 mW         88.76 mW
+   of it in the SRAM macros          3.62 mW          4.34 mW          6.13 mW
+   of it in the clock network        13.61 mW         17.03 mW         21.13 mW
+   pads                              16.35 mW         19.89 mW         23.86 mW
+   current of each core rail         54.6 mA          60.0 mA          67.2 mA
+   worst static drop                 0.39% (4.26 mV)  0.39% (4.68 mV)  0.39% (5.20 mV)
    ================================  ===============  ===============  ===============
 
-The fast corner draws the most core current, 67.5 mA a rail at the peak
-(81.0 mA in release 1.0.1) and 84.4 mA at 1.25 times it. Over a whole
+The fast corner draws the most core current, 67.2 mA a rail at the peak
+(81.0 mA in release 1.0.1) and 84.1 mA at 1.25 times it. Over a whole
 frame the core of release 1.1 drew 69.24 mW at the typical corner, 57.7 mA
 a rail, and between frames 10.03 mW, 8.4 mA a rail (run 013's power
 breakdown, on the layout before the spare cells). The breakdown by window
-was not made again for release 1.2 or 1.3, and never at the other corners.
+was not made again for releases 1.2 to 1.4, and never at the other corners.
 The static grid analysis of sign-off feeds the core grid at the ten pads.
 The current that it finds at each pad connection is listed below for the
 three corners.
@@ -103,16 +111,16 @@ three corners.
    Pin  Edge   Net  Pad instance                           slow    typ     fast
                                                            (mA)    (mA)    (mA)
    ===  =====  ===  =====================================  ======  ======  ======
-   8    south  VDD  ``g_pad_vdd[0].u_pad/g_vdd.u_cell``    21.98   24.13   26.92
-   9    south  VSS  ``g_pad_vss[0].u_pad/g_vss.u_cell``    20.37   22.38   24.96
-   36   east   VDD  ``g_pad_vdd[1].u_pad/g_vdd.u_cell``    10.14   11.12   12.44
-   37   east   VSS  ``g_pad_vss[1].u_pad/g_vss.u_cell``    10.45   11.46   12.83
-   44   north  VSS  ``g_pad_vss[2].u_pad/g_vss.u_cell``    6.11    6.69    7.50
-   45   north  VDD  ``g_pad_vdd[2].u_pad/g_vdd.u_cell``    7.88    8.63    9.68
-   46   north  VSS  ``g_pad_vss[3].u_pad/g_vss.u_cell``    6.67    7.32    8.28
-   47   north  VDD  ``g_pad_vdd[3].u_pad/g_vdd.u_cell``    7.34    8.07    9.13
-   52   west   VDD  ``g_pad_vdd[4].u_pad/g_vdd.u_cell``    7.59    8.33    9.37
-   53   west   VSS  ``g_pad_vss[4].u_pad/g_vss.u_cell``    11.32   12.43   13.97
+   8    south  VDD  ``g_pad_vdd[0].u_pad/g_vdd.u_cell``    21.90   24.05   26.84
+   9    south  VSS  ``g_pad_vss[0].u_pad/g_vss.u_cell``    20.35   22.34   24.94
+   36   east   VDD  ``g_pad_vdd[1].u_pad/g_vdd.u_cell``    10.19   11.19   12.52
+   37   east   VSS  ``g_pad_vss[1].u_pad/g_vss.u_cell``    10.49   11.52   12.90
+   44   north  VSS  ``g_pad_vss[2].u_pad/g_vss.u_cell``    6.03    6.61    7.42
+   45   north  VDD  ``g_pad_vdd[2].u_pad/g_vdd.u_cell``    7.77    8.52    9.56
+   46   north  VSS  ``g_pad_vss[3].u_pad/g_vss.u_cell``    6.59    7.24    8.19
+   47   north  VDD  ``g_pad_vdd[3].u_pad/g_vdd.u_cell``    7.26    7.98    9.04
+   52   west   VDD  ``g_pad_vdd[4].u_pad/g_vdd.u_cell``    7.50    8.24    9.28
+   53   west   VSS  ``g_pad_vss[4].u_pad/g_vss.u_cell``    11.17   12.27   13.80
    ===  =====  ===  =====================================  ======  ======  ======
 
 A pad's current is the current that leaves its bond pad, summed over the
@@ -123,11 +131,11 @@ logic, carry 37% to 40% of their net's current, and each of the others 11%
 to 21%. The specification's estimate of 22 mA for each VDD pad
 (BEIGEL-FLP Specification, section 11) assumed an even split. The
 specification sets its grid limits at 1.25 times the peak workload, and at
-that scale the south VDD pad carries 33.7 mA at the fast corner (40.3 mA
+that scale the south VDD pad carries 33.6 mA at the fast corner (40.3 mA
 in release 1.0.1). All pad connections stay within the specification's
 current density limit. The worst is a single TopVia2 cut between a VSS pad
-connection and the ring, at 29.3% of the LEF limit at the fast corner and
-36.6% at 1.25 times (BEIGEL-FLP Power Integrity, section 4).
+connection and the ring, at 29.1% of the LEF limit at the fast corner and
+36.4% at 1.25 times (BEIGEL-FLP Power Integrity, section 4).
 
 Glitch power is left out, because the switching activity comes from a
 simulation without cell delays. The grid analysis is static, with ideal
@@ -139,7 +147,7 @@ dynamic drop was computed.
 
 The IOVDD pads stand at pins 2, 14, 24, 32, 43, 49 and 54, and the IOVSS pads
 at pins 3, 15, 25, 33, 42, 48 and 55. Sign-off did not analyse the IO supply,
-because it feeds no logic cell or macro. The pad power of 19.88 mW in the
+because it feeds no logic cell or macro. The pad power of 19.89 mW in the
 peak window is nearly all in the 18 law port outputs (19.83 mW, of which
 7.27 mW is in ``law_clk``). Taken as IO supply current at 3.3 V, it is an
 average of about 6.0 mA, or 0.86 mA for each IOVDD pad. This is an estimate.
@@ -151,7 +159,7 @@ edge places two IO supply pairs among the law outputs to hold them down
 ---------------
 
 The 44 signal pads are of the two kinds listed below. Their order is given in
-the BEIGEL-FLP Pinout, section 1, and matches the placed pads of run 018.
+the BEIGEL-FLP Pinout, section 1, and matches the placed pads of run 021.
 
 .. table:: Signal pads
 
@@ -244,18 +252,19 @@ Interface Specification, section 7).
 =========
 
 The clocks are listed below with the mean arrival of each at its registers,
-from its pin at the slow corner. The arrivals were measured in run 008, the
-release run of 1.0, and were not measured again on the later layouts.
+from its pin at the slow corner, as sign-off measured it in run 021. For
+``echo_clk``, ``spi_clk`` and ``law_div_clk`` the mean is taken over the
+registers of their ports.
 
 .. table:: Clocks
 
    ===========  ===================================  ====  ========  ===========  ===========  ============
    Clock        Source                               Pin   Period    Frequency    Setup unc.   Mean arrival
    ===========  ===================================  ====  ========  ===========  ===========  ============
-   core_clk     board                                1     8.51 ns   117.5 MHz    0.256 ns     2.46 ns
-   echo_clk     front end, forwarded with the data   62    10.0 ns   100 MHz      0.300 ns     1.54 ns
-   spi_clk      SPI host, only during transfers      10    50 ns     20 MHz max.  1.500 ns     1.43 ns
-   law_div_clk  core_clk divided by two in the chip  none  17.02 ns  58.75 MHz    0.511 ns     5.27 ns
+   core_clk     board                                1     8.51 ns   117.5 MHz    0.256 ns     2.51 ns
+   echo_clk     front end, forwarded with the data   62    10.0 ns   100 MHz      0.300 ns     1.82 ns
+   spi_clk      SPI host, only during transfers      10    50 ns     20 MHz max.  1.500 ns     1.34 ns
+   law_div_clk  core_clk divided by two in the chip  none  17.02 ns  58.75 MHz    0.511 ns     4.93 ns
    law_clk      law_div_clk forwarded to its pad     26    17.02 ns  58.75 MHz    0.511 ns     output
    ===========  ===================================  ====  ========  ===========  ===========  ============
 
@@ -268,15 +277,15 @@ of the law domain taken to its pad, and the law port registers and the pad
 see the same edge. ``spi_clk`` idles low (SPI mode 0). The constraints take
 each input clock at a 50% duty cycle, with a hold uncertainty of 50 ps.
 
-The core was signed off at 117.5 MHz only. In run 018, the release run
-of version 1.3, the setup slack is +0.585 ns at the slow corner. The
-project's clock check measured the ``core_clk`` tree of the final database
-over its 9,982 sinks, the 22 macro clock pins included. The latest sink is
-2.590 ns from the pad pin, within the specification's limit of 3.5 ns,
-and the skew over all sinks is 0.363 ns against the limit of 0.6 ns
-(1.701 and 0.285 ns at the typical corner, 1.182 and 0.231 ns at the fast
-one). Sign-off timing uses the propagated tree and meets setup and hold
-with it.
+The core was signed off at 117.5 MHz only. In run 021 the setup slack is
++0.282 ns at the slow corner, on the ``spi_mosi`` input (section 5), and the
+worst path inside the core keeps +0.574 ns. The project's clock check
+measured the ``core_clk`` tree of the final database over its 9,982 sinks,
+the 22 macro clock pins included. The latest sink is 2.498 ns from the pad
+pin, within the specification's limit of 3.5 ns, and the skew over all sinks
+is 0.319 ns against the limit of 0.6 ns (1.629 and 0.252 ns at the typical
+corner, 1.133 and 0.215 ns at the fast one). Sign-off timing uses the
+propagated tree and meets setup and hold with it.
 
 With ``test_mode`` high, ``core_clk`` clocks all domains through the clock
 muxes, and ``echo_clk`` and ``spi_clk`` are not used.
@@ -285,27 +294,27 @@ muxes, and ``echo_clk`` and ``spi_clk`` are not used.
 ==========================
 
 Each port budget counts from the clock edge at its pin. The budgets and the
-worst margin that sign-off found on each in any corner are listed below, from
-the func mode of run 018. The bist mode gives the same figures. In release
-1.0.1 the echo port's setup margin (+0.416 ns) was the smallest of the chip.
-Since 1.1 the worst path runs inside the core, and in 1.3 the echo port
-keeps +2.063 ns, as in 1.2.
+worst margin that sign-off found on each in any corner are listed below,
+from the func mode of run 021. The bist mode gives the same figures. The SPI
+inputs' budget counts from the falling edge of ``spi_clk``, on which a mode
+0 host changes them, and the setup margin of ``spi_mosi`` is the smallest of
+the chip.
 
 .. table:: Port budgets and margins
 
    =================================  ========  =====================================  ===================  ==================
    Ports                              Clock     Budget at the pins                     Setup margin         Hold margin
    =================================  ========  =====================================  ===================  ==================
-   echo_data, echo_valid, echo_first  echo_clk  inputs change 1.0 ns to 4.5 ns after   +2.063 ns (slow)     +1.576 ns (fast)
+   echo_data, echo_valid, echo_first  echo_clk  inputs change 1.0 ns to 4.5 ns after   +1.934 ns (slow)     +1.581 ns (fast)
                                                 the rising edge
-   law_data, law_valid                law_clk   receiver setup 7.7 ns, hold 0 ns       +5.383 ns (slow)     +0.399 ns (fast)
-   spi_mosi                           spi_clk   inputs change 0 ns to 20 ns after the  +24.437 ns (slow)    +0.909 ns (fast)
-                                                rising edge
-   spi_cs_n                           spi_clk   as spi_mosi                            +26.813 ns (slow),   +0.287 ns (fast),
+   law_data, law_valid                law_clk   receiver setup 7.7 ns, hold 0 ns       +5.546 ns (slow)     +0.388 ns (fast)
+   spi_mosi                           spi_clk   inputs change 0 ns to 20 ns after the  +0.282 ns (slow)     +25.718 ns (fast)
+                                                falling edge
+   spi_cs_n                           spi_clk   as spi_mosi                            +2.390 ns (slow),    +25.133 ns (fast),
                                                                                        recovery             removal
-   spi_miso                           spi_clk   host setup 20 ns, hold 0 ns            +21.213 ns (slow)    +2.242 ns (fast)
-   rst_n, trigger                     none      8.51 ns from the pin to the register   +3.259 ns (slow)     not timed
-   irq, busy                          none      8.51 ns from the register to the pin   +1.891 ns (slow)     not timed
+   spi_miso                           spi_clk   host setup 20 ns, hold 0 ns            +21.531 ns (slow)    +2.169 ns (fast)
+   rst_n, trigger                     none      8.51 ns from the pin to the register   +3.121 ns (slow)     not timed
+   irq, busy                          none      8.51 ns from the register to the pin   +2.609 ns (slow)     not timed
    =================================  ========  =====================================  ===================  ==================
 
 The margins give the requirements at the pins below. They are derived from
@@ -317,15 +326,15 @@ and were not timed separately.
    =================================  ==================================================================
    Ports                              Requirement against the rising clock edge at the pins
    =================================  ==================================================================
-   echo_data, echo_valid, echo_first  setup 3.44 ns, hold -0.58 ns
-   spi_mosi                           setup 5.56 ns, hold -0.91 ns
-   spi_cs_n                           falls at least 3.19 ns before the first rising edge of spi_clk
-   law_data, law_valid                change from 0.45 ns to 3.43 ns after law_clk rises
-   spi_miso                           changes from 2.29 ns to 7.29 ns after spi_clk rises
+   echo_data, echo_valid, echo_first  setup 3.57 ns, hold -0.58 ns
+   spi_mosi                           setup 4.72 ns, hold -0.72 ns
+   spi_cs_n                           falls at least 2.61 ns before the first rising edge of spi_clk
+   law_data, law_valid                change from 0.44 ns to 3.26 ns after law_clk rises
+   spi_miso                           changes from 2.22 ns to 6.97 ns after spi_clk rises
    =================================  ==================================================================
 
 A receiver that samples the law port on the next rising edge of ``law_clk``
-thus has 13.59 ns of setup and 0.45 ns of hold at the pins. Board skew
+thus has 13.76 ns of setup and 0.44 ns of hold at the pins. Board skew
 between ``law_clk`` and the data lines adds to these figures and was not
 analysed. ``rst_n`` and ``trigger`` pass synchronizers, and ``trigger`` must
 be high for at least 20 ns and low for at least 20 ns (BEIGEL-FLP Interface
@@ -335,7 +344,7 @@ Specification, section 4). ``irq`` and ``busy`` are registered in
 The outputs that follow ``core_clk`` change at the times below after its
 rising edge at the pin, clock latency included, with the constraints'
 driver on ``core_clk`` and 10 pF on each output. The times are flat timing
-of run 018's final database, the earliest and latest of either edge of
+of run 021's final database, the earliest and latest of either edge of
 each output. ``law_clk`` falls after the rising edge of ``core_clk`` that
 ends its high phase.
 
@@ -344,8 +353,8 @@ ends its high phase.
    ===================  ===============================  ===============================
    Ports                Earliest, fast corner            Latest, slow corner
    ===================  ===============================  ===============================
-   law_clk              3.20 ns                          9.43 ns
-   irq, busy            2.92 ns                          9.46 ns
+   law_clk              3.14 ns                          9.20 ns
+   irq, busy            2.78 ns                          8.53 ns
    ===================  ===============================  ===============================
 
 The hand-off timing models hold every port figure of this section as flat
@@ -429,37 +438,38 @@ The test is applied in the order below (BEIGEL-FLP Specification, section
 4. Shift the last unload out in 2,633 more cycles.
 
 ``rst_n`` must stay high except in a reset pattern, because in test mode it
-resets the flops directly. The shift mode's worst margins in run 018 were
-+8.569 ns of setup (slow corner, ``rst_n`` recovery) and +0.081 ns of hold
-(fast corner, on the scan path between two registers of the surface fit).
+resets the flops directly. The shift mode's worst margins in run 021 were
++8.111 ns of setup (slow corner, ``rst_n`` recovery) and +0.081 ns of hold
+(fast corner, from the echo FIFO's read pointer to the first stage of its
+synchronizer).
 
 6.3 Patterns and coverage
 -------------------------
 
 The stuck-at patterns are made by ``make patterns`` from the netlist of the
-final layout, at a fixed seed and 8 threads, in about two minutes
+final layout, at a fixed seed and 8 threads, in about two and a half minutes
 (BEIGEL-FLP Specification, section 16). The set is not kept in the
 repository. Its checksum and coverage are listed below, and the release run
 rebuilds the same file.
 
-.. table:: Pattern set of release 1.3
+.. table:: Pattern set of release 1.4
 
    ==============================  ==================================================================
    Figure                          Value
    ==============================  ==================================================================
-   pattern file                    ``build/atpg/patterns.pat``, 1,725 patterns (1 chain, 1 reset,
-                                   1,723 capture)
-   sha256                          deb39a889acefdb1148b710fdec7392a7789b08a2da9e58bc7910bb29545acf1
-   faults                          555,302 on 277,651 cell pins, 392,955 after collapsing
-   test coverage                   98.20%, detected over all faults less those untestable by
+   pattern file                    ``build/atpg/patterns.pat``, 1,646 patterns (1 chain, 1 reset,
+                                   1,644 capture)
+   sha256                          cd9859919f0e0589cf2ba8ccc6834d1840608a36df2895b2031917d623a1a33f
+   faults                          555,212 on 277,606 cell pins, 392,880 after collapsing
+   test coverage                   98.23%, detected over all faults less those untestable by
                                    construction
-   fault coverage                  95.18%, detected over all faults
+   fault coverage                  95.21%, detected over all faults
    shift cycles                    2,633 a pattern, 2,634 with its last cycle
-   tester cycles                   4,546,289 (227.3 ms at 20 MHz)
+   tester cycles                   4,338,203 (216.9 ms at 20 MHz)
    ==============================  ==================================================================
 
 The coverage report (``build/atpg/coverage.txt``) counts each fault class
-by unit and cause. Of the 6,847 undetected faults, 3,457 reach only the
+by unit and cause. Of the 6,735 undetected faults, 3,428 reach only the
 SRAMs' functional inputs and most of the rest lie behind the SRAM outputs,
 which the patterns take as unknown, or on the functional side of the test
 muxes. The logic that neither the patterns nor the memory BIST test is
@@ -484,7 +494,7 @@ its frame time, but its laws are the same at a lower clock.
    ===  =================================  ===============  ==========================================
    No.  Step                               Clock            Time
    ===  =================================  ===============  ==========================================
-   1    scan patterns (``make patterns``)  20 MHz           227.3 ms, 4,546,289 cycles
+   1    scan patterns (``make patterns``)  20 MHz           216.9 ms, 4,338,203 cycles
    2    memory BIST over SPI (section 7)   8.51 ns          0.414 ms, 48,683 cycles, and SPI accesses
    3    table load and read-back, one      8.51 ns          one frame (2.232 ms a frame sustained),
         frame compared                                      and 256 table words over SPI each way,
@@ -495,23 +505,23 @@ its frame time, but its laws are the same at a lower clock.
 ----------------------------
 
 The test modes draw less than the functional peak. The figures below are
-at the fast corner, which draws the most, from ``make test-power`` on the
-layout of release 1.3 (BEIGEL-FLP Specification, section 16.12, which
-gives all three corners). The shift window loads pattern 1403 at 20 MHz
-with the clock gates open, the capture window is the single cycle of its
-capture edge, which changes the most flops of the set, and the bist
-window is the March of one 512x64 macro. Drop and current density are
-taken at 1.25 times each window's power.
+at the fast corner, which draws the most, from ``make test-power`` in run
+021. The BEIGEL-FLP Specification, section 16.12, gives all three corners.
+The shift window loads pattern 1150 at 20 MHz with the clock gates open,
+the capture window is the single cycle of its capture edge, which changes
+the most flops of the set (3,244), and the bist window is the March of one
+512x64 macro (macro 7). Drop and current density are taken at 1.25 times
+each window's power.
 
 .. table:: Core supply in the test modes, fast corner
 
    ==================  ===========  ===========  ==============  ==============
    Window              Core power   Pads         Drop, 1.25x     Density, 1.25x
    ==================  ===========  ===========  ==============  ==============
-   shift               49.22 mW     17.41 mW     2.94 mV         16.3%
-   capture cycle       46.62 mW     19.30 mW     2.95 mV         16.4%
-   bist                40.87 mW     8.75 mW      2.18 mV         17.5%
-   functional peak     89.16 mW     23.85 mW     6.66 mV         36.6%
+   shift               48.94 mW     15.90 mW     2.90 mV         16.5%
+   capture cycle       45.39 mW     16.34 mW     2.87 mV         15.9%
+   bist                40.65 mW     8.75 mW      2.20 mV         15.0%
+   functional peak     88.76 mW     23.86 mW     6.51 mV         36.4%
    ==================  ===========  ===========  ==============  ==============
 
 The limits are 2% of 1.08 V (21.6 mV) and 70% of the LEF limit. The drop
@@ -578,7 +588,7 @@ Specification, section 5, as listed below.
    =======  ==============  =================================================  ===============================
 
 The memory models of the kit do not read back wrong data. The BIST runs of
-run 018 therefore show the sequencing and the result path, not a detected
+run 021 therefore show the sequencing and the result path, not a detected
 fault. The fail flag was shown in run 008, the release run of 1.0, on its
 final netlist with one BIST data input of the geometry table macro tied
 low, which set bit 6. This self-test was not run again on the later
@@ -599,7 +609,7 @@ tie cells, and every output is open. The groups are named
 ``spare_g038_mux2``. Their places are listed in the flow's spare plan.
 
 The low byte of the ID register is the revision code, 0x01 in releases 1.2
-and 1.3. Each bit has a tie-high and a tie-low cell within 10 um of each
+to 1.4. Each bit has a tie-high and a tie-low cell within 10 um of each
 other, and the bit's gate is joined to one of them, so a metal revision can
 change the code by moving that wire.
 
@@ -622,41 +632,42 @@ covered by scan test. ``eco/trial`` holds a trial change made this way
 9. Verification Status
 ======================
 
-Run 018 rebuilt the chip from a clean checkout of the release commit
-1246521, tagged ``v1.3``, with an empty build folder. The sign-off command
+Run 021 built the chip from a clean checkout of the release commit
+65e3da8, tagged ``v1.4``, with an empty build folder. The sign-off command
 (version 1.6d) judged it in the func, shift and bist modes at all three
 corners with its release bars, and the project's own checks, the antenna
-deck, the timing simulation, the corner power runs, the hand-off views and
-their read-back, and the stuck-at patterns and their simulation ran on the
-same build. Its layout is that of release 1.2 (run 016), and the kit's
-extra DRC rules ran on the same GDS in run 015, the working run of 1.2. The
-results that concern integration are listed below.
+deck, the timing simulation, the corner power runs, the test-mode power
+runs, the hand-off views and their read-back, and the stuck-at patterns and
+their simulation ran on the same build. The kit's extra DRC rules ran on
+the same GDS in a run of their own (run 021 record). The results that
+concern integration are listed below.
 
-.. table:: Results of run 018
+.. table:: Results of run 021
 
    =====================================  ===================================  ======================================
    Check                                  Result                               Conditions
    =====================================  ===================================  ======================================
    sign-off verdict                       SIGNOFF PASS                         release bars
-   setup slack, all modes and corners     +0.585 ns                            func and bist, slow corner
+   setup slack, all modes and corners     +0.282 ns                            func and bist, slow corner, spi_mosi
    hold slack, all modes and corners      +0.081 ns                            shift, fast corner
    frame period, sustained workload       2.232 ms (262,310 cycles)            specification's limit 2.5 ms
-   power in the peak window               75.66, 92.22, 113.01 mW              slow, typical, fast corner
-   core power in the peak window          72.34 mW                             typical, goal 78.3 mW
-   static drop, 1.25 times the peak       0.50% (6.66 mV)                      fast corner, limit 2%
-   current density, 1.25 times the peak   36.6% of the LEF limit               fast corner, limit 70%
+   power in the peak window               75.34, 91.87, 112.63 mW              slow, typical, fast corner
+   core power in the peak window          71.98 mW                             typical, goal 78.3 mW
+   static drop, 1.25 times the peak       0.49% (6.51 mV)                      fast corner, limit 2%
+   current density, 1.25 times the peak   36.4% of the LEF limit               fast corner, limit 70%
    LVS                                    clean
-   DRC, main and density rules            no marker                            run 018
-   DRC, extra rules                       no marker                            run 015, same GDS
+   DRC, main and density rules            no marker                            run 021
+   DRC, extra rules                       no marker outside the pad cells      863 rules, in a run of their own on
+                                                                               the same GDS (run 021 record)
    kit's antenna deck                     no marker                            final GDS, 31 rules
-   core_clk insertion and skew            2.590 ns and 0.363 ns                slow corner, limits 3.5 and 0.6 ns
+   core_clk insertion and skew            2.498 ns and 0.319 ns                slow corner, limits 3.5 and 0.6 ns
    gate-level runs, 9 bench tests         pass on the synthesized and final    without cell delays, 4 start states
                                           netlists
    timing simulation, final netlist       6 of 6 runs pass                     slow and fast SDF: reset and first
                                                                                frame, scan shift, memory BIST
    scan shift, 4 chains                   no wrong bit                         final netlist, without cell delays
-   stuck-at patterns                      1,725 patterns, test coverage        final netlist, make patterns
-                                          98.20%
+   stuck-at patterns                      1,646 patterns, test coverage        final netlist, make patterns
+                                          98.23%
    pattern simulation                     every pattern passes, 24 of 24       final netlist, without cell delays,
                                           planted faults found                 21 patterns also with slow and fast
                                                                                SDF
@@ -668,22 +679,10 @@ results that concern integration are listed below.
 
 The following were not run:
 
-- power with glitches, and the power of the test modes on the release
-  build itself (``make test-power`` is not in the tag; it ran on a working
-  build and in run 019, a clean checkout of commit 41b6617, both with the
-  release database, BEIGEL-FLP Specification, section 16.12),
+- power with glitches,
 - a dynamic drop analysis and the current peaks of outputs switching
   together,
 - any analysis of the IO supply.
-
-Run 019 rebuilt the chip on another machine from a clean checkout of
-commit 41b6617, which adds the test-mode power rules and documents to the
-tag and changes no design, layout flow or constraint file. Its final
-database has the checksum of run 018's, and sign-off with the release
-bars, the own checks, the antenna deck, the timing simulation, the corner
-power runs, the views and the patterns with their simulations gave the
-figures of the table above (BEIGEL-FLP Run 019 record). The BEIGEL-FLP
-Power Integrity and Hand-off Views sheets give run 019's figures.
 
 No package or bond plan has been defined, and no silicon has been
 measured.
@@ -691,12 +690,12 @@ measured.
 10. Open Items
 ==============
 
-The items below are open at release 1.3 (run 018).
+The items below are open at release 1.4 (run 021).
 
 .. table:: Open items
 
    ===  ==================================  ====================================================================
-   No.  Item                                Status at release 1.3
+   No.  Item                                Status at release 1.4
    ===  ==================================  ====================================================================
    1    law delay reference and sign        The element with the longest path is the reference at delay 0
                                             (BEIGEL-FLP Specification, section 3.6, and BEIGEL-FLP Design
@@ -709,7 +708,7 @@ The items below are open at release 1.3 (run 018).
                                             partly annotated output net of the ``test_mode`` pad, and run 014's
                                             timing simulation ran with the fix of the next commit, which keeps
                                             the antenna diodes in the timing netlist (BEIGEL-FLP Run 014
-                                            record, section 1). Run 018 ran it from the tag ``v1.3``.
+                                            record, section 1). Run 021 ran it from the tag ``v1.4``.
    3    spare flops near full nets          Clock leaves and reset buffers drive up to the fanout limit of 8,
                                             so an ECO flop may take its clock or reset from a net farther away
                                             (BEIGEL-FLP Run 017 record, section 3).
